@@ -1,0 +1,321 @@
+Tanganyika-PCC specification
+============================
+
+Tanganyika-PCC is a paired-carrier interference canceller for a satellite
+ground modem. Both earth stations of a link transmit on one frequency, so the
+composite received by each modem holds its own carrier, returned by the
+satellite. The block rebuilds that carrier from the delayed transmit symbols,
+passes it through a model of the transponder amplifier, turns it to the
+received carrier phase and subtracts it from each received sample. The residual
+is the output of the block and the error signal of three loops: the
+delay-locked loop (DLL), the carrier loop and the recursive-least-squares (RLS)
+engine that adapts the amplifier model.
+
+The block is one flat level, ``tpcc``, in sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It is built in two steppings. A0
+is the base outline. B0 is the same frozen netlist on an outline narrowed by a
+strip along the east edge.
+
+The ports, registers, ring packets and reset behaviour are specified in the
+*Tanganyika-PCC interface* document. This document gives the structure, the
+rates, the arithmetic, the floorplan and the clocking.
+
+Rates
+-----
+
+The core clock ``clk`` runs at 75 MHz (13.333 ns). The block handles one
+carrier of up to 18.75 Msym/s at two samples per symbol, so one received sample
+arrives every two cycles at most (37.5 Msample/s).
+
+Every datapath unit works on a *slot* of two cycles. A free-running slot phase
+starts at 0 in the first cycle after the core reset is released and toggles on
+every cycle. A received sample is accepted only in phase 0, so each slot holds
+one received sample or none. A lower symbol rate uses the same slots with fewer
+valid samples. The datapath shares each multiplier between the two cycles of a
+slot.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instance
+     - Function
+   * - Symbol window
+     - ``tpcc_symwin``
+     - ``u_win``
+     - Writes the symbol stream into the eight SRAMs and reads it back at the
+       tracked delay.
+   * - Shaper and interpolator
+     - ``tpcc_shaper``
+     - ``u_shp``
+     - Multiplier-free polyphase pulse shaper, cubic Farrow interpolator and
+       DLL.
+   * - Basis and kernel
+     - ``tpcc_mpk``
+     - ``u_mpk``
+     - Memory-polynomial basis generator and the complex kernel.
+   * - NCO and rotator
+     - ``tpcc_nco``
+     - ``u_nco``
+     - Carrier NCO, rotator, received-sample alignment, subtraction and the
+       carrier loop.
+   * - RLS engine
+     - ``tpcc_rls``
+     - ``u_rls``
+     - Time-shared RLS update of the kernel weights.
+   * - Register ring node
+     - ``tpcc_ring``
+     - ``u_ring``
+     - Ring node in the ``ring_clk`` domain and the register file behind it.
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``tpcc_sram``, ``tpcc_clkgate``, ``tpcc_sync`` and ``tpcc_rstsync``.
+
+Unit boundaries
+---------------
+
+Every output of a unit is driven by a register, so the units meet only at clock
+edges. The bit-true reference model (``model/``) is built the same way. Each
+unit has a model class with the same ports, stepped once a cycle, and the top
+of the model wires them as ``tpcc`` does. A unit that is equal to its model
+cycle by cycle therefore keeps the whole block bit-true.
+
+Datapath signals between units change only on the edge that starts slot phase
+0 and carry a valid bit. Sample ``n`` is the ``n``-th sample accepted on
+``rx_*`` since the core reset. The slot in which its data is first presented to
+the units is ``a(n)``. Each unit adds a fixed number of slots, given by a
+parameter of the top level, so every loop has a fixed latency in slots.
+
+.. list-table:: Signals between units
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Format
+   * - ``smp_valid``, ``smp_data``
+     - top
+     - ``u_nco``, ``u_shp``
+     - one received sample per slot, 12-bit I and Q
+   * - ``win_sym``, ``win_sym_ok``
+     - ``u_win``
+     - ``u_shp``
+     - head of the symbol FIFO: a 4-bit index and its valid bit
+   * - ``shp_sym_take``
+     - ``u_shp``
+     - ``u_win``
+     - the head is consumed at the end of this slot, at most once a slot
+   * - ``shp_x``, ``shp_x_valid``, ``shp_x_ok``
+     - ``u_shp``
+     - ``u_mpk``
+     - interpolated reference, 14-bit I and Q, in received-sample LSBs
+   * - ``mpk_y``, ``mpk_valid``, ``mpk_ok``
+     - ``u_mpk``
+     - ``u_nco``
+     - kernel output, 16-bit I and Q with two fraction bits
+   * - ``mpk_phi``, ``mpk_phi_valid``
+     - ``u_mpk``
+     - ``u_rls``
+     - basis vector, ``NTERMS`` terms of 16-bit I and Q
+   * - ``nco_rd``, ``nco_rd_valid``, ``nco_rd_ok``
+     - ``u_nco``
+     - ``u_shp``, ``u_rls``
+     - de-rotated residual, 14-bit I and Q
+   * - ``rls_w``, ``rls_w_load``
+     - ``u_rls``
+     - ``u_mpk``
+     - shadow weights, ``NTERMS`` terms of 18-bit I and Q (two integer and 15
+       fraction bits), and the strobe that copies them into the kernel
+   * - ``cfg_*``, ``sts_*``
+     - ``u_ring``
+     - all units
+     - configuration registers out, status in
+
+The ``ok`` bit of a sample is low when any symbol in the shaper's span is not
+valid, or while the canceller is disabled. A sample that is not ``ok`` gets a
+zero reference, so its estimate is zero, and no loop or RLS capture uses it.
+
+The kernel output is
+
+.. math::
+
+   y = \left( \sum_{j} w_j \phi_j + 2^{12} \right) \gg 13
+
+saturated to 16 bits, a complex product without conjugate. With the linear
+term at unit weight (``w`` = 32768) and the reference ``x`` as that term, ``y``
+is ``x`` with two fraction bits.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk``
+     - 13.333 ns (75 MHz)
+     - south pin
+     - every datapath unit and the core side of the register file
+   * - ``ring_clk``
+     - 40 ns (25 MHz)
+     - south pin
+     - the ring node, asynchronous to ``clk``
+
+In mode ``shift`` both clocks run at 40 ns and ``scan_en`` is free, so shift
+paths, capture paths and the ``scan_en`` tree are all timed. Mode ``func`` uses
+the periods above with ``test_mode`` and ``scan_en`` at 0. Setup uncertainty is
+0.4 ns and hold uncertainty 50 ps in both modes. Every cell and net has 5%
+on-chip-variation derates, and the SRAMs 10% because their only timing view is
+typical.
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer (``tpcc_rstsync``). Register writes cross from the ring
+domain by a toggle request, and register copies are refreshed from the core by
+a toggle transfer. Every crossing is bounded by a maximum delay of one ``clk``
+period. The reset and crossing rules seen at the ports are in the interface
+document.
+
+Full scan is inserted after synthesis. Chain 0 holds every ``ring_clk`` flop
+and chains 1 to 7 hold the ``clk`` flops, balanced by length, so no chain mixes
+clocks and no lockup latch is needed. ``scan_out`` is gated by ``test_mode``.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind ``tpcc_clkgate`` with
+the test enable on ``scan_en``. They gate the RLS matrix bank, the kernel's
+shadow bank, the window's read registers, the constellation table and the
+register file.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 13.333 ns and 40 ns
+   * - ``shift``
+     - 1
+     - free
+     - 40 ns and 40 ns
+
+Timing budget
+-------------
+
+At ss_100C_1v60 a scan flop with reset has about 0.60 ns of setup and 0.74 ns
+from clock to output. With 0.4 ns of uncertainty and 5% derate a stage has
+
+.. math::
+
+   (13.333 - 0.4 - 0.60 - 0.1) / 1.05 - 0.74 = 10.9\ \text{ns}
+
+of logic, which is nine levels of full adders or 4-input muxes at about 1.2 ns
+each. No stage holds more than one 12-bit multiplier stage with its adder, or
+one 24-bit prefix adder with a mux. Every multiplier of 12 bits or more has two
+pipeline stages. The SRAM gives read data after the falling edge, so its read
+register, placed beside the macro, has about half a period.
+
+The carrier loop has a budget of 8 cycles from the residual register to the
+rotator's phase register, because the loop filter gains assume that delay. An
+assertion in ``tpcc_nco`` checks the bound.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area over the free area, which is the core
+less the macro footprints. The starting utilization is 43%. The macro is
+683.1 x 416.54 um (284,538 um2), so eight macros take 2.276 mm2.
+
+The macros stand unrotated, because their supply rings are vertical met4 bars
+that the horizontal met5 straps must cross. They form three columns and three
+rows from the north-west corner, with the south-east slot left empty. A gap of
+15 um separates each macro from the core edge and the channels between macros
+are ``c`` = 50 um wide (40 to 60 um allowed). The same macro placement serves
+both steppings, so the core width follows from B0:
+
+.. math::
+
+   W_{B0} = 15 + 3 \times 683.1 + 2c + 15 = 2179.3\ \text{um}
+
+The B0 strip is a tenth of A0's free area over the core height,
+``s = 0.1 F / H``. With the planned 0.47 mm2 of cells, ``F`` = 1.093 mm2 and the
+core is 3.369 mm2, so
+
+.. math::
+
+   H = \frac{3.369 - 0.109}{2179.3}\ \text{mm} = 1495.8\ \text{um}, \quad
+   s = 73.1\ \text{um}, \quad W_{A0} = 2252.4\ \text{um}
+
+an aspect of 1.51. These figures are recomputed by the floorplan script from
+the synthesized netlist with scan flops, and the outline is fixed at RTL
+freeze. The script fails when the aspect leaves 1.45 to 1.6 or B0's east gap
+drops below 15 um. The three macro rows with two channels and the north gap
+take 1,364.6 um, which leaves a south band of about 131 um under the western
+columns.
+
+.. list-table:: Regions, sized at the B0 outline
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - South-east slot and east strip
+     - ``u_shp``, ``u_mpk``, ``u_nco``
+   * - South band under the two western columns
+     - ``u_rls`` with the P bank
+   * - Next to the south pins
+     - ``u_ring`` and the reset synchronizers
+   * - Channels beside the macros
+     - write tree, read registers and return bus of ``u_win``
+
+Each region's local density must stay under about 60% before taps and the
+clock tree. Soft placement blockages keep other logic out of the channel
+mouths.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge and place
+   * - ``rx_*``
+     - west, at the mouth of the channel between the middle and south rows
+   * - ``sym_*``
+     - north, at the mouth of the channel between the second and third columns
+   * - ``can_*``
+     - east, within the south-east slot
+   * - clocks, resets, ring, test
+     - south, under the south-east slot
+
+North and south pins lie west of 0.85 of B0's width (about 1,852 um, 82% of
+A0's), because they keep their exact places in B0.
+
+The power grid has met1 rails, vertical met4 stripes and horizontal met5
+straps, which are the block's supply pins. The macros join the grid where the
+met5 straps cross their met4 ring bars. For static IR drop the supply is fed at
+both ends of every met5 strap, and each SRAM adds 2.5 mW. The limit is 3% of
+the supply on each rail. Signals route on met1 to met4.
+
+Stepping B0
+-----------
+
+B0 takes the A0 netlist after scan stitching, frozen with its scan order, onto
+an outline narrower by the strip ``s``. Standard-cell utilization rises from
+43% to about 48%. Buffers, sizes, placement and the clock tree are redone.
+North, south and west pins keep their exact places, and each east pin moves
+west with the edge in the same order.
+
+Unit documents
+--------------
+
+.. include:: units/symwin.rst
+.. include:: units/shaper.rst
+.. include:: units/mpk.rst
+.. include:: units/nco.rst
+.. include:: units/rls.rst
+.. include:: units/ring.rst
