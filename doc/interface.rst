@@ -151,24 +151,46 @@ DELAY`` at the newest end of the shaper's span, where ``n`` counts accepted
 received samples since the core reset. The DLL moves this position by whole
 samples as the delay drifts. The timing of beats never moves it.
 
+The read position R is the next symbol that the shaper will take, one past the
+newest symbol of its span. The write position W is the number of symbols
+accepted on ``sym_*`` since the core reset. The fill is W - R, and its valid
+range is 24 to 32,744 symbols. ``FILL`` reads the fill, held at 0 when negative
+and at 65,535 when larger. ``STATUS`` bit 0 is set while the canceller is
+enabled and the fill is within the valid range. ``STATUS`` bit 1 is set when the
+shaper takes a symbol that is not valid, which happens in the first slots after
+every enable.
+
 A symbol is valid for the estimate only if it was written since the core reset,
 its write had completed when its word was read from the SRAM, and it has not
-been overwritten. ``sym_tready`` falls when accepting one more beat, counted
-with the beats still in the write pipeline, would overwrite a symbol that the
-shaper has not yet consumed. The DRAM side may hold ``sym_tvalid`` high for any
-length of time.
+been overwritten. Once the first word has been fetched after an enable, a fill
+that stays inside the valid range, with R not below 0, makes every symbol
+valid. Outside that range a symbol can still be valid, but never when one of
+the three conditions fails.
+
+While the canceller is enabled, ``sym_tready`` is high in a cycle only if
+accepting a beat in that cycle keeps the fill at or below 32,744. The fill
+counts the beats still in the write pipeline and every take up to that cycle.
+For example, with ``DELAY`` = 0, ``ENABLE`` set before the first beat and no
+received sample since the core reset, R is 0 and the window accepts exactly
+4,093 beats. ``sym_tready`` is also low in the two cycles after the slot edge
+at which ``ENABLE`` takes effect. While the canceller is disabled
+``sym_tready`` is high, and during the core reset it is low. The DRAM side may
+hold ``sym_tvalid`` high for any length of time.
 
 Register ring
 -------------
 
 The block is one node of a daisy-chained ring in the ``ring_clk`` domain. Each
 byte arriving on ``ring_in_*`` leaves on ``ring_out_*`` exactly one cycle later.
-In its own packets the node replaces the status byte and, for a read, the data
-bytes. All other bytes pass unchanged. While ``ring_rst_n`` is low the node is
-in reset and ``ring_out_valid`` is 0.
+In its own packets the node replaces the status byte and, when it answers
+``READ_OK``, the data bytes. All other bytes pass unchanged. While the ring
+domain is in reset (see Resets) ``ring_out_valid`` is 0 and arriving bytes are
+lost.
 
 A packet is eight bytes on eight consecutive cycles with ``ring_in_valid``
 high. Packets are separated by at least one cycle with ``ring_in_valid`` low.
+A packet cut short by ``ring_in_valid`` going low is dropped, and bytes after
+the eighth pass unchanged.
 
 .. list-table:: Ring packet
    :header-rows: 1
@@ -211,24 +233,42 @@ high. Packets are separated by at least one cycle with ``ring_in_valid`` low.
      - The core is in reset, or the address is unknown, or the register is
        read-only for a write. Nothing was done.
 
+The node answers its own packets with the first status that applies, in this
+order:
+
+1. ``REJECTED`` while the node sees the core in reset (see Resets).
+2. ``REJECTED`` for an unknown address, a command byte other than 0x00 or
+   0x01, or a write to a read-only register.
+3. While the copies are refreshed after a reset, ``BUSY`` for a read and
+   ``REJECTED`` for a write.
+4. ``BUSY`` for a write that finds the holding register full.
+5. ``READ_OK`` for a read and ``WRITE_OK`` for a write.
+
 A read takes its data from the node's copy of the register, in the
-``ring_clk`` domain, so the data bytes go into the same packet. A write is
-accepted into a one-packet holding register and crosses to the core by a
-two-phase (toggle) request. The core applies all 32 bits in one cycle, then
-toggles the acknowledge back. The holding register is free again once the
-acknowledge has crossed back, within 6 ``ring_clk`` cycles and 4 ``clk``
-cycles after the packet's last byte, so back-to-back writes at the full ring
-rate are accepted at the nominal clocks. A write whose status byte has gone out
-as ``BUSY`` or ``REJECTED`` is dropped.
+``ring_clk`` domain, so the data bytes go into the same packet. The word is
+taken once, in the cycle of the status byte. A write is accepted into a
+one-packet holding register and crosses to the core by a two-phase (toggle)
+request, raised on the ``ring_clk`` edge that takes the last byte. The core
+applies all 32 bits on the fourth ``clk`` edge after that edge, changes the
+``cfg_*`` outputs on that edge and toggles the acknowledge back. The holding
+register is free again on the second ``ring_clk`` edge after the acknowledge.
+Each crossing can take one more cycle when its synchronizer resolves late. At
+the nominal clocks the holding register is therefore free within 4
+``ring_clk`` cycles after the last byte, before the status byte of the next
+packet, so back-to-back writes at the full ring rate are accepted. A write
+whose status byte has gone out as ``BUSY`` or ``REJECTED`` is dropped.
 
 Register copies
 ~~~~~~~~~~~~~~~
 
-Every readable register has a copy in the ring domain. A write updates its copy
-when it is accepted. The core also refreshes every copy, writable registers
-included, by a toggle transfer that sweeps all register addresses in turn, one
-register per transfer. A full sweep takes at most ``REFRESH_CYCLES`` ``ring_clk``
-cycles.
+Every readable register has a copy in the ring domain, except ``ID``, ``CMD``
+and the weight words of terms at or above ``NTERMS``, which are constants. A write
+updates its copy in the ``ring_clk`` cycle after its last byte, with the masks
+and limits of the register, so a read in the next packet returns the stored
+value. The core also refreshes every copy, writable registers included, by a
+toggle transfer that sweeps the addresses with a copy in turn, one register per
+transfer. A full sweep takes at most ``REFRESH_CYCLES`` ``ring_clk`` cycles,
+which is 7 cycles for each copy: 322 at ``NTERMS`` = 8 or 10 and 294 at 6.
 
 - A read returns a whole word as it stood in the core at one instant, never a
   mix of two values, because a copy is loaded in one cycle.
@@ -237,7 +277,9 @@ cycles.
 - A refresh never undoes a write. A refresh whose value was taken in the core
   before an accepted write to the same address was applied is discarded.
 - After either reset, the copies are refreshed by one full sweep. Until it ends,
-  reads are answered ``BUSY`` and writes ``REJECTED``.
+  reads are answered ``BUSY`` and writes ``REJECTED``. At the nominal clocks
+  reads are answered again within ``REFRESH_CYCLES`` after the later of the
+  two domains has left reset.
 
 Registers
 ~~~~~~~~~
@@ -292,8 +334,10 @@ All registers are 32 bits. Unused bits read as 0 and are ignored on a write.
      - ``RLS_INTERVAL``
      - RW
      - minimum
-     - 15:0 samples between RLS captures; a value below the minimum is stored
-       as the minimum
+     - 15:0 samples between RLS captures. A value below the minimum interval
+       of the RLS engine is stored as the minimum. The minimum is 102 at
+       ``NTERMS`` = 8, 77 at 6 and 132 at 10 (see the RLS engine section of
+       the specification).
    * - 0x08
      - ``RLS_LAMBDA``
      - RW
@@ -304,7 +348,8 @@ All registers are 32 bits. Unused bits read as 0 and are ignored on a write.
      - ``RLS_PINIT``
      - RW
      - 0
-     - 3:0 ``D``, P is reset to 2^(P_ONE - D) times the identity
+     - 3:0 ``D``, P is reset to 2^(P_ONE - D) times the identity, with
+       ``P_ONE`` as given in the RLS engine section of the specification
    * - 0x10 to 0x1F
      - ``CONST0`` to ``CONST15``
      - RW
@@ -315,8 +360,9 @@ All registers are 32 bits. Unused bits read as 0 and are ignored on a write.
      - R
      - 0
      - bit 0 window in range, bit 1 muted since last clear (sticky), bit 2 P
-       guard since last clear (sticky), bit 3 canceller running, bit 4 DLL
-       step since last clear (sticky)
+       guard since last clear (sticky), bit 3 canceller running (``ENABLE``
+       as applied in the core), bit 4 DLL step since last clear (sticky). An
+       event in the cycle of a clear stays set.
    * - 0x21
      - ``FILL``
      - R
@@ -347,7 +393,8 @@ All registers are 32 bits. Unused bits read as 0 and are ignored on a write.
      - R
      - 0
      - term ``j`` at 0x30 + 2j (I) and 0x31 + 2j (Q), 17:0 sign-extended to
-       32 bits; terms at or above ``NTERMS`` read as 0
+       32 bits. Terms at or above ``NTERMS`` read as 0. At ``NTERMS`` = 10
+       terms 8 and 9 have no address.
 
 Resets
 ------
@@ -361,6 +408,11 @@ reset ports drive the flops directly.
 Each reset must be held low for at least 120 ns (three ``ring_clk`` cycles).
 That covers both clocks, the synchronizers in both directions, and every
 pipeline, because the valid bits of every pipeline stage are reset directly.
+
+The node sees the core reset through a two-flop synchronizer, so it answers
+``REJECTED`` from 2 or 3 ``ring_clk`` cycles after ``rst_n`` falls until 2 or 3
+cycles after the core domain leaves reset. The register file sees the ring
+reset through a two-flop synchronizer in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +438,14 @@ pipeline, because the valid bits of every pipeline stage are reset directly.
 
 The half of the register handshake that lies in one domain is cleared by the
 other domain's reset only through a synchronizer in its own domain, on
-assertion as well as release. A write therefore lands in the core whole or not
-at all, and no core register sees its load enable change inside the clock's
-setup window.
+assertion as well as release. Each request passes one flop more than that
+synchronizer, so a false toggle made by a reset arrives after the clear. The
+holding register and the refresh word are not reset. A write therefore lands in
+the core whole or not at all, and no core register sees its load enable change
+inside the clock's setup window. After a reset of either domain the core
+applies no write until the first refresh after that reset has been
+acknowledged, so a write that the node sent just before it saw a core reset is
+dropped.
 
 Requests that meet
 ------------------
