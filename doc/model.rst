@@ -1,0 +1,253 @@
+Tanganyika-PCC reference model
+==============================
+
+The reference model is a bit-true, cycle-based Python model of ``tpcc``. Every
+unit has its own model class in ``model/``, with the ports of its RTL module,
+and ``model/tpcc.py`` wires the classes together as ``rtl/tpcc.sv`` wires the
+units. The model gives the expected outputs of every testbench vector case and
+measures how deeply the block cancels its own carrier on a simulated satellite
+link.
+
+Structure
+---------
+
+Each unit class has two methods. ``outputs()`` returns the unit's output ports
+as they stand during the current cycle, and ``tick(inputs)`` takes every input
+port of that cycle and advances the unit by one rising edge of ``clk``. All
+values are integers. Because every unit output is a register, the top calls
+``outputs()`` on every unit, builds the input of each unit from them, and then
+calls ``tick()`` on every unit, once a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - RTL module
+     - Model
+   * - ``u_win``
+     - ``tpcc_symwin``
+     - ``model/symwin.py``, ``TpccSymwin``
+   * - ``u_shp``
+     - ``tpcc_shaper``
+     - ``model/shaper.py``, ``TpccShaper``
+   * - ``u_mpk``
+     - ``tpcc_mpk``
+     - ``model/mpk.py``, ``TpccMpk``
+   * - ``u_nco``
+     - ``tpcc_nco``
+     - ``model/nco.py``, ``TpccNco``
+   * - ``u_rls``
+     - ``tpcc_rls``
+     - ``model/rls.py``, ``TpccRls``
+   * - top
+     - ``tpcc``
+     - ``model/tpcc.py``, ``Tpcc``
+
+The top class holds what ``tpcc`` holds outside the units: the slot phase,
+``rx_tready`` in phase 0, and the two registers that present a sample accepted
+in phase 0 of slot ``s`` as ``smp_valid`` and ``smp_data`` during slot
+``s + 1``. It passes the linear weight (term 0 of ``sts_weights``) to the
+shaper as ``rls_w_lin``. It takes the unit latencies from the unit models and
+derives ``RX_SLOTS``, ``BACK_SLOTS``, ``RD_LAG``, ``W2R_SLOTS`` and the
+shortest RLS interval from them, as the top level does.
+
+The register ring is not modelled. ``Tpcc.write()`` applies a register write
+to the ``cfg_*`` values in one cycle, with the clamping of ``RLS_INTERVAL``
+and ``RLS_LAMBDA`` and the one-cycle pulses of ``CMD``, which is what the core
+side of the register file does once a write has crossed. A vector case starts
+from the reset state, applies its writes in order, four cycles apart, and then
+idles for at least 64 cycles before cycle 0. No unit changes state while no
+sample or beat arrives, so the idle time does not change any output.
+
+The model checks compare these numbers and the ports of every unit instance
+with ``rtl/tpcc.sv``, so a change on either side shows up there.
+
+Running the model
+-----------------
+
+Run every command from the repository root. None needs more than NumPy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Purpose
+     - Time
+   * - ``python3 model/run_link.py``
+     - Simulates 200,000 samples of the link and prints the cancellation depth
+     - about 45 s
+   * - ``python3 model/gen_vectors.py [CASE ...]``
+     - Writes the vector cases in ``tests/cases/``
+     - about 60 s for all
+   * - ``python3 tests/model/run_model_checks.py``
+     - Checks the model and the committed vectors
+     - about 15 s
+
+``run_link.py`` takes block settings as ``--set KEY=VALUE`` (the keys of
+``SETTINGS`` in ``model/link.py``) and link parameters as ``--link
+KEY=VALUE`` (the fields of ``LinkConfig``). ``--offset`` moves the link's
+delay away from the aligned value, in samples, ``--dll-from`` and
+``--rls-from`` set ``CTRL.DLL_EN`` or ``CTRL.RLS_EN`` only at the given
+sample, and ``--fit`` also prints the least-squares floor described below.
+
+Link settings
+-------------
+
+``model/link.py`` builds the received samples in double precision and rounds
+them to 12 bits at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Default
+   * - Own carrier
+     - 16APSK (4+12 rings, ring ratio 2.85), QPSK or 8PSK, random symbols
+   * - Pulse shape
+     - Root-raised cosine, roll-off 0.2, 32 symbols long, built at 16 points a
+       symbol and interpolated to each sample time
+   * - Transponder
+     - Saleh amplitude and phase curves at 8 dB input back-off, then a memory
+       tap of 0.06 at 0.9 rad one sample later
+   * - Delay
+     - ``2 DELAY + ALIGNMENT`` samples plus an offset, with an optional linear
+       drift and sinusoidal wander
+   * - Carrier
+     - 10 kHz at 37.5 Msample/s, start phase 0.7 rad, optional phase step
+   * - Own-carrier level
+     - 360 LSB rms
+   * - Distant carrier
+     - QPSK, independent symbols, -6 dB against the own carrier, 4 kHz below,
+       13.37 samples later
+   * - Noise
+     - White, 25 dB below the own carrier
+
+``ALIGNMENT`` (17.5 samples) is the lag at which the shaper's reference meets
+the received own carrier with the DLL fraction at zero. It is the shaper's
+group delay of 15.5 samples plus the two samples by which the interpolator
+looks back. The model checks confirm it by correlating ``shp_x`` with the
+link's waveform.
+
+The link also chooses the constellation registers. The points are scaled so
+that the reference ``x`` has an rms of 360 LSB (``REFERENCE_RMS``), the level
+for which the basis terms have about equal power and none saturates. With the
+shaper's gain of 2.10 this puts the outer 16APSK ring at a radius of 194 LSB and
+the PSK points at 171 LSB, so only the lower nine bits of each ``CONST`` field
+are used.
+
+Default register values
+-----------------------
+
+These values were chosen on the link above. The vector cases use them unless a
+case says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+     - Setting
+   * - ``CAR_GAIN``
+     - 0x130A
+     - ``KP`` = 10, ``KI`` = 19
+   * - ``DLL_GAIN``
+     - 0x1205
+     - ``KP`` = 5, ``KI`` = 18
+   * - ``RLS_INTERVAL``
+     - the minimum
+     - one update every 102 samples at ``NTERMS`` = 8
+   * - ``RLS_LAMBDA``
+     - 11
+     - forgetting factor 1 - 2\ :sup:`-11`
+   * - ``RLS_PINIT``
+     - 4
+     - P starts at 2\ :sup:`-16` per square LSB of the basis
+   * - ``CAR_FREQ``
+     - the expected offset
+     - the vector cases program it 187.5 Hz away from the link's offset
+
+The carrier loop is narrow on purpose. The distant carrier enters the phase
+through the loop bandwidth, and with the reset value of ``CAR_GAIN`` (``KP`` =
+6, ``KI`` = 12) the depth of the default run drops from 18.4 dB to 16.1 dB.
+``RLS_PINIT`` = 4 keeps the first updates from giving the high-order terms
+large weights, which otherwise show up as errors of up to 2,000 LSB at the
+peaks of the reference. The drift cases, where the delay moves by 2e-4 sample
+a sample, use ``DLL_GAIN.KP`` = 4 to keep the tracking error small.
+
+Cancellation depth
+------------------
+
+The depth is the own-carrier power in the composite over the power of what the
+canceller leaves of it, which is the cancelled output less the distant carrier
+and the noise. Every run below has 200,000 samples and is measured over the
+last 50,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Options of ``model/run_link.py``
+     - Depth
+     - Least-squares floor
+   * - Every loop on, link 0.3 sample late
+     - ``--fit``
+     - 18.4 dB
+     - 19.3 dB
+   * - Every loop on, link 0.3 sample early
+     - ``--fit --offset -0.3``
+     - 15.6 dB
+     - 18.9 dB
+   * - Every loop on, link on time
+     - ``--fit --offset 0``
+     - 15.8 dB
+     - 17.2 dB
+   * - DLL switched on at sample 20,000, link on time
+     - ``--fit --offset 0 --dll-from 20000``
+     - 24.6 dB
+     - 28.0 dB
+   * - DLL off, link on time
+     - ``--fit --offset 0 --set dll_en=0``
+     - 26.7 dB
+     - 39.3 dB
+   * - RLS alone, link on time, no carrier offset
+     - ``--fit --offset 0 --set dll_en=0 car_en=0 car_freq_error=0 --link frequency=0``
+     - 30.7 dB
+     - 39.3 dB
+
+The least-squares floor fits one set of weights to the basis vectors that the
+kernel saw over the same samples, so it shows what the reference allowed.
+
+With every loop on, the depth stays near 16 to 18 dB and misses the 25 dB that
+the block aims for. The DLL sets that limit. The memory tap of the kernel can
+model part of a timing error, so once the RLS engine has fitted the kernel to
+a reference that is off by a few tenths of a sample, the residual holds little
+timing error and the DLL has almost no restoring force. While the weights are
+still far off after the enable, the DLL wanders by up to half a sample, and
+the RLS engine then fits the kernel to wherever it stopped. The floor shows
+the cost, 17 to 19 dB with the reference where the DLL left it against 39 dB
+with the reference on time. The detector itself is not biased: with the
+weights of a converged run frozen, the DLL holds the link's timing within 0.05
+sample. Switching the DLL on late helps only when the link is already on time,
+because the DLL then has nothing to pull.
+
+The cubic interpolator also limits a link that falls between sample instants.
+At two samples a symbol it leaves the reference 28.5 dB below its own power at
+half a sample, 30 dB at 0.3 and 36 dB at 0.1 of a sample (the model checks
+print these figures). The memory tap takes up part of that error.
+
+Without the DLL, the RLS engine is the limit. It captures one sample in every
+``RLS_INTERVAL``, about 2,000 samples in the whole run, and each captured
+residual carries the distant carrier and the noise. Its weights keep an
+estimation error of about ``NTERMS`` over the number of captures within the
+forgetting memory, times the power of the distant carrier, which gives the
+30.7 dB of the last row. The carrier loop's phase jitter costs 4 dB more. The
+shaper's span of 16 symbols against the link's 32 and the 12-bit rounding set
+the floor of 39 dB.
+
+The depth does not depend on the link's phase at enable, because the shaper
+turns its timing detector by the quarter turn nearest to the phase of the
+linear weight. Without the quarter turn the DLL ran away whenever that phase
+was more than about 1 rad from zero.
+
+Short runs reach less. After 30,000 samples (the ``workload`` case) the depth
+is 10 to 17 dB, depending on where the DLL settles.
