@@ -1,0 +1,176 @@
+# Tanganyika-PCC build
+
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+STEPPING ?= A0
+THREADS := 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_SDC_DIR ?= /opt/signoff
+PYTHON ?= python3
+NTERMS ?= 6
+
+# Sources
+RTL := $(sort $(wildcard $(ROOT)/rtl/*.sv))
+UNIT_MODULES := tpcc_symwin tpcc_shaper tpcc_mpk tpcc_nco tpcc_rls tpcc_ring tpcc_rstsync
+SDC := $(ROOT)/constraints/tpcc.sdc
+
+# Kit views
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# Build folders
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMPS := $(FLOW_DIR)/stamps
+VIEWS := $(FLOW_DIR)/views
+VIEWS_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+VIEWS_LEF := $(VIEWS)/$(SRAM).lef
+NETLIST := $(SYNTH_DIR)/tpcc.v
+FLOORPLAN := $(FLOW_DIR)/floorplan/$(STEPPING)
+RESULTS := $(FLOW_DIR)/results/sky130hd/tpcc/$(STEPPING)
+CHECKS := $(FLOW_DIR)/checks/$(STEPPING)
+IMAGES := $(FLOW_DIR)/images
+
+# Stage stamps
+SYNTH_STAMP := $(STAMPS)/synth.stamp
+VIEWS_STAMP := $(STAMPS)/views.stamp
+FLOORPLAN_STAMP := $(STAMPS)/$(STEPPING)/floorplan.stamp
+GLOBAL_PLACE_STAMP := $(STAMPS)/$(STEPPING)/global_place.stamp
+PLACE_STAMP := $(STAMPS)/$(STEPPING)/place.stamp
+
+include $(ROOT)/tools/tools.mk
+
+STAMP = @$(PYTHON) $(ROOT)/flow/stamp.py
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) $(FLOW_TOOLS) \
+    TPCC_ROOT=$(ROOT) TPCC_STEPPING=$(STEPPING) TPCC_NETLIST=$(NETLIST) \
+    TPCC_VIEWS=$(VIEWS) TPCC_FLOORPLAN=$(FLOORPLAN)
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS=$(RESULTS) TPCC_CHECKS=$(CHECKS) \
+    TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
+    TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
+
+.PHONY: all synth views floorplan global_place place timing picture ci ci-flow ci-early ci-fpcheck ci-signoff early fpcheck \
+    equiv test-checks FORCE
+FORCE:
+
+all: place
+
+# Each stage runs again only when the content of one of its inputs changes.
+
+# Run-time SRAM views
+views: $(VIEWS_LIB) $(VIEWS_LEF)
+
+$(VIEWS_STAMP): FORCE
+	$(STAMP) $@ $(ROOT)/flow/macro_views.py $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_DIR)/lef/$(SRAM).lef
+
+$(VIEWS_LIB) $(VIEWS_LEF) &: $(VIEWS_STAMP)
+	$(PYTHON) $(ROOT)/flow/macro_views.py --lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib \
+	    --lef $(SRAM_DIR)/lef/$(SRAM).lef --out $(VIEWS)
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH_STAMP): FORCE $(VIEWS_LIB)
+	$(STAMP) $@ $(RTL) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(SDC) $(SLOW_LIB) $(VIEWS_LIB) \
+	    "=$(UNIT_MODULES) NTERMS=$(NTERMS)"
+
+# Floorplan, scan swap, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(FLOORPLAN_STAMP): FORCE $(NETLIST) $(VIEWS_LEF)
+	$(STAMP) $@ $(NETLIST) $(VIEWS_LIB) $(VIEWS_LEF) $(SDC) $(ROOT)/flow/floorplan.py $(ROOT)/flow/config.mk \
+	    $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/pdn.tcl "=$(STEPPING)"
+
+$(RESULTS)/2_floorplan.odb: $(FLOORPLAN_STAMP)
+	$(PYTHON) $(ROOT)/flow/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEF) $(VIEWS_LEF) \
+	    --stepping $(STEPPING) --out $(FLOORPLAN)
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+# Global placement and scan stitching
+global_place: $(RESULTS)/3_3_place_gp.odb
+
+$(GLOBAL_PLACE_STAMP): FORCE $(FLOORPLAN_STAMP)
+	$(STAMP) $@ $(FLOORPLAN_STAMP) $(ROOT)/flow/hooks/post_global_place.tcl $(ROOT)/flow/place_read_registers.tcl \
+	    $(ROOT)/flow/scan_stitch.tcl
+
+$(RESULTS)/3_3_place_gp.odb: $(GLOBAL_PLACE_STAMP) $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+place: $(RESULTS)/3_place.def
+
+$(PLACE_STAMP): FORCE $(GLOBAL_PLACE_STAMP)
+	$(STAMP) $@ $(GLOBAL_PLACE_STAMP) $(ROOT)/flow/hooks/cell_padding.tcl $(ROOT)/flow/write_def.tcl
+
+$(RESULTS)/3_place.odb: $(PLACE_STAMP) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
+	$(FLOW_ENV) TPCC_ODB=$< TPCC_DEF=$@ $(ROUTER) $(ROOT)/flow/write_def.tcl
+
+# Timing of the placed design in both modes
+timing: $(RESULTS)/3_place.odb
+	@mkdir -p $(CHECKS)
+	for mode in func shift; do \
+	    $(FLOW_ENV) TPCC_ODB=$< TPCC_CHECK_MODE=$$mode $(ROUTER) $(ROOT)/flow/report_timing.tcl || exit 1; \
+	done
+
+# Picture of the placed layout, copied to doc/images with PUBLISH=1
+picture: $(RESULTS)/3_place.def
+	@mkdir -p $(IMAGES)
+	QT_QPA_PLATFORM=offscreen TPCC_DEF=$< TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
+	    TPCC_IMAGE=$(IMAGES)/tpcc_$(STEPPING)_placed.png openroad -exit -no_init $(ROOT)/flow/picture.tcl
+	@if [ "$(PUBLISH)" = 1 ]; then mkdir -p $(ROOT)/doc/images && \
+	    cp $(IMAGES)/tpcc_$(STEPPING)_placed.png $(ROOT)/doc/images/ && echo "picture: copied to doc/images"; fi
+
+# Flow checks for CI, through global placement
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(CHECKS)
+	for mode in func shift; do \
+	    $(FLOW_ENV) TPCC_ODB=$< TPCC_CHECK_MODE=$$mode TPCC_CHECK_MODES="func shift" \
+	        $(ROUTER) $(ROOT)/flow/ci_checks.tcl || exit 1; \
+	done
+
+$(RESULTS)/3_3_place_gp.def: $(RESULTS)/3_3_place_gp.odb
+	$(FLOW_ENV) TPCC_ODB=$< TPCC_DEF=$@ $(ROUTER) $(ROOT)/flow/write_def.tcl
+
+# Constraints and taps of the globally placed design, by sign-off
+ci-early: $(RESULTS)/3_3_place_gp.def
+	cd $(ROOT) && signoff run signoff/tpcc.toml --early $<
+
+# Sign-off checks of the sources
+ci-signoff:
+	cd $(ROOT) && signoff run signoff/tpcc.toml --only lock,design,bench
+
+# Floorplan and scan targets of the globally placed design
+ci-fpcheck: $(RESULTS)/3_3_place_gp.def
+	$(PYTHON) $(ROOT)/flow/check_floorplan.py --def $< --plan $(FLOORPLAN)/floorplan.json \
+	    --config $(ROOT)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)
+
+# Everything that CI runs
+ci: test-checks ci-signoff ci-flow ci-fpcheck equiv ci-early
+
+# Constraints and taps of the placed design, by sign-off
+early: $(RESULTS)/3_place.def
+	cd $(ROOT) && signoff run signoff/tpcc.toml --early $<
+
+# Floorplan and scan targets of the placed design
+fpcheck: $(RESULTS)/3_place.def
+	$(PYTHON) $(ROOT)/flow/check_floorplan.py --def $< --plan $(FLOORPLAN)/floorplan.json \
+	    --config $(ROOT)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF) \
+	    $(if $(filter B0,$(STEPPING)),--reference-def $(FLOW_DIR)/results/sky130hd/tpcc/A0/3_place.def)
+
+# Equivalence of the last CI netlist with the RTL
+equiv: $(RESULTS)/3_3_place_gp.odb
+	EQUIV_PARAMETERS="NTERMS=$(NTERMS)" $(EQUIV) $(FLOW_DIR)/equiv/$(STEPPING) $< $(SYNTH_DIR)/stages "$(SLOW_LIB) $(VIEWS_LIB)" $(RTL)
+
+# Bad-input test of the floorplan check
+test-checks:
+	$(PYTHON) $(ROOT)/tests/checks/test_check_floorplan.py

@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+# Floorplan and scan check of a placed tpcc
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
+ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+PIN_SIDES = [("rx_", "west"), ("sym_", "north"), ("can_", "east")]
+EDGE_GAP = 15.0
+CHANNEL_RANGE = (40.0, 60.0)
+PIN_RULE_SHARE = 0.85
+UTILIZATION_GROWTH = 0.10
+SRAM_READ_PIN = "dout1"
+CHAINS = 8
+NOT_CELLS = ("tapvpwrvgnd", "fill", "decap")
+BUFFER = r"__(?!bufinv)(clkbuf|buf|bufbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$"
+INVERTER = r"__(clkinv|inv|bufinv)\w*_\d+$"
+
+
+def read_lef(paths):
+    cells = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                rect = re.search(r"RECT\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)\s+([\d.\-]+)", pin.group(2))
+                pins[pin.group(1)] = {
+                    "direction": direction.group(1) if direction else "INOUT",
+                    "rect": [float(value) for value in rect.groups()] if rect else None,
+                }
+            cells[match.group(1)] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                "class": "BLOCK" if re.search(r"CLASS BLOCK", body) else "CORE",
+                "pins": pins,
+            }
+    return cells
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = [(float(x) / units, float(y) / units, int(count), float(step) / units) for x, y, count, step in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            components[unescape(name)] = {
+                "master": master, "status": status, "x": float(x) / units, "y": float(y) / units, "orient": orient,
+            }
+        else:
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if match:
+                components[unescape(match.group(1))] = {"master": match.group(2), "status": "UNPLACED"}
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layer = re.search(r"LAYER (\S+)", entry)
+        if not name or name.group(1) in ("VDD", "VSS") or not place:
+            continue
+        pins[unescape(name.group(1))] = {
+            "x": float(place.group(1)) / units, "y": float(place.group(2)) / units,
+            "layer": layer.group(1) if layer else None,
+        }
+    nets = {}
+    for entry in section(text, "NETS").split(";\n"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        nets[unescape(name.group(1))] = [(unescape(inst), pin) for inst, pin in
+                                         re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry)]
+    blockages = [[float(value) / units for value in box] for box in re.findall(
+        r"- PLACEMENT \+ SOFT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES"))]
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+            "blockages": blockages}
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def macro_box(component, cell):
+    width, height = cell["size"]
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def read_edge(component, cell):
+    # Side of the macro that carries the read data pins, after orientation
+    rect = cell["pins"][f"{SRAM_READ_PIN}[0]"]["rect"]
+    width, height = cell["size"]
+    top = rect[1] > height / 2
+    if component["orient"] in ("S", "FS"):
+        top = not top
+    return "north" if top else "south"
+
+
+def check_outline(layout, plan, failures):
+    if any(abs(a - b) > 0.01 for a, b in zip(layout["die"], plan["die"])):
+        failures.append(f"outline: die {layout['die']} differs from the plan {plan['die']}")
+    if layout["rows"]:
+        x0 = min(row[0] for row in layout["rows"])
+        y0 = min(row[1] for row in layout["rows"])
+        y1 = max(row[1] for row in layout["rows"]) + 2.72
+        x1 = max(row[0] + row[2] * row[3] for row in layout["rows"])
+        core = [x0, y0, x1, y1]
+    else:
+        core = plan["core"]
+        failures.append("outline: the layout has no rows")
+    if any(abs(a - b) > 0.5 for a, b in zip(core, plan["core"])):
+        failures.append(f"outline: core {core} differs from the plan {plan['core']}")
+    return core
+
+
+def check_macros(layout, plan, cells, core, failures):
+    macros = {name: component for name, component in layout["components"].items()
+              if cells.get(component["master"], {}).get("class") == "BLOCK"}
+    if len(macros) != len(plan["macros"]):
+        failures.append(f"macros: {len(macros)} placed, the plan has {len(plan['macros'])}")
+    boxes = {}
+    for name, component in sorted(macros.items()):
+        cell = cells[component["master"]]
+        if component["status"] not in ("FIXED", "FIRM", "COVER"):
+            failures.append(f"macros: {name} is not fixed")
+            continue
+        if component["orient"] not in ORIENTS:
+            failures.append(f"orientation: {name} is rotated ({component['orient']})")
+            continue
+        box = macro_box(component, cell)
+        boxes[name] = box
+        bank = int(re.search(r"\[(\d+)\]", name).group(1))
+        slot = next(slot for slot in plan["macros"] if slot["bank"] == bank)
+        if ORIENTS[component["orient"]] != slot["orient"]:
+            failures.append(f"orientation: {name} is {ORIENTS[component['orient']]}, the plan has {slot['orient']}")
+        if read_edge(component, cell) != slot["read_edge"]:
+            failures.append(f"orientation: {name} reads on its {read_edge(component, cell)} edge, "
+                            f"away from the return-bus channel")
+        gaps = {"west": box[0] - core[0], "south": box[1] - core[1], "north": core[3] - box[3]}
+        for side, gap in gaps.items():
+            if gap < EDGE_GAP - 0.01:
+                failures.append(f"keep-out: {name} lies {gap:.2f} um from the {side} core edge")
+        east_b0 = core[0] + plan["core_width_b0_um"] - box[2]
+        if east_b0 < EDGE_GAP - 0.01:
+            failures.append(f"keep-out: {name} lies {east_b0:.2f} um from the B0 east core edge")
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            overlap_x = min(a[2], b[2]) - max(a[0], b[0])
+            overlap_y = min(a[3], b[3]) - max(a[1], b[1])
+            if overlap_x > 0 and overlap_y > 0:
+                failures.append(f"keep-out: macros {first} and {second} overlap")
+            elif overlap_y > 0 and -overlap_x < CHANNEL_RANGE[1] + 1 and not \
+                    CHANNEL_RANGE[0] <= -overlap_x <= CHANNEL_RANGE[1]:
+                failures.append(f"keep-out: channel of {-overlap_x:.2f} um between {first} and {second}")
+            elif overlap_x > 0 and -overlap_y < CHANNEL_RANGE[1] + 1 and not \
+                    CHANNEL_RANGE[0] <= -overlap_y <= CHANNEL_RANGE[1]:
+                failures.append(f"keep-out: channel of {-overlap_y:.2f} um between {first} and {second}")
+    for box in plan["blockages"].values():
+        if not any(all(abs(a - b) < 0.01 for a, b in zip(box, found)) for found in layout["blockages"]):
+            failures.append(f"keep-out: soft blockage {box} is missing")
+    return boxes
+
+
+def check_utilization(layout, plan, cells, core, macro_boxes, failures):
+    area = 0.0
+    for component in layout["components"].values():
+        cell = cells.get(component["master"])
+        if cell is None:
+            failures.append(f"utilization: no LEF for {component['master']}")
+            return
+        if cell["class"] == "BLOCK" or any(word in component["master"] for word in NOT_CELLS):
+            continue
+        area += cell["size"][0] * cell["size"][1]
+    macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macro_boxes.values())
+    free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
+    utilization = area / free
+    print(f"check_floorplan: utilization {utilization:.3f} placed, {plan['utilization']:.3f} planned")
+    if not plan["utilization"] - 0.005 <= utilization <= plan["utilization"] + UTILIZATION_GROWTH:
+        failures.append(f"utilization: {utilization:.3f} is outside {plan['utilization']:.3f} "
+                        f"to {plan['utilization'] + UTILIZATION_GROWTH:.3f}")
+    wanted = 0.43 if plan["stepping"] == "A0" else 0.48
+    if abs(plan["utilization"] - wanted) > 0.01:
+        failures.append(f"utilization: the plan gives {plan['utilization']:.3f} for {plan['stepping']}, "
+                        f"not {wanted:.2f}")
+
+
+def pin_side(pin, die):
+    distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1],
+                 "north": die[3] - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def check_pins(layout, plan, failures, reference=None):
+    die = layout["die"]
+    planned = {pin["name"]: pin for pin in plan["pins"]}
+    for name in planned:
+        if name not in layout["pins"]:
+            failures.append(f"pins: {name} is not placed")
+    for name, pin in layout["pins"].items():
+        side = pin_side(pin, die)
+        wanted = next((side_name for prefix, side_name in PIN_SIDES if name.startswith(prefix)), "south")
+        if side != wanted:
+            failures.append(f"pins: {name} lies on the {side} edge, not the {wanted}")
+        if side in ("north", "south"):
+            for stepping, width in (("A0", plan["die"][2] if plan["stepping"] == "A0" else None),
+                                    ("B0", plan["die_width_b0_um"])):
+                if width is not None and pin["x"] > PIN_RULE_SHARE * width:
+                    failures.append(f"pins: {name} lies east of {PIN_RULE_SHARE} of the {stepping} edge")
+        if pin["layer"] and LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index("met4"):
+            failures.append(f"layers: pin {name} is on {pin['layer']}")
+    if reference:
+        for name, pin in layout["pins"].items():
+            if name not in reference["pins"]:
+                continue
+            old = reference["pins"][name]
+            side = pin_side(pin, die)
+            if side != "east" and (abs(old["x"] - pin["x"]) > 0.001 or abs(old["y"] - pin["y"]) > 0.001):
+                failures.append(f"pins: {name} moved from the reference")
+        east = sorted((pin["y"], name) for name, pin in layout["pins"].items() if pin_side(pin, die) == "east")
+        east_ref = sorted((pin["y"], name) for name, pin in reference["pins"].items()
+                          if pin_side(pin, reference["die"]) == "east")
+        if [name for _, name in east] != [name for _, name in east_ref]:
+            failures.append("pins: the east pins changed order against the reference")
+
+
+def check_layers(settings, failures):
+    low = settings.get("MIN_ROUTING_LAYER")
+    high = settings.get("MAX_ROUTING_LAYER")
+    clock_low = settings.get("MIN_CLK_ROUTING_LAYER", low)
+    if low != "met1" or high != "met4":
+        failures.append(f"layers: signals route on {low} to {high}, not met1 to met4")
+    if clock_low not in LAYER_ORDER or LAYER_ORDER.index(clock_low) > LAYER_ORDER.index("met4"):
+        failures.append(f"layers: clocks start on {clock_low}")
+
+
+def trace(net_name, layout, cells, drivers, through):
+    # Walk back to a port or the first cell that is not in the through list,
+    # counting the inverters on the way
+    inverted = False
+    for _ in range(64):
+        driver = drivers.get(net_name)
+        if driver is None:
+            return ("none", None, inverted)
+        inst, pin = driver
+        if inst == "PIN":
+            return ("port", pin, inverted)
+        master = layout["components"][inst]["master"]
+        step = next((pin_name for pattern, pin_name in through if re.search(pattern, master)), None)
+        if step is None:
+            return ("cell", inst, inverted)
+        inverted ^= bool(re.search(INVERTER, master))
+        net_name = layout["pin_nets"].get((inst, step))
+    return ("none", None, inverted)
+
+
+def reaches_port(layout, pin_nets, net, port):
+    # Follow buffers forward to a test_mode gate and from its output to the port
+    waiting = [(net, False)]
+    seen = set()
+    while waiting:
+        net, gated = waiting.pop()
+        if net is None or (net, gated) in seen or len(seen) > 64:
+            continue
+        seen.add((net, gated))
+        for inst, pin in layout["nets"].get(net, []):
+            if inst == "PIN":
+                if gated and pin == port:
+                    return True
+                continue
+            master = layout["components"][inst]["master"]
+            if pin == "A" and re.search(BUFFER, master):
+                waiting.append((pin_nets.get((inst, "X")), gated))
+            elif pin == "A" and re.search(INVERTER, master):
+                waiting.append((pin_nets.get((inst, "Y")), gated))
+            elif not gated and re.search(r"__and2", master):
+                waiting.append((pin_nets.get((inst, "X")), True))
+    return False
+
+
+def check_scan(layout, cells, failures):
+    pin_nets = {}
+    drivers = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            pin_nets[(inst, pin)] = net
+            if inst == "PIN":
+                if layout["pins"].get(pin) is not None and not pin.startswith(("scan_out", "rx_tready",
+                                                                             "sym_tready", "can_", "ring_out")):
+                    drivers.setdefault(net, (inst, pin))
+                continue
+            master = layout["components"].get(inst, {}).get("master")
+            if master and cells.get(master, {}).get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = (inst, pin)
+    layout["pin_nets"] = pin_nets
+    clock_through = [(BUFFER, "A"), (INVERTER, "A"), (r"__s?dlclkp", "CLK")]
+    data_through = [(BUFFER, "A"), (INVERTER, "A")]
+    flops = {name for name, component in layout["components"].items()
+             if re.search(r"__se?df", component["master"])}
+    plain = [name for name, component in layout["components"].items()
+             if re.search(r"__e?df[a-z]+_\d", component["master"])]
+    if plain:
+        failures.append(f"scan: {len(plain)} flops have no scan twin, such as {plain[0]}")
+    stitched = any(trace(pin_nets.get((flop, "SCD")), layout, cells, drivers, data_through)[1] != flop
+                   for flop in list(flops)[:50])
+    if not stitched:
+        print("check_floorplan: scan chains are not stitched yet")
+        return
+    domain = {}
+    for flop in flops:
+        clock = pin_nets.get((flop, "CLK")) or pin_nets.get((flop, "CLK_N"))
+        kind, source, _ = trace(clock, layout, cells, drivers, clock_through)
+        domain[flop] = source if kind == "port" else None
+    next_of = {}
+    first_of = {}
+    for flop in flops:
+        kind, source, inverted = trace(pin_nets.get((flop, "SCD")), layout, cells, drivers, data_through)
+        if inverted:
+            failures.append(f"scan: {flop} takes inverted scan data from {source}")
+        elif kind == "port" and source.startswith("scan_in"):
+            first_of[source] = flop
+        elif kind == "cell" and source in flops:
+            next_of[source] = flop
+        else:
+            failures.append(f"scan: {flop} takes scan data from {source}")
+    seen = set()
+    lengths = []
+    for chain in range(CHAINS):
+        port = f"scan_in[{chain}]"
+        flop = first_of.get(port)
+        if flop is None:
+            failures.append(f"scan: chain {chain} has no first flop")
+            lengths.append(0)
+            continue
+        members = []
+        while flop is not None and flop not in seen:
+            seen.add(flop)
+            members.append(flop)
+            flop = next_of.get(flop)
+        lengths.append(len(members))
+        wanted = "ring_clk" if chain == 0 else "clk"
+        wrong = [member for member in members if domain.get(member) != wanted]
+        if wrong:
+            failures.append(f"scan: chain {chain} holds {len(wrong)} flops not on {wanted}, such as {wrong[0]}")
+        last = members[-1]
+        kind, source, _ = trace(pin_nets.get((last, "D")), layout, cells, drivers, data_through)
+        if kind == "cell" and source in domain and domain[source] != domain.get(last):
+            failures.append(f"scan: chain {chain} ends on synchronizer stage {last}")
+        for reset_pin in ("RESET_B", "SET_B"):
+            kind, source, _ = trace(pin_nets.get((last, reset_pin)), layout, cells, drivers, data_through)
+            if kind == "port":
+                failures.append(f"scan: chain {chain} ends on reset synchronizer stage {last}")
+        out_net = pin_nets.get((last, "Q")) or pin_nets.get((last, "Q_N"))
+        if not reaches_port(layout, pin_nets, out_net, f"scan_out[{chain}]"):
+            failures.append(f"scan: chain {chain} does not reach scan_out[{chain}] through a test_mode gate")
+    missing = flops - seen
+    if missing:
+        failures.append(f"scan: {len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    if max(lengths[1:]) - min(lengths[1:]) > 1:
+        failures.append(f"scan: chains 1 to {CHAINS - 1} are not balanced ({lengths[1:]})")
+    print(f"check_floorplan: chain lengths {lengths}")
+
+
+def check(def_path, plan, settings, cells, reference_path=None):
+    failures = []
+    layout = read_def(def_path)
+    reference = read_def(reference_path) if reference_path else None
+    core = check_outline(layout, plan, failures)
+    boxes = check_macros(layout, plan, cells, core, failures)
+    check_utilization(layout, plan, cells, core, boxes, failures)
+    check_pins(layout, plan, failures, reference)
+    check_layers(settings, failures)
+    check_scan(layout, cells, failures)
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed tpcc to its floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", required=True, nargs="+")
+    parser.add_argument("--reference-def", help="A0 layout whose pins a B0 layout must keep")
+    args = parser.parse_args()
+
+    print(f"check_floorplan: {args.def_path}")
+    plan = json.loads(Path(args.plan).read_text())
+    failures = check(args.def_path, plan, read_config(args.config), read_lef(args.lef), args.reference_def)
+    for failure in failures:
+        print(f"check_floorplan: FAIL {failure}")
+    print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} findings)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

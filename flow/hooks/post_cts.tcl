@@ -1,0 +1,10 @@
+# Port budgets after the clock tree
+
+# Read the constraints again now that the tree exists, so that the port budgets
+# count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TPCC_SDC)
+
+# Repair against the new budgets
+repair_timing_helper
+detailed_placement

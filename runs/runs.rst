@@ -1,0 +1,77 @@
+Runs
+====
+
+Each run that decided something has its own record in this folder. Timing is
+at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with placement
+parasitics and ideal clocks, in mode func unless a record says otherwise.
+Runs 002 to 007 use a trial outline, because the netlist is larger than the
+aspect window allows (run 001). No run has been routed, so no DRC count exists
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - 001 first synthesis
+     - synthesis
+     - -0.003 (estimate)
+     -
+     -
+     -
+     -
+     - 0.758, 0.849 with scan
+   * - 002 trial placement
+     - detailed placement
+     - -8.292
+     - -5,467.4
+     - +0.088
+     - 0.095
+     -
+     - 0.899
+   * - 003 placement repair
+     - placement repair
+     - -0.817
+     - -23.6
+     - +0.088
+     - 0.095
+     -
+     -
+   * - 004 bank regions
+     - placement repair
+     - +0.072
+     - 0.0
+     - +0.090
+     - 0.097
+     -
+     - 0.903
+   * - 005 read registers
+     - placement repair
+     - +0.243
+     - 0.0
+     - +0.105
+     - 0.097
+     -
+     - 0.883
+   * - 006 read buffers
+     - placement repair
+     - -0.439
+     - -8.9
+     - +0.104
+     - 0.097
+     -
+     - 0.890
+   * - 007 first clock tree
+     - clock tree
+     - -7.609 (mode layout)
+     -
+     -
+     -
+     -
+     -
