@@ -244,8 +244,14 @@ module tpcc_ring_node #(
                 collecting <= (answer == WRITE_OK);
             end
 
-            if (ring_in_valid && read_ok && (byte_count >= 4'd4) && (byte_count <= 4'd7)) begin
-                ring_out_data <= read_word[8*(byte_count[1:0]) +: 8];
+            if (ring_in_valid && read_ok) begin
+                case (byte_count)
+                    4'd4: ring_out_data <= read_word[7:0];
+                    4'd5: ring_out_data <= read_word[15:8];
+                    4'd6: ring_out_data <= read_word[23:16];
+                    4'd7: ring_out_data <= read_word[31:24];
+                    default: ;
+                endcase
             end
 
             if (ring_in_valid && collecting && core_ok && (byte_count == 4'd7)) begin
@@ -267,8 +273,14 @@ module tpcc_ring_node #(
         if (ring_in_valid && own && (byte_count == 4'd3)) begin
             read_word <= read_value;
         end
-        if (ring_in_valid && collecting && (byte_count >= 4'd4) && (byte_count <= 4'd7)) begin
-            hold_data[8*(byte_count[1:0]) +: 8] <= ring_in_data;
+        if (ring_in_valid && collecting) begin
+            case (byte_count)
+                4'd4: hold_data[7:0] <= ring_in_data;
+                4'd5: hold_data[15:8] <= ring_in_data;
+                4'd6: hold_data[23:16] <= ring_in_data;
+                4'd7: hold_data[31:24] <= ring_in_data;
+                default: ;
+            endcase
         end
         if (ring_in_valid && collecting && core_ok && (byte_count == 4'd7)) begin
             hold_addr <= reg_addr[5:0];
