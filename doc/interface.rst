@@ -123,10 +123,11 @@ the earliest in bits 3:0.
 Received and cancelled samples
 ------------------------------
 
-``rx_tready`` is high in phase 0 of every slot while the core is out of reset,
-and low in phase 1. Phase 0 is the first cycle after the core reset is released
-(see Resets), so ``rx_tready`` is high in the first cycle after release and then
-in every second cycle. A sample is accepted in a cycle where ``rx_tvalid`` and
+``rx_tready`` is high in phase 0 of every slot after the first, and low in
+phase 1. Phase 0 is the first cycle after the core reset is released (see
+Resets), so ``rx_tready`` rises in the third cycle after release and is then
+high in every second cycle. It is driven straight from a register, so no reset
+net reaches the port. A sample is accepted in a cycle where ``rx_tvalid`` and
 ``rx_tready`` are both high. The sample stream is never stalled for any other
 reason, so a source that holds ``rx_tvalid`` high is served at 37.5 Msample/s.
 
@@ -174,7 +175,8 @@ For example, with ``DELAY`` = 0, ``ENABLE`` set before the first beat and no
 received sample since the core reset, R is 0 and the window accepts exactly
 4,093 beats. ``sym_tready`` is also low in the two cycles after the slot edge
 at which ``ENABLE`` takes effect. While the canceller is disabled
-``sym_tready`` is high, and during the core reset it is low. The DRAM side may
+``sym_tready`` is high, except during the core reset and in the first cycle
+after it, when it is low. The DRAM side may
 hold ``sym_tvalid`` high for any length of time.
 
 Register ring
@@ -475,10 +477,12 @@ Requests that meet
    * - ``CTRL.ENABLE`` rising
      - The read position is loaded from the sample count, as given under
        Transmit symbols. The shaper's span and the loops start empty.
-   * - Sample accepted in the first cycle after the core reset ends
-     - Accepted as sample 0.
-   * - Beat accepted in the first cycle after the core reset ends
-     - Accepted as symbols 0 to 7.
+   * - Sample offered in the first cycle after the core reset ends
+     - Held by the source until ``rx_tready`` rises in the third cycle, then
+       accepted as sample 0.
+   * - Beat offered in the first cycle after the core reset ends
+     - Held by the source for one cycle, then accepted in the second cycle as
+       symbols 0 to 7.
    * - Ring packet in the first cycle after the ring reset ends
      - Forwarded. Answered ``BUSY`` or ``REJECTED`` until the copies have been
        refreshed.

@@ -28,7 +28,7 @@ class TpccSymwin:
 
     def reset(self):
         # Write side
-        self.ready = 1
+        self.ready = 0
         self.capture = (0, 0, 0)
         self.write_row = (0, 0, 0)
         self.write_bank = (0, 0, 0)

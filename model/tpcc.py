@@ -64,6 +64,7 @@ class Tpcc:
         self.clear = 0
 
         self.slot_ph = 0
+        self.rx_ready = 0
         self.hold_valid = 0
         self.hold_data = 0
         self.smp_valid = 0
@@ -132,7 +133,7 @@ class Tpcc:
         win = self.u_win.outputs()
         can = self.u_nco.outputs()
         return {
-            "rx_tready": 1 if self.slot_ph == 0 else 0,
+            "rx_tready": self.rx_ready,
             "sym_tready": win["win_sym_tready"],
             "can_tdata": can["nco_can_tdata"],
             "can_tvalid": can["nco_can_tvalid"],
@@ -225,7 +226,7 @@ class Tpcc:
         slot = self.slot_ph
 
         # Accept in phase 0 and present the sample in the next slot
-        accept = slot == 0 and inputs.get("rx_tvalid", 0)
+        accept = self.rx_ready and inputs.get("rx_tvalid", 0)
         if slot == 0:
             self.hold_valid = 1 if accept else 0
             if accept:
@@ -237,6 +238,7 @@ class Tpcc:
 
         self.p_reset = 0
         self.clear = 0
+        self.rx_ready = slot
         self.slot_ph ^= 1
         self.cycle += 1
 

@@ -1,7 +1,7 @@
 // Tanganyika-PCC top level
 
 module tpcc #(
-    parameter int         NTERMS    = 8,
+    parameter int         NTERMS    = 6,
     parameter logic [7:0] NODE_ADDR = 8'h21
 ) (
     input  logic        clk,
@@ -81,17 +81,42 @@ module tpcc #(
         end
     end
 
+    // Copy the slot phase for each unit
+    // The copies toggle together from reset. Each one drives a single unit,
+    // so that no flop fans out to every datapath register on the die.
+    logic [4:0] unit_ph;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            unit_ph <= 5'b00000;
+        end else begin
+            unit_ph <= ~unit_ph;
+        end
+    end
+
+    // Raise rx_tready in phase 0 of every slot after the first
+    // It comes straight from a register cleared by the reset, so no reset net
+    // reaches the port.
+    logic rx_ready;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            rx_ready <= 1'b0;
+        end else begin
+            rx_ready <= slot_ph;
+        end
+    end
+
+    assign rx_tready = rx_ready;
+
     // Accept a sample in phase 0 and present it in the next slot
-    // rx_tready is decoded from two flops, so that it is already high in the
-    // first cycle after the reset.
     logic        rx_accept;
     logic        hold_valid;
     logic [23:0] hold_data;
     logic        smp_valid;
     logic [23:0] smp_data;
 
-    assign rx_tready = core_rst_n && !slot_ph;
-    assign rx_accept = rx_tvalid && rx_tready;
+    assign rx_accept = rx_tvalid && rx_ready;
 
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -164,7 +189,7 @@ module tpcc #(
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
-        .slot_ph        (slot_ph),
+        .slot_ph        (unit_ph[0]),
         .cfg_enable     (cfg_enable),
         .cfg_delay      (cfg_delay),
         .smp_valid      (smp_valid),
@@ -187,7 +212,7 @@ module tpcc #(
     ) u_shp (
         .clk          (clk),
         .rst_n        (core_rst_n),
-        .slot_ph      (slot_ph),
+        .slot_ph      (unit_ph[1]),
         .cfg_enable   (cfg_enable),
         .cfg_dll_en   (cfg_dll_en),
         .cfg_dll_kp   (cfg_dll_kp),
@@ -215,7 +240,7 @@ module tpcc #(
     ) u_mpk (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .slot_ph       (slot_ph),
+        .slot_ph       (unit_ph[2]),
         .shp_x         (shp_x),
         .shp_x_valid   (shp_x_valid),
         .shp_x_ok      (shp_x_ok),
@@ -236,7 +261,7 @@ module tpcc #(
     ) u_nco (
         .clk            (clk),
         .rst_n          (core_rst_n),
-        .slot_ph        (slot_ph),
+        .slot_ph        (unit_ph[3]),
         .cfg_enable     (cfg_enable),
         .cfg_car_en     (cfg_car_en),
         .cfg_car_freq   (cfg_car_freq),
@@ -264,7 +289,7 @@ module tpcc #(
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .slot_ph          (slot_ph),
+        .slot_ph          (unit_ph[4]),
         .cfg_enable       (cfg_enable),
         .cfg_rls_en       (cfg_rls_en),
         .cfg_p_reset      (cfg_p_reset),

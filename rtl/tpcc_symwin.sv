@@ -95,10 +95,10 @@ module tpcc_symwin (
     logic                   takes_ahead;
     logic [2:0][1:0]        room;
 
-    // Ready is held high through reset and masked at the port, so a beat can
-    // be taken in the first cycle after the core reset ends. The accept does
-    // not need the mask, because every register ignores it during reset.
-    assign win_sym_tready = ready & rst_n;
+    // Drive sym_tready straight from its register
+    // The register is cleared by the reset, so the port is low during reset
+    // and in the first cycle after it, and no reset net reaches the port.
+    assign win_sym_tready = ready;
     assign accept = sym_tvalid & ready;
 
     // Capture accepted beats at the pins
@@ -383,7 +383,7 @@ module tpcc_symwin (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ready <= 1'b1;
+            ready <= 1'b0;
         end else if (!run_next) begin
             ready <= 1'b1;
         end else if (start || loaded) begin

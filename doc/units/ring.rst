@@ -314,8 +314,9 @@ Top level
 The top level ``tpcc`` holds the two reset synchronizers (``tpcc_rstsync``,
 bypassed when ``test_mode`` is 1), the slot phase and the received-sample
 registers. ``slot_ph`` is 0 in the first cycle after the core reset and then
-toggles every cycle. ``rx_tready`` is the AND of the synchronized core reset and
-phase 0, so it is high in the first cycle after the reset. A sample accepted in
+toggles every cycle. ``rx_tready`` is a register that copies ``slot_ph``, so it
+is high in phase 0 of every slot but the first after the reset, and no reset
+net reaches the port. A sample accepted in
 phase 0 of slot ``s`` is held for one cycle and presented on ``smp_valid`` and
 ``smp_data`` for the two cycles of slot ``s + 1``. ``smp_data`` keeps its last
 value when no sample is valid.

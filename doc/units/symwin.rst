@@ -64,10 +64,9 @@ Ports
      - 1, 16, 1, 32
      - Status, see below
 
-Every output comes from a register. The one exception is ``win_sym_tready``,
-which is its register ANDed with ``rst_n``. The register is set during reset, so
-the port is low while the core is in reset and high in the first cycle after
-release.
+Every output comes from a register, ``win_sym_tready`` included. Its register
+is cleared by the reset, so the port is low while the core is in reset and in
+the first cycle after release, and no reset net reaches the port.
 
 Write path
 ^^^^^^^^^^
@@ -330,7 +329,7 @@ valid bit one edge too early shows up as wrong data.
      - 2,907
    * - ``reset_mid``
      - Core reset in mid-traffic with a beat waiting, which is accepted in the
-       first cycle after release, then a new enable
+       second cycle after release, then a new enable
      - 7,000
      - 6,996
    * - ``random_1``, ``random_2``

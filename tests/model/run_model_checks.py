@@ -29,9 +29,12 @@ def check(name, condition, detail=""):
 
 def rtl_localparams():
     path = os.path.join(ROOT, "rtl", "tpcc.sv")
-    values = {"NTERMS": 8}
+    values = {}
     with open(path) as handle:
         for line in handle:
+            default = re.match(r"\s*parameter\s+int\s+NTERMS\s*=\s*(\d+)", line)
+            if default:
+                values["NTERMS"] = int(default.group(1))
             match = re.match(r"\s*localparam\s+int\s+(\w+)\s*=\s*([^;]+);", line)
             if match:
                 expression = match.group(2).replace("/", "//")
