@@ -123,12 +123,13 @@ timing: $(RESULTS)/3_place.odb
 	done
 
 # Picture of the placed layout, copied to doc/images with PUBLISH=1
+PICTURE = tpcc_$(shell echo $(STEPPING) | tr A-Z a-z)_placed.png
 picture: $(RESULTS)/3_place.def
 	@mkdir -p $(IMAGES)
 	QT_QPA_PLATFORM=offscreen TPCC_DEF=$< TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
-	    TPCC_IMAGE=$(IMAGES)/tpcc_$(STEPPING)_placed.png openroad -exit -no_init $(ROOT)/flow/picture.tcl
+	    TPCC_IMAGE=$(IMAGES)/$(PICTURE) openroad -exit -no_init $(ROOT)/flow/picture.tcl
 	@if [ "$(PUBLISH)" = 1 ]; then mkdir -p $(ROOT)/doc/images && \
-	    cp $(IMAGES)/tpcc_$(STEPPING)_placed.png $(ROOT)/doc/images/ && echo "picture: copied to doc/images"; fi
+	    cp $(IMAGES)/$(PICTURE) $(ROOT)/doc/images/ && echo "picture: copied to doc/images"; fi
 
 # Flow checks for CI, through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb

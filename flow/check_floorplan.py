@@ -13,6 +13,7 @@ PIN_SIDES = [("rx_", "west"), ("sym_", "north"), ("can_", "east")]
 EDGE_GAP = 15.0
 CHANNEL_RANGE = (40.0, 60.0)
 PIN_RULE_SHARE = 0.85
+ASPECT_RANGE = (1.45, 1.60)
 UTILIZATION_GROWTH = 0.10
 SRAM_READ_PIN = "dout1"
 CHAINS = 8
@@ -135,6 +136,9 @@ def check_outline(layout, plan, failures):
         failures.append("outline: the layout has no rows")
     if any(abs(a - b) > 0.5 for a, b in zip(core, plan["core"])):
         failures.append(f"outline: core {core} differs from the plan {plan['core']}")
+    aspect = plan["core_width_a0_um"] / (core[3] - core[1])
+    if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
+        failures.append(f"outline: A0 aspect {aspect:.3f} is outside {ASPECT_RANGE}")
     return core
 
 
@@ -228,11 +232,8 @@ def check_pins(layout, plan, failures, reference=None):
         wanted = next((side_name for prefix, side_name in PIN_SIDES if name.startswith(prefix)), "south")
         if side != wanted:
             failures.append(f"pins: {name} lies on the {side} edge, not the {wanted}")
-        if side in ("north", "south"):
-            for stepping, width in (("A0", plan["die"][2] if plan["stepping"] == "A0" else None),
-                                    ("B0", plan["die_width_b0_um"])):
-                if width is not None and pin["x"] > PIN_RULE_SHARE * width:
-                    failures.append(f"pins: {name} lies east of {PIN_RULE_SHARE} of the {stepping} edge")
+        if side in ("north", "south") and pin["x"] > PIN_RULE_SHARE * plan["core_width_b0_um"]:
+            failures.append(f"pins: {name} lies east of {PIN_RULE_SHARE} of the B0 core width")
         if pin["layer"] and LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index("met4"):
             failures.append(f"layers: pin {name} is on {pin['layer']}")
     if reference:

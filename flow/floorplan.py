@@ -508,6 +508,29 @@ def write_tcl(plan, path):
         box_text = " ".join("{" + " ".join(f"{value}" for value in box) + "}" for box in boxes)
         patterns = " ".join(plan["region_members"][unit])
         lines.append(f"add_region $block $dbu {unit} {{{box_text}}} {{{patterns}}}")
+    lines += [
+        "",
+        "# Synthesis moves the test bypass of a reset synchronizer into the top",
+        "# level under a generated name. Keep such gates with their synchronizer,",
+        "# or the placer pulls them across the die and the whole reset tree follows.",
+        "set ring_group [$block findGroup u_ring]",
+        "set joined 0",
+        "foreach inst [$ring_group getInsts] {",
+        "    if {![string match {u_rst*} [$inst getName]]} continue",
+        "    foreach iterm [$inst getITerms] {",
+        "        set net [$iterm getNet]",
+        "        if {![$iterm isOutputSignal] || $net eq \"NULL\"} continue",
+        "        foreach sink [$net getITerms] {",
+        "            set load [$sink getInst]",
+        "            if {[$load getGroup] ne \"NULL\" || [[$load getMaster] isBlock]} continue",
+        "            if {[[$load getMaster] isSequential] || ![string match {_*} [$load getName]]} continue",
+        "            $ring_group addInst $load",
+        "            incr joined",
+        "        }",
+        "    }",
+        "}",
+        "puts \"floorplan: $joined reset bypass gates join region u_ring\"",
+    ]
     lines += ["", "# Pins"]
     for pin in plan["pins"]:
         if pin["side"] in ("north", "south"):

@@ -13,5 +13,11 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 1.5 $::env(TPCC_IMAGE)
+
+# Draw the placement density instead of the cells, which are too small to
+# show at about 800 pixels across the die
+set block [ord::get_db_block]
+set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+save_image -display_option {{Misc/Regions} false} -display_option {{Heat Maps/Placement Density} true} \
+    -resolution [expr {$die_width / 750.0}] $::env(TPCC_IMAGE)
 puts "picture: $::env(TPCC_IMAGE)"

@@ -5,8 +5,9 @@ Each run that decided something has its own record in this folder. Timing is
 at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with placement
 parasitics and ideal clocks, in mode func unless a record says otherwise.
 Runs 002 to 007 use a trial outline, because the netlist is larger than the
-aspect window allows (run 001). No run has been routed, so no DRC count exists
-yet.
+aspect window allows (run 001). From run 008 the outline is derived from the
+cell area at an aspect of 1.5 and passes every floorplan rule. No run has been
+routed, so no DRC count exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +76,35 @@ yet.
      -
      -
      -
+   * - 008 outline rule
+     - placement repair
+     - -0.789
+     - -10.3
+     - +0.053
+     - 0.098
+     -
+     - 0.798
+   * - 009 reset bypass region
+     - placement repair
+     - +0.342
+     - 0.0
+     - +0.076
+     - 0.098
+     -
+     - 0.786
+   * - 010 CI timing
+     - global placement, 494 s from an empty build
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 011 window ready
+     - placement repair
+     - +0.434
+     - 0.0
+     - +0.064
+     - 0.093
+     -
+     - 0.790

@@ -2,6 +2,7 @@
 # Bad-input test of the floorplan check
 
 import importlib.util
+import copy
 import os
 import re
 import sys
@@ -19,6 +20,21 @@ FILLER = "sky130_fd_sc_hd__buf_8"
 FLOP = "sky130_fd_sc_hd__sdfrtp_1"
 DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 CHAIN_LENGTH = 3
+MEASURED_AREA = 0.73e6
+PLANNED_AREA = 0.47e6
+
+# Cell area shares of the units in the first NTERMS = 6 netlist
+UNIT_SHARES = [("u_win", 0.07), ("u_shp", 0.17), ("u_mpk", 0.25), ("u_nco", 0.12), ("u_rls", 0.30),
+               ("u_ring", 0.09)]
+
+
+def fill_name(index, count):
+    share = index / count
+    for unit, unit_share in UNIT_SHARES:
+        if share < unit_share:
+            return f"{unit}.fill_{index}"
+        share -= unit_share
+    return f"{UNIT_SHARES[-1][0]}.fill_{index}"
 
 
 def load(name):
@@ -32,13 +48,13 @@ floorplan = load("floorplan")
 checker = load("check_floorplan")
 
 
-def make_plan(work, cells):
-    # Enough plain cells for about 0.47 mm2, as the planned design has
+def make_plan(work, cells, cell_area):
+    # Fill the core with plain buffers of the given total area
     width, height = cells[FILLER]["size"]
-    count = int(0.47e6 / (width * height))
+    count = int(cell_area / (width * height))
     lines = ["module tpcc;"]
     lines += [f"  {SRAM} \\u_win.g_bank[{bank}].u_sram.u_macro  ( );" for bank in range(8)]
-    lines += [f"  {FILLER} \\u_shp.fill_{index}  ( );" for index in range(count)]
+    lines += [f"  {FILLER} \\{fill_name(index, count)}  ( );" for index in range(count)]
     lines.append("endmodule")
     netlist = work / "tpcc.v"
     netlist.write_text("\n".join(lines) + "\n")
@@ -80,7 +96,7 @@ def write_def(path, plan, count, chains, macro_orient=None, macro_shift=0.0, pin
     for index in range(count if fill_count is None else fill_count):
         x = slot_x + (index % 100) * 2.76
         y = slot_y + (index // 100) * 2.72
-        components.append(f"- u_shp.fill_{index} {FILLER} + PLACED ( {d(x)} {d(y)} ) N ;")
+        components.append(f"- {fill_name(index, count)} {FILLER} + PLACED ( {d(x)} {d(y)} ) N ;")
     for chain in chains:
         for name, clock in chain:
             components.append(f"- {name} {FLOP} + PLACED ( {d(slot_x)} {d(slot_y)} ) N ;")
@@ -131,13 +147,31 @@ def main():
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
         work = Path(folder)
-        plan, count = make_plan(work, cells)
+        plan, count = make_plan(work, cells, MEASURED_AREA)
         print(f"test_check_floorplan: plan {plan['core_width_a0_um']} x {plan['core_height_um']} um, "
-              f"utilization {plan['utilization']:.3f}")
+              f"aspect {plan['aspect_a0']}, utilization {plan['utilization']:.3f}")
+
+        # Check the outline rule of the generator itself
+        generator_cases = [
+            ("outline of the measured netlist", plan, None),
+            ("outline too narrow for the macro array", make_plan(work, cells, PLANNED_AREA)[0],
+             "under the macro array width"),
+        ]
+        for name, case_plan, expected in generator_cases:
+            if expected is None:
+                ok = not case_plan["failures"]
+            else:
+                ok = any(expected in failure for failure in case_plan["failures"])
+            if ok:
+                passed += 1
+                print(f"test_check_floorplan: PASS {name}")
+            else:
+                failed += 1
+                print(f"test_check_floorplan: FAIL {name}: {case_plan['failures'][:3]}")
 
         south = next(index for index, pin in enumerate(plan["pins"]) if pin["name"] == "clk")
         far_south = [dict(pin) for pin in plan["pins"]]
-        far_south[south]["x"] = 0.9 * plan["die_width_b0_um"]
+        far_south[south]["x"] = 0.86 * plan["core_width_b0_um"]
         rx = next(index for index, pin in enumerate(plan["pins"]) if pin["name"] == "rx_tvalid")
         rx_north = [dict(pin) for pin in plan["pins"]]
         rx_north[rx]["x"] = 100.0
@@ -148,13 +182,17 @@ def main():
         unbalanced[3] = unbalanced[3] + [("u_scan.extra_0", "clk"), ("u_scan.extra_1", "clk")]
         sync_end = chain_flops()
         sync_net = {"n_sync_d": [(sync_end[0][0][0], "Q"), (sync_end[1][-1][0], "D")]}
+        tall = copy.deepcopy(plan)
+        tall["core"][3] += 200.0
+        tall["die"][3] += 200.0
 
         cases = [
             ("good layout", {}, {}, None),
             ("rotated macro", {"macro_orient": {4: "E"}}, {}, "rotated"),
             ("read port away from its channel", {"macro_orient": {0: "N"}}, {}, "away from the return-bus"),
             ("macro in the edge gap", {"macro_shift": 12.0}, {}, "from the west core edge"),
-            ("south pin past 85%", {"pins": far_south}, {}, "east of 0.85 of the B0 edge"),
+            ("south pin past 85%", {"pins": far_south}, {}, "east of 0.85 of the B0 core width"),
+            ("core taller than the aspect window", {"plan": tall}, {}, "aspect"),
             ("received-sample pin on the north", {"pins": rx_north}, {}, "lies on the north edge"),
             ("utilization below the plan", {"fill_count": count // 2}, {}, "utilization:"),
             ("signals on met5", {}, {"MAX_ROUTING_LAYER": "met5"}, "layers:"),
@@ -166,9 +204,10 @@ def main():
         ]
         for name, layout_change, setting_change, expected in cases:
             chains = layout_change.pop("chains", chain_flops())
+            case_plan = layout_change.pop("plan", plan)
             def_path = work / "case.def"
-            write_def(def_path, plan, count, chains, **layout_change)
-            failures = checker.check(def_path, plan, {**settings, **setting_change}, cells)
+            write_def(def_path, case_plan, count, chains, **layout_change)
+            failures = checker.check(def_path, case_plan, {**settings, **setting_change}, cells)
             if expected is None:
                 ok = not failures
             else:
