@@ -187,6 +187,9 @@ def build(name):
     return stream, settings, rx, sym
 
 
+SETTLE_CYCLES = 4000
+
+
 def generate(name, folder):
     started = time.time()
     stream, settings, rx, sym = build(name)
@@ -225,6 +228,7 @@ def generate(name, folder):
         f"nterms {top.nterms}",
         f"muted {muted}",
         f"depth_centi_db {int(round(depth * 100))}",
+        *final_registers(top),
     ])
     ring = [f"W {address:02x} {data:08x} {read:08x}" for address, data, read in writes]
     write_lines(os.path.join(folder, "ring.txt"), ring)
@@ -236,6 +240,27 @@ def generate(name, folder):
           f"{beats_accepted} accepted, {muted} muted, depth {depth:.1f} dB, "
           f"{time.time() - started:.0f} s", flush=True)
     return cycles
+
+
+def final_registers(top):
+    """Status registers once the block has gone idle after the case."""
+    # Let a running RLS update finish and the pipelines empty
+    tpcc.run(top, [], [], SETTLE_CYCLES)
+    status = top.status()
+    values = [
+        (0x21, status["sts_fill"] & 0xFFFF),
+        (0x22, status["sts_samples"] & 0xFFFFFFFF),
+        (0x23, status["sts_car_integ"] & 0xFFFFFFFF),
+        (0x24, status["sts_dll_pos"] & 0xFFFFFFFF),
+        (0x25, status["sts_rls_count"] & 0xFFFFFFFF),
+    ]
+    for term in range(top.nterms):
+        for part in range(2):
+            field = (status["sts_weights"] >> (36 * term + 18 * part)) & 0x3FFFF
+            if field >> 17:
+                field |= 0xFFFC0000
+            values.append((0x30 + 2 * term + part, field))
+    return [f"reg_{address:02x} {value}" for address, value in values]
 
 
 def write_lines(path, lines):
