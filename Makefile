@@ -55,7 +55,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place timing picture ci ci-flow ci-early ci-fpcheck ci-signoff early fpcheck \
+.PHONY: all synth views floorplan global_place place timing picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -148,7 +148,14 @@ ci-early: $(RESULTS)/3_3_place_gp.def
 
 # Sign-off checks of the sources
 ci-signoff:
-	cd $(ROOT) && signoff run signoff/tpcc.toml --only lock,design,bench
+	cd $(ROOT) && signoff run signoff/tpcc.toml --only lock,design,bench,mutants
+
+# Unit tests of each block against its model, and the model's own checks
+UNIT_TESTS := tests/unit/symwin/test_symwin.py tests/unit/shaper/run.py tests/unit/mpk/run_mpk.py \
+    tests/unit/nco/run_nco.py tests/unit/rls/run_rls.py tests/unit/ring/run.py tests/model/run_model_checks.py
+
+unit-tests:
+	@set -e; for test in $(UNIT_TESTS); do echo "unit-tests: $$test"; $(PYTHON) $(ROOT)/$$test; done
 
 # Floorplan and scan targets of the globally placed design
 ci-fpcheck: $(RESULTS)/3_3_place_gp.def
@@ -156,7 +163,7 @@ ci-fpcheck: $(RESULTS)/3_3_place_gp.def
 	    --config $(ROOT)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)
 
 # Everything that CI runs
-ci: test-checks ci-signoff ci-flow ci-fpcheck equiv ci-early
+ci: unit-tests test-checks ci-signoff ci-flow ci-fpcheck equiv ci-early
 
 # Constraints and taps of the placed design, by sign-off
 early: $(RESULTS)/3_place.def

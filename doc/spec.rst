@@ -149,6 +149,39 @@ saturated to 16 bits, a complex product without conjugate. With the linear
 term at unit weight (``w`` = 32768) and the reference ``x`` as that term, ``y``
 is ``x`` with two fraction bits.
 
+Sizes
+-----
+
+``NTERMS`` sets the number of kernel terms (6, 8 or 10). It was set to 6 after
+the first synthesis, because that comes nearest the 38,000 cells that were
+estimated for the block. Throughput does not depend on it.
+
+.. list-table:: Synthesized sizes at ss_100C_1v60
+   :header-rows: 1
+
+   * - Figure
+     - ``NTERMS`` = 8, first synthesis (run 001)
+     - ``NTERMS`` = 6 (run 011)
+   * - Standard cells
+     - 71,993
+     - 63,035
+   * - Flops
+     - 14,454
+     - 12,404
+   * - Cell area without scan
+     - 0.758 mm2
+     - 0.657 mm2
+   * - Cell area with scan flops
+     - 0.849 mm2
+     - 0.734 mm2
+   * - Macro area
+     - 2.276 mm2
+     - 2.276 mm2
+
+The block is about 1.7 times the estimate. The RLS engine and the kernel hold
+60% of the cell area, because P, the working registers of the engine and the
+kernel's two-stage multipliers are all flops.
+
 Clocks, resets and modes
 ------------------------
 
@@ -238,35 +271,62 @@ that the horizontal met5 straps must cross. They form three columns and three
 rows from the north-west corner, with the south-east slot left empty. A gap of
 15 um separates each macro from the core edge and the channels between macros
 are ``c`` = 50 um wide (40 to 60 um allowed). The same macro placement serves
-both steppings, so the core width follows from B0:
+both steppings, so B0's core must hold the array:
 
 .. math::
 
-   W_{B0} = 15 + 3 \times 683.1 + 2c + 15 = 2179.3\ \text{um}
+   W_{B0} \ge 15 + 3 \times 683.1 + 2c + 15 = 2179.3\ \text{um}
 
-The B0 strip is a tenth of A0's free area over the core height,
-``s = 0.1 F / H``. With the planned 0.47 mm2 of cells, ``F`` = 1.093 mm2 and the
-core is 3.369 mm2, so
+The outline follows from the cell area ``C`` with scan flops. The free area is
+``F = C / 0.43`` and the core area ``A = F`` plus the eight macros. The A0
+core is a rectangle of aspect 1.5, ``W = sqrt(1.5 A)`` and ``H = A / W``,
+snapped to the site and row grid. The B0 strip is a tenth of A0's free area
+over the core height, ``s = 0.1 F / H``, and ``W_B0 = W - s``. The floorplan
+script fails when the aspect leaves 1.45 to 1.6 or when ``W_B0`` is below the
+array width, so that B0's east gap would drop below 15 um.
 
-.. math::
+The plan took the A0 width as the array plus the strip, with the height from
+the area. That holds only up to about 0.53 mm2 of cells with scan. The
+netlist at ``NTERMS`` = 6 has 0.734 mm2, for which that rule gives an aspect of
+1.29, so the array width is a lower bound here and the aspect sets the width.
+The extra width lies east of the third column and the extra height below the
+south row, where it serves the datapath regions.
 
-   H = \frac{3.369 - 0.109}{2179.3}\ \text{mm} = 1495.8\ \text{um}, \quad
-   s = 73.1\ \text{um}, \quad W_{A0} = 2252.4\ \text{um}
+.. list-table:: Outline from the netlist of run 011
+   :header-rows: 1
 
-an aspect of 1.51. These figures are recomputed by the floorplan script from
-the synthesized netlist with scan flops, and the outline is fixed at RTL
-freeze. The script fails when the aspect leaves 1.45 to 1.6 or B0's east gap
-drops below 15 um. The three macro rows with two channels and the north gap
-take 1,364.6 um, which leaves a south band of about 131 um under the western
-columns.
+   * - Figure
+     - A0
+     - B0
+   * - Core
+     - 2,444.44 x 1,632.00 um (3.989 mm2)
+     - 2,340.02 x 1,632.00 um (3.819 mm2)
+   * - Die
+     - 2,464.68 x 1,653.76 um (4.076 mm2)
+     - 2,360.26 x 1,653.76 um (3.903 mm2)
+   * - Free area
+     - 1.713 mm2
+     - 1.543 mm2
+   * - Starting utilization
+     - 42.9%
+     - 47.6%
+   * - East gap beside the third column
+     - 280.1 um
+     - 175.7 um
+
+The strip is 104.42 um and the aspect 1.498. The channels are 50.14 and
+49.68 um between columns and 52.66 um between rows, because each macro's top
+edge sits 0.8 um above a multiple of 6.9 um. The south band under the macros
+is 256.5 um tall. These figures are fixed at RTL freeze.
 
 .. list-table:: Regions, sized at the B0 outline
    :header-rows: 1
 
    * - Region
      - Contents
-   * - South-east slot and east strip
-     - ``u_shp``, ``u_mpk``, ``u_nco``
+   * - South-east slot, east gap and east strip
+     - ``u_shp``, ``u_nco`` and ``u_mpk`` from west to east, ``u_mpk`` also
+       in the east gap beside the third column
    * - South band under the two western columns
      - ``u_rls`` with the P bank
    * - Next to the south pins
@@ -292,7 +352,7 @@ mouths.
    * - clocks, resets, ring, test
      - south, under the south-east slot
 
-North and south pins lie west of 0.85 of B0's width (about 1,852 um, 82% of
+North and south pins lie west of 0.85 of B0's core width (1,989.0 um, 81% of
 A0's), because they keep their exact places in B0.
 
 The power grid has met1 rails, vertical met4 stripes and horizontal met5
