@@ -6,11 +6,11 @@ module tpcc_tb;
 
   // Figures from the specification
   localparam int LATENCY = 41;
+  localparam int WINDOW_SYMBOLS = 32768;
+  localparam int FILL_LIMIT = 32744;
 
   // Take the sweep length at eight terms, the longest at any NTERMS.
   localparam int REFRESH_CYCLES = 322;
-  localparam int WINDOW_SYMBOLS = 32768;
-  localparam int FILL_LIMIT = 32744;
 
   // Allow for the reset synchronizer, one polling packet and the rest of the answering packet
   localparam int REFRESH_LIMIT = REFRESH_CYCLES + 18;
@@ -1419,28 +1419,37 @@ module tpcc_tb;
     ring_send(NODE_ADDR, REG_DELAY, 8'h01, 8'h00, values[0], 1, 1'b0, first);
     ring_send(NODE_ADDR, REG_ID, 8'h01, 8'h00, rand32(), 1, 1'b0, second);
     ring_wait(first, status, value);
+    if (status != WRITE_OK)
+      fail($sformatf("slow core: write answered %s", status_name(status)));
     ring_wait(second, status, value);
     if (status != REJECTED)
       fail($sformatf("slow core: write to ID after a write answered %s, expected REJECTED",
                      status_name(status)));
     else
       pass();
+    wait_ring(100);
     values[1] = ~values[0] & 32'hFFFF;
     ring_send(NODE_ADDR, REG_DELAY, 8'h01, 8'h00, values[1], 1, 1'b0, first);
     ring_send(NODE_ADDR, REG_DELAY, 8'h00, 8'h00, rand32(), 1, 1'b0, second);
     ring_wait(first, status, value);
+    if (status != WRITE_OK)
+      fail($sformatf("slow core: write answered %s", status_name(status)));
     ring_wait(second, status, value);
     if (status != READ_OK || value !== values[1])
       fail($sformatf("slow core: read right after a write answered %s %h, expected %h",
                      status_name(status), value, values[1]));
     else
       pass();
-    wait_ring(12);
+    wait_ring(100);
     shadow[REG_DELAY] = values[1];
     note("ring: write racing the refresh at the slow core clock");
     for (int round = 0; round < 20; round++) begin
       address = (round % 2 == 0) ? REG_CAR_FREQ : REG_CONST0 + 8'(round % 16);
       value = rand32();
+
+      // Let the holding register empty first: at a 400 ns core clock the
+      // write before needs about 2 us to be applied and acknowledged.
+      wait_ring(60);
       config_write(address, value, "slow core write");
       for (int count = 0; count < 4; count++)
         expect_read(address, shadow[address], "slow core, refresh never undoes a write");
