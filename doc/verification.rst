@@ -221,27 +221,53 @@ thread, 10.7 s together.
      - 2.3
    * - ``window``
      - directed, ``window``, ``prefetch``, ``delay_max``
-     - fail
+     - pass
      - 0.5
    * - ``rls``
      - ``rls_min``
      - pass
      - 0.7
 
-The ``window`` run fails in its vector case ``window``, from cancelled
-sample 382 on, although the directed part before it passes and the same case
-passes when it is run first. Every case fails in the same way when it follows
-a case that wrapped the window (``window``, ``delay_max`` or ``drift_hi``),
-and passes after one that did not. For example, ``+test=vectors
-+cases=delay_max,qpsk`` gives ``fde1ba`` for sample 382 of ``qpsk`` (cycle
-806) where the model gives ``0d30eb``. The first wrong sample is always the
-first one after the first RLS weight load, about 2 ``DELAY`` + 182 samples
-into the case, so the engine took a different basis vector. The only state
-that differs between the two runs is what the SRAMs and unreset registers hold
-from before the core reset, which the interface document says is no longer
-valid. The words of the symbols before symbol 0, which are not written since
-the reset, therefore reach the reference of the first ``ok`` samples. A model
-and an SRAM that both start at zero hide it.
+A case that followed one whose last beat was refused used to fail from its
+first RLS weight load on. The bench's symbol source held that beat across the
+core reset between the cases, as a stream source may, and the block took it as
+beat 0 of the next case, as the interface document says. Every beat of the
+case then landed one word late. The source now drops a waiting beat while the
+core is in reset, and every run passes.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+the bench catches enough of both (26 and 14 needed). Six survive and still
+need a better test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Mutant
+     - Why no run sees it
+   * - ``tpcc_mpk``, ``product_b``
+     - bit 14 of ``power_delay`` inverted
+     - no case drives the reference near full scale, where that bit of the
+       delayed power is set
+   * - ``tpcc_rls_div``, ``left``
+     - bit 4 of the quotient counter inverted in its zero test
+     - the counter's upper bit may never take part in the zero test
+   * - ``tpcc_symwin``, ``start``
+     - ``slot_ph & cfg_enable`` inverted, and ``cfg_enable`` inverted there
+       (two mutants)
+     - every case enables the canceller before the first sample, so the
+       cycle of the window's start does not show at the ports
+   * - ``tpcc_symwin``, bank 7
+     - ``wr_en`` inverted
+     - the write address and data are held between writes, so the word is
+       written one cycle late and then rewritten with itself; only a read of
+       that word issued in the cycle after its write would see it
+   * - ``tpcc_nco``, ``prop``
+     - the slot phase inverted in the phase detector's strobe
+     - the loop's response moves by one cycle only
 
 What is not covered
 -------------------
@@ -261,5 +287,4 @@ What is not covered
 - Packets with other command values, short packets and packets with gaps are
   not specified and not sent. A packet cut by a ring reset is not completed by
   the ring master.
-- Gate-level runs and the sign-off coverage and mutant figures were not
-  measured here.
+- Gate-level runs and the sign-off coverage figure were not measured here.

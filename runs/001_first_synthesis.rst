@@ -64,7 +64,7 @@ generator fails on the aspect and the outline cannot be frozen. The cell count
 (71,993) is also close to the locked ceiling of 76,000.
 
 The synthesis log also reports an open input, ``rls_w_lin`` of ``u_shp``
-(``tpcc.sv``, line 187), which the RTL owners have to connect or remove.
+(``tpcc.sv``, line 187), which the RTL then connected to the linear weight.
 
 Outcome
 -------

@@ -55,4 +55,4 @@ Fixes
   placement and takes its result as the placed design.
 
 The ``cfg_car_ki`` and ``slot_ph`` paths are logic depth and fan-out in the RTL
-and were handed to the owners of ``u_nco`` and the top level.
+and were left for the RTL of ``u_nco`` and the top level.

@@ -104,5 +104,7 @@ Fix
 ---
 
 The generated floorplan script adds every unnamed gate that a reset
-synchronizer drives to the ring node's region (run 009). The two RTL paths are
-for their owners.
+synchronizer drives to the ring node's region (run 009). In the RTL,
+``sym_tready`` and ``rx_tready`` now come from registers, which removes the
+reset path (run 011). The fan-out of the slot phase inside ``u_shp`` remains,
+with +0.525 ns of slack in run 011.

@@ -108,3 +108,11 @@ routed, so no DRC count exists yet.
      - 0.093
      -
      - 0.790
+   * - 012 bench and mutants
+     - RTL sign-off checks: bench 16 of 16, mutants 2 of 2
+     -
+     -
+     -
+     -
+     -
+     -
