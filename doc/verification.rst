@@ -250,8 +250,8 @@ need a better test:
      - Why no run sees it
    * - ``tpcc_mpk``, ``product_b``
      - bit 14 of ``power_delay`` inverted
-     - no case drives the reference near full scale, where that bit of the
-       delayed power is set
+     - not yet understood; the ``16apsk`` case drives the reference at about
+       1,400 rms, four times the others, and still does not show it
    * - ``tpcc_rls_div``, ``left``
      - bit 4 of the quotient counter inverted in its zero test
      - the counter's upper bit may never take part in the zero test

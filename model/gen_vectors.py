@@ -82,7 +82,8 @@ CASES = {
     "16apsk": {
         "samples": 9_900,
         "link": {"seed": 14, "phase": -0.2, "lag_offset": -0.1, "distant_db": 0.0},
-        "settings": {"rls_interval": 200, "rls_lambda": 8, "rls_pinit": 7},
+        # A reference near full scale sets the top bits of the basis powers
+        "settings": {"rls_interval": 200, "rls_lambda": 8, "rls_pinit": 7, "reference_rms": 1400},
         "rx": full_rate,
         "sym": lambda count: steady(count, 32),
     },

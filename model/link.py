@@ -249,6 +249,7 @@ SETTINGS = {
     "rls_lambda": 11,
     "rls_pinit": 4,
     "car_freq_error": 5e-6,
+    "reference_rms": None,
 }
 
 
@@ -258,10 +259,10 @@ def shaper_gain():
     return np.sqrt(np.sum(taps ** 2) / 2) / 2 ** shaper.TAP_SHIFT
 
 
-def const_words(points):
+def const_words(points, reference_rms=None):
     # Scale the points so the reference x lands near REFERENCE_RMS, where the
     # basis terms have about equal power and none saturates
-    radius = REFERENCE_RMS / shaper_gain() * np.max(np.abs(points))
+    radius = (reference_rms or REFERENCE_RMS) / shaper_gain() * np.max(np.abs(points))
     return [(i & 0xFFF) | ((q & 0xFFF) << 16) for i, q in const_table(points, radius)]
 
 
@@ -272,7 +273,7 @@ def carrier_word(frequency):
 def ring_writes(link, settings, min_interval):
     """Register writes in ring order: (address, data, expected read-back)."""
     writes = []
-    for point, word in enumerate(const_words(link.points)):
+    for point, word in enumerate(const_words(link.points, settings.get("reference_rms"))):
         writes.append((0x10 + point, word, word))
     writes.append((0x03, settings["delay"], settings["delay"]))
     frequency = carrier_word(link.config.frequency + settings["car_freq_error"])
