@@ -165,12 +165,18 @@ All runs together must reach 90% of the RTL's lines and branches, and catch
 sign-off measures them. Every finding of the design review that the bench can
 reach has a run, as listed in ``tb/README.rst``.
 
+The simulator's own line coverage, merged over the twelve runs, reaches 97.3%
+of the RTL lines (2,510 of 2,580). Most of what is left is in the test-mode
+paths of the reset synchronizer and the clock gate, and in the delay-locked
+loop and the RLS engine. This figure is the simulator's count, not the
+sign-off figure.
+
 Results
 -------
 
 The runs below were made on the RTL at ``NTERMS`` = 6, the default of
 ``tpcc``, with Verilator 5.046. The wall times are for one run each on one
-thread, 10.7 s together.
+thread.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +188,11 @@ thread, 10.7 s together.
    * - ``workload``
      - ``workload``
      - pass, 37.501 Msample/s
-     - 1.1
+     - 1.0
    * - ``qpsk``
      - ``qpsk``
      - pass
-     - 0.5
+     - 0.6
    * - ``8psk``
      - ``8psk``
      - pass
@@ -194,7 +200,7 @@ thread, 10.7 s together.
    * - ``16apsk``
      - ``16apsk``
      - pass
-     - 0.4
+     - 0.3
    * - ``gaps``
      - ``gaps``
      - pass
@@ -202,7 +208,7 @@ thread, 10.7 s together.
    * - ``bursty``
      - ``bursty``
      - pass
-     - 0.7
+     - 0.8
    * - ``carrier``
      - ``carrier``
      - pass
@@ -210,23 +216,27 @@ thread, 10.7 s together.
    * - ``drift``
      - ``drift``, ``drift_lo``, ``drift_hi``
      - pass
-     - 2.0
+     - 1.8
    * - ``ring``
      - directed
      - pass
-     - 0.2
+     - 0.4
    * - ``reset``
      - directed
      - pass
-     - 2.3
+     - 2.4
    * - ``window``
      - directed, ``window``, ``prefetch``, ``delay_max``
      - pass
-     - 0.5
+     - 1.7
    * - ``rls``
      - ``rls_min``
      - pass
-     - 0.7
+     - 0.6
+   * - All
+     -
+     - 12 of 12
+     - 12.0
 
 A case that followed one whose last beat was refused used to fail from its
 first RLS weight load on. The bench's symbol source held that beat across the
@@ -239,8 +249,11 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-the bench catches enough of both (26 and 14 needed). Six survive and still
-need a better test:
+the bench catches enough of both (26 and 14 needed). The two that changed the
+cycle of the window's start at enable are caught by the ``window`` run, which
+enables the canceller in mid-stream and checks that ``sym_tready`` falls for
+exactly two cycles from phase 0 of a slot. Four survive and still need a
+better test:
 
 .. list-table::
    :header-rows: 1
@@ -255,11 +268,6 @@ need a better test:
    * - ``tpcc_rls_div``, ``left``
      - bit 4 of the quotient counter inverted in its zero test
      - the counter's upper bit may never take part in the zero test
-   * - ``tpcc_symwin``, ``start``
-     - ``slot_ph & cfg_enable`` inverted, and ``cfg_enable`` inverted there
-       (two mutants)
-     - every case enables the canceller before the first sample, so the
-       cycle of the window's start does not show at the ports
    * - ``tpcc_symwin``, bank 7
      - ``wr_en`` inverted
      - the write address and data are held between writes, so the word is

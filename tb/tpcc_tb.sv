@@ -1661,6 +1661,10 @@ module tpcc_tb;
     longint full;
     longint start_beats;
     int status;
+    int id;
+    int low_cycles;
+    int low_runs;
+    bit previous_low;
     logic [31:0] value;
     string names[$];
 
@@ -1674,6 +1678,39 @@ module tpcc_tb;
     wait_clk(4);
     sym_always_ready = 1'b0;
     note($sformatf("window: %0d beats taken while disabled", beats_since_reset));
+
+    note("window: ENABLE in mid-stream stops sym_tready for one slot");
+    restart("window");
+    config_write(REG_DELAY, 32'h0, "window setup");
+    passthrough = 1'b1;
+    rx_mode = SOURCE_STREAM;
+    wait_clk(200);
+    sym_mode = SOURCE_STREAM;
+    wait_clk(20);
+    ring_send(NODE_ADDR, REG_CTRL, 8'h01, 8'h00, CTRL_ENABLE, 1, 1'b0, id);
+    low_cycles = 0;
+    low_runs = 0;
+    for (int cycle = 0; cycle < 80; cycle++) begin
+      @(negedge clk);
+      if (sym_tvalid && sym_tready !== 1'b1) begin
+        if (low_cycles == 0 || !previous_low)
+          low_runs++;
+        if (low_cycles == 0 && rx_tready !== 1'b1)
+          fail("sym_tready fell at enable in phase 1 of a slot");
+        low_cycles++;
+        previous_low = 1'b1;
+      end else begin
+        previous_low = 1'b0;
+      end
+    end
+    ring_wait(id, status, value);
+    if (status != WRITE_OK || low_runs != 1 || low_cycles != 2)
+      fail($sformatf("enable in mid-stream: sym_tready low in %0d cycles in %0d runs, expected 2 in 1",
+                     low_cycles, low_runs));
+    else
+      pass();
+    stop_sources();
+    drain_outputs();
 
     note("window: hold sym_tvalid high with no received samples");
     restart("window");

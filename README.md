@@ -26,7 +26,7 @@ been made.
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 37.5 Msample/s | 37.501 Msample/s | bench `test=workload` | met |
 | Testbench on the RTL | 12 runs at most, under 40 s, all pass | 12 runs, 10.4 s, all pass | sign-off `bench` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | passed, 6 survivors listed in the verification document | sign-off `mutants` | met, survivors open |
+| Mutants | 26 of 30 and 14 of 20 caught | passed, 4 survivors listed in the verification document | sign-off `mutants` | met, survivors open |
 | Standard cells | about 38,000, at most 76,000 | 71,993 at `NTERMS` = 8, 63,035 at 6 | runs 001, 011 | 1.7 times the estimate |
 | Starting utilization | 43% (B0 about 48%) | 42.9% (B0 47.6%) | run 008 | met |
 | Outline aspect | 1.45 to 1.6 | 1.498 | run 008 | met |
