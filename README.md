@@ -16,16 +16,16 @@ in the south-east slot and east strip, the RLS engine in the south band.
 
 ## Status
 
-Figures come from commit `2bc155f` and the run named in each row: the RTL,
+Figures come from commit `89fba22` and the run named in each row: the RTL,
 flow and bench of that commit are the ones the runs used (the RTL and flow are
-unchanged since run 011). Runs are recorded in `runs/`. Nothing is signed off
+unchanged since run 011, and the bench and mutants were run on that commit). Runs are recorded in `runs/`. Nothing is signed off
 yet: the design is placed but not routed, so the whole sign-off run has not
 been made.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 37.5 Msample/s | 37.501 Msample/s | bench `test=workload` | met |
-| Testbench on the RTL | 12 runs at most, under 40 s, all pass | 12 runs, 10.4 s, all pass | sign-off `bench` | met |
+| Testbench on the RTL | 12 runs at most, under 40 s, all pass | 12 runs, 8.3 s, all pass | sign-off `bench` | met |
 | Mutants | 26 of 30 and 14 of 20 caught | passed, 4 survivors listed in the verification document | sign-off `mutants` | met, survivors open |
 | Standard cells | about 38,000, at most 76,000 | 71,993 at `NTERMS` = 8, 63,035 at 6 | runs 001, 011 | 1.7 times the estimate |
 | Starting utilization | 43% (B0 about 48%) | 42.9% (B0 47.6%) | run 008 | met |
