@@ -353,7 +353,7 @@ latency against the value it is given.
      - ``u_rls``
 
 ``RLS_MIN_INTERVAL`` is the engine's length in slots plus ``W2R_SLOTS`` plus
-one, 99 samples at ``NTERMS`` = 8 (74 at 6 and 129 at 10). The top level
+one, 102 samples at ``NTERMS`` = 8 (77 at 6 and 132 at 10). The top level
 computes the engine's length from the microcode count of ``tpcc_rls`` and
 passes the result to ``u_ring``.
 
