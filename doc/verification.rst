@@ -140,7 +140,9 @@ Directed runs
 
 ``window``
   With the canceller disabled, a source that holds ``sym_tvalid`` high must
-  see ``sym_tready`` high in every cycle. With the canceller enabled at a
+  see ``sym_tready`` high in every cycle. When ``ENABLE`` is then written while
+  samples and beats flow, ``sym_tready`` must be low for exactly two cycles,
+  starting in phase 0 of a slot. With the canceller enabled at a
   ``DELAY`` of 0 and no samples, the same source must stop at a fill of
   exactly 32,744 symbols (4,093 beats), ``FILL`` must read 32,744 and
   ``STATUS`` show the window in range. Once samples flow, the window must never
@@ -176,7 +178,7 @@ Results
 
 The runs below were made on the RTL at ``NTERMS`` = 6, the default of
 ``tpcc``, with Verilator 5.046. The wall times are for one run each on one
-thread.
+thread on a quiet machine. Under load they took up to 12 s together.
 
 .. list-table::
    :header-rows: 1
@@ -188,55 +190,55 @@ thread.
    * - ``workload``
      - ``workload``
      - pass, 37.501 Msample/s
-     - 1.0
+     - 0.6
    * - ``qpsk``
      - ``qpsk``
      - pass
-     - 0.6
+     - 0.3
    * - ``8psk``
      - ``8psk``
      - pass
-     - 0.5
+     - 0.3
    * - ``16apsk``
      - ``16apsk``
      - pass
-     - 0.3
+     - 0.2
    * - ``gaps``
      - ``gaps``
      - pass
-     - 0.6
+     - 0.4
    * - ``bursty``
      - ``bursty``
      - pass
-     - 0.8
+     - 0.4
    * - ``carrier``
      - ``carrier``
      - pass
-     - 0.7
+     - 0.4
    * - ``drift``
      - ``drift``, ``drift_lo``, ``drift_hi``
      - pass
-     - 1.8
+     - 1.2
    * - ``ring``
      - directed
      - pass
-     - 0.4
+     - 0.2
    * - ``reset``
      - directed
      - pass
-     - 2.4
+     - 1.5
    * - ``window``
      - directed, ``window``, ``prefetch``, ``delay_max``
      - pass
-     - 1.7
+     - 0.9
    * - ``rls``
      - ``rls_min``
      - pass
-     - 0.6
+     - 0.4
    * - All
      -
      - 12 of 12
-     - 12.0
+     - 7.1
 
 A case that followed one whose last beat was refused used to fail from its
 first RLS weight load on. The bench's symbol source held that beat across the

@@ -1690,6 +1690,7 @@ module tpcc_tb;
     ring_send(NODE_ADDR, REG_CTRL, 8'h01, 8'h00, CTRL_ENABLE, 1, 1'b0, id);
     low_cycles = 0;
     low_runs = 0;
+    previous_low = 1'b0;
     for (int cycle = 0; cycle < 80; cycle++) begin
       @(negedge clk);
       if (sym_tvalid && sym_tready !== 1'b1) begin
