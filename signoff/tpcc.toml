@@ -25,6 +25,37 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 name = ["u_win.g_bank*.u_sram.u_macro/addr0*", "u_win.g_bank*.u_sram.u_macro/addr1*", "u_win.g_bank*.u_sram.u_macro/wmask0*"]
 reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets; the SDC holds them to 1.5 ns"
 
+# Crossings between clk and ring_clk (interface document, Register copies)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.refresh_ack", "u_ring.u_node.write_req", "u_ring.u_regs.refresh_req", "u_ring.u_regs.write_ack"]
+reason = "toggle request and acknowledge of register writes and copy refreshes, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.hold_addr", "u_ring.u_node.hold_data", "u_ring.u_regs.refresh_addr", "u_ring.u_regs.refresh_data", "u_ring.u_regs.refresh_seq"]
+reason = "held words, stable from their request toggle until its acknowledge, loaded only on the synchronized toggle"
+
+# Resets in functional mode (interface document, Resets)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.sync", "u_rst_ring.sync"]
+modes = ["func"]
+reason = "each domain's reset reaches the other domain only through a synchronizer there, on assertion and release"
+
+# Resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset directly and holds it released while it shifts"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
