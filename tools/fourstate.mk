@@ -1,7 +1,5 @@
 # Four-state simulation after reset
 
-SIM_EXE ?= poppy
-
 FOURSTATE_DIR := $(BUILD)/fourstate
 FOURSTATE_TB := $(ROOT)/tests/fourstate/tpcc_fourstate_tb.sv
 FOURSTATE_SRAM := $(ROOT)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv

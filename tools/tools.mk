@@ -3,6 +3,7 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= $(shell command -v laypnr)
 EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
 
 # Layout flow
 # The layout flow runs on the router, which takes OpenROAD's command line.
