@@ -3,11 +3,16 @@
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 STEPPING ?= A0
+# A trial builds the stepping in a folder of its own, with extra floorplan options
+TRIAL ?=
+FLOORPLAN_ARGS ?=
+VARIANT := $(STEPPING)$(TRIAL)
 THREADS := 8
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR ?= /opt/signoff
 PYTHON ?= python3
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
 NTERMS ?= 6
 
 # Sources
@@ -32,30 +37,36 @@ VIEWS := $(FLOW_DIR)/views
 VIEWS_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 VIEWS_LEF := $(VIEWS)/$(SRAM).lef
 NETLIST := $(SYNTH_DIR)/tpcc.v
-FLOORPLAN := $(FLOW_DIR)/floorplan/$(STEPPING)
-RESULTS := $(FLOW_DIR)/results/sky130hd/tpcc/$(STEPPING)
-CHECKS := $(FLOW_DIR)/checks/$(STEPPING)
+FLOORPLAN := $(FLOW_DIR)/floorplan/$(VARIANT)
+RESULTS := $(FLOW_DIR)/results/sky130hd/tpcc/$(VARIANT)
+CHECKS := $(FLOW_DIR)/checks/$(VARIANT)
 IMAGES := $(FLOW_DIR)/images
 
 # Stage stamps
 SYNTH_STAMP := $(STAMPS)/synth.stamp
 VIEWS_STAMP := $(STAMPS)/views.stamp
-FLOORPLAN_STAMP := $(STAMPS)/$(STEPPING)/floorplan.stamp
-GLOBAL_PLACE_STAMP := $(STAMPS)/$(STEPPING)/global_place.stamp
-PLACE_STAMP := $(STAMPS)/$(STEPPING)/place.stamp
+FLOORPLAN_STAMP := $(STAMPS)/$(VARIANT)/floorplan.stamp
+GLOBAL_PLACE_STAMP := $(STAMPS)/$(VARIANT)/global_place.stamp
+PLACE_STAMP := $(STAMPS)/$(VARIANT)/place.stamp
+CTS_STAMP := $(STAMPS)/$(VARIANT)/cts.stamp
+GRT_STAMP := $(STAMPS)/$(VARIANT)/grt.stamp
+ROUTE_STAMP := $(STAMPS)/$(VARIANT)/route.stamp
+FINAL_STAMP := $(STAMPS)/$(VARIANT)/final.stamp
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/fourstate.mk
+include $(ROOT)/tools/scan.mk
 
 STAMP = @$(PYTHON) $(ROOT)/flow/stamp.py
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) $(FLOW_TOOLS) \
-    TPCC_ROOT=$(ROOT) TPCC_STEPPING=$(STEPPING) TPCC_NETLIST=$(NETLIST) \
+    TPCC_ROOT=$(ROOT) TPCC_STEPPING=$(STEPPING) TPCC_VARIANT=$(VARIANT) TPCC_NETLIST=$(NETLIST) \
     TPCC_VIEWS=$(VIEWS) TPCC_FLOORPLAN=$(FLOORPLAN)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS=$(RESULTS) TPCC_CHECKS=$(CHECKS) \
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place timing picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: all synth views floorplan global_place place cts grt route final gds clocks timing picture power-sources signoff ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -85,11 +96,11 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(FLOORPLAN_STAMP): FORCE $(NETLIST) $(VIEWS_LEF)
 	$(STAMP) $@ $(NETLIST) $(VIEWS_LIB) $(VIEWS_LEF) $(SDC) $(ROOT)/flow/floorplan.py $(ROOT)/flow/config.mk \
-	    $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/pdn.tcl "=$(STEPPING)"
+	    $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/pdn.tcl "=$(STEPPING) $(FLOORPLAN_ARGS)"
 
 $(RESULTS)/2_floorplan.odb: $(FLOORPLAN_STAMP)
 	$(PYTHON) $(ROOT)/flow/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEF) $(VIEWS_LEF) \
-	    --stepping $(STEPPING) --out $(FLOORPLAN)
+	    --stepping $(STEPPING) $(FLOORPLAN_ARGS) --out $(FLOORPLAN)
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
 # Global placement and scan stitching
@@ -114,6 +125,77 @@ $(RESULTS)/3_place.odb: $(PLACE_STAMP) $(RESULTS)/3_3_place_gp.odb
 
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
 	$(FLOW_ENV) TPCC_ODB=$< TPCC_DEF=$@ $(ROUTER) $(ROOT)/flow/write_def.tcl
+
+# Clock trees and the repair behind them
+cts: $(RESULTS)/4_cts.odb
+
+$(CTS_STAMP): FORCE $(PLACE_STAMP)
+	$(STAMP) $@ $(PLACE_STAMP) $(ROOT)/flow/route.mk $(ROOT)/flow/hooks/pre_cts.tcl $(ROOT)/flow/hooks/post_cts.tcl
+
+$(RESULTS)/4_cts.odb: $(CTS_STAMP) $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global routing with antenna repair
+grt: $(RESULTS)/5_1_grt.odb
+
+$(GRT_STAMP): FORCE $(CTS_STAMP)
+	$(STAMP) $@ $(CTS_STAMP) $(ROOT)/flow/hooks/pre_global_route.tcl $(ROOT)/flow/hooks/post_global_route.tcl
+
+$(RESULTS)/5_1_grt.odb: $(GRT_STAMP) $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+# Detailed routing and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(ROUTE_STAMP): FORCE $(GRT_STAMP)
+	$(STAMP) $@ $(GRT_STAMP)
+
+$(RESULTS)/5_route.odb: $(ROUTE_STAMP) $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist and DEF
+final: $(RESULTS)/6_final.def
+
+$(FINAL_STAMP): FORCE $(ROUTE_STAMP)
+	$(STAMP) $@ $(ROUTE_STAMP)
+
+$(RESULTS)/6_final.def: $(FINAL_STAMP) $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# GDS with pin shapes on the pin datatype too
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(ROOT)/flow/gds_pins.py
+	$(ORFS) do-gds
+	$(PYTHON_KLAYOUT) $(ROOT)/flow/gds_pins.py $@
+
+# Clock tree report over every register and SRAM clock pin, each corner alone
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+clocks: $(CLOCK_ODB)
+	@mkdir -p $(CHECKS)
+	for corner in slow fast; do \
+	    $(FLOW_ENV) TPCC_ODB=$< TPCC_SPEF=$(CLOCK_SPEF) TPCC_CHECK_MODE=func TPCC_CLOCK_CORNER=$$corner \
+	        $(ROUTER) $(ROOT)/flow/clock_report.tcl || exit 1; \
+	done
+
+# Supply feed points of the sign-off run, at both ends of every met5 strap
+POWER_SOURCES := $(ROOT)/signoff/power_sources.toml
+power-sources: $(RESULTS)/6_final.def
+	$(PYTHON) $(ROOT)/flow/power_sources.py --def $< --out $(POWER_SOURCES)
+
+# Every level from the sources to GDS, the whole sign-off run and the
+# project's own checks of the layout; outside CI
+SIGNOFF_OUT ?= $(BUILD)/signoff/tpcc
+signoff: $(RESULTS)/6_final.gds
+	$(PYTHON) $(ROOT)/flow/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/power_sources.toml
+	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
+	    (echo "signoff: the committed feed points differ from the layout; run make power-sources"; exit 1)
+	$(MAKE) fpcheck
+	$(MAKE) clocks CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) four-state
+	$(MAKE) scan-shift
+	cd $(ROOT) && signoff run signoff/tpcc.toml --out $(SIGNOFF_OUT)
 
 # Timing of the placed design in both modes
 timing: $(RESULTS)/3_place.odb
@@ -177,7 +259,7 @@ fpcheck: $(RESULTS)/3_place.def
 
 # Equivalence of the last CI netlist with the RTL
 equiv: $(RESULTS)/3_3_place_gp.odb
-	EQUIV_PARAMETERS="NTERMS=$(NTERMS)" $(EQUIV) $(FLOW_DIR)/equiv/$(STEPPING) $< $(SYNTH_DIR)/stages "$(SLOW_LIB) $(VIEWS_LIB)" $(RTL)
+	EQUIV_PARAMETERS="NTERMS=$(NTERMS)" $(EQUIV) $(FLOW_DIR)/equiv/$(VARIANT) $< $(SYNTH_DIR)/stages "$(SLOW_LIB) $(VIEWS_LIB)" $(RTL)
 
 # Bad-input test of the floorplan check
 test-checks:

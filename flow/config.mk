@@ -7,7 +7,7 @@
 export DESIGN_NAME = tpcc
 export DESIGN_NICKNAME = tpcc
 export PLATFORM = sky130hd
-export FLOW_VARIANT = $(TPCC_STEPPING)
+export FLOW_VARIANT = $(or $(TPCC_VARIANT),$(TPCC_STEPPING))
 export SYNTH_NETLIST_FILES = $(TPCC_NETLIST)
 export SDC_FILE = $(TPCC_ROOT)/constraints/tpcc.sdc
 export TPCC_SDC = $(SDC_FILE)
@@ -39,11 +39,5 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/cell_padding.tcl
 
-# Clock tree
-export PRE_CTS_TCL = $(TPCC_ROOT)/flow/hooks/cell_padding.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TPCC_ROOT)/flow/hooks/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.15
-
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(TPCC_ROOT)/flow/hooks/pre_global_route.tcl
+# Clock tree, routing and finishing
+include $(TPCC_ROOT)/flow/route.mk
