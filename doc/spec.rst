@@ -325,18 +325,25 @@ is 256.5 um tall. These figures are fixed at RTL freeze.
    * - Region
      - Contents
    * - South-east slot, east gap and east strip
-     - ``u_shp``, ``u_nco`` and ``u_mpk`` from west to east, ``u_mpk`` also
+     - ``u_mpk``, ``u_nco`` and ``u_shp`` from west to east, ``u_shp`` also
        in the east gap beside the third column
-   * - South band under the two western columns
+   * - South band under the two western columns, whole
      - ``u_rls`` with the P bank
    * - Next to the south pins
      - ``u_ring`` and the reset synchronizers
    * - Channels beside the macros
      - write tree, read registers and return bus of ``u_win``
+   * - North gap, beside the write pins of the north row
+     - write registers of banks 0 to 2
 
 Each region's local density must stay under about 60% before taps and the
 clock tree. Soft placement blockages keep other logic out of the channel
-mouths.
+mouths. The kernel sits next to the south band because it exchanges about 400
+wires with the RLS engine (weights and regressors). The write pins of the
+north row face the north gap, so the write registers of those banks sit there
+and one write bus runs along the gap instead of one for each bank. The unit
+regions only guide placement: they are dropped before the clock tree, whose
+buffers could otherwise only go to the gaps between regions.
 
 .. list-table:: Pins
    :header-rows: 1

@@ -25,6 +25,9 @@ CHANNEL_RANGE = (40.0, 60.0)
 REGION_DENSITY = 0.60
 MIN_REGION_ROWS = 10
 READ_PINS = "dout1"
+WRITE_PINS = ("din0", "wmask0")
+WRITE_DEPTH = 20.0
+WRITE_ROWS = (0,)
 READ_DEPTH = 20.0
 READ_MARGIN = 10.0
 PIN_RULE_SHARE = 0.85
@@ -257,7 +260,7 @@ def build(args):
         "south_channel_west": rect(core_x, south_channel[1], core_x + mouth, south_channel[3]),
         "west_channel_north": rect(west_channel[0], core[3] - mouth, west_channel[2], core[3]),
         "east_channel_north": rect(east_channel[0], core[3] - mouth, east_channel[2], core[3]),
-        "west_channel_south": rect(west_channel[0], core_y, west_channel[2], south_band_top + channel),
+        "west_channel_south": rect(west_channel[0], south_band_top, west_channel[2], south_band_top + channel),
     }
 
     # Unit regions, sized at the B0 outline
@@ -269,10 +272,12 @@ def build(args):
     ring_height = max(snap_up(ring_area / REGION_DENSITY / slot_width_b0, ROW_HEIGHT), MIN_REGION_ROWS * ROW_HEIGHT)
     regions["u_ring"] = [rect(slot_x, core_y, core[2], core_y + ring_height)]
     densities["u_ring"] = ring_area / (slot_width_b0 * ring_height)
-    # The south-east slot alone is too small for the datapath at 60%, so the
-    # kernel, which comes last, also takes the east gap beside the third column.
-    # The NCO sits between the shaper and the kernel, which both use its residual.
-    datapath = ["u_shp", "u_nco", "u_mpk"]
+    # The kernel trades about 400 wires with the RLS engine, so it comes first,
+    # next to the south band. The south-east slot alone is too small for the
+    # datapath at 60%, so the shaper, which comes last, also takes the east gap
+    # beside the third column. The NCO sits between the kernel and the shaper,
+    # which both use its output.
+    datapath = ["u_mpk", "u_nco", "u_shp"]
     datapath_area = max(sum(unit_area[unit] for unit in datapath), 1.0)
     datapath_y0 = core_y + ring_height
     datapath_top = slot_top - READ_DEPTH
@@ -296,15 +301,61 @@ def build(args):
             area_b0 += east_area_b0
         densities[unit] = unit_area[unit] / area_b0
         x = x1
-    rls_width = max(unit_area["u_rls"] / REGION_DENSITY / (south_band_top - core_y), channel)
+    # The RLS engine takes the whole south band, which keeps it under the
+    # density limit with room to spare for its register files.
     rls_x1 = slot_x
-    rls_x0 = max(core_x, snap_down(rls_x1 - rls_width, SITE_WIDTH))
+    rls_x0 = core_x
     regions["u_rls"] = [rect(rls_x0, core_y, rls_x1, south_band_top)]
     densities["u_rls"] = unit_area["u_rls"] / rect_area(regions["u_rls"][0])
+    # Write registers of each bank, beside the write pins of its macro
+    # The write pins face the opposite edge from the read pins. Without a strip
+    # of their own, the write registers sat in the row channels and every
+    # write wire went round its macro.
+    write_depth = WRITE_DEPTH if 1 in args.write_rows else 0.0
+    write_boxes = {}
+    if args.write_rows:
+        spans = [read_pin_span(args.lef, args.macro, prefix) for prefix in WRITE_PINS]
+        write_x0 = min(span[0] for span in spans)
+        write_x1 = max(span[1] for span in spans)
+        for slot in slots:
+            if slot["row"] not in args.write_rows:
+                continue
+            if slot["orient"] in ("MY", "R180"):
+                span = (macro_w - write_x1, macro_w - write_x0)
+            else:
+                span = (write_x0, write_x1)
+            x0 = slot["x"] + span[0] - READ_MARGIN
+            x1 = slot["x"] + span[1] + READ_MARGIN
+            if slot["read_edge"] == "south":
+                top = min(slot["y"] + macro_h + WRITE_DEPTH, core[3])
+                box = rect(x0, slot["y"] + macro_h, x1, top)
+            else:
+                box = rect(x0, slot["y"] - WRITE_DEPTH, x1, slot["y"])
+            name = f"u_win_write{slot['bank']}"
+            regions[name] = [box]
+            write_boxes[slot["bank"]] = box
+            REGION_MEMBERS[name] = [f"u_win.g_bank\\\\[{slot['bank']}\\\\].wr_*"]
+
+        # The south row writes into the top of the south band, so the RLS
+        # region gives up those stretches.
+        rls_box = regions["u_rls"][0]
+        cut_y = south_band_top - WRITE_DEPTH
+        cuts = sorted((box[0], box[2]) for box in write_boxes.values() if box[1] < rls_box[3] and box[3] > rls_box[1])
+        rls_boxes = [rect(rls_box[0], rls_box[1], rls_box[2], cut_y if cuts else rls_box[3])]
+        left = rls_box[0]
+        for x0, x1 in cuts:
+            if x0 > left:
+                rls_boxes.append(rect(left, cut_y, x0, rls_box[3]))
+            left = max(left, x1)
+        if cuts and left < rls_box[2]:
+            rls_boxes.append(rect(left, cut_y, rls_box[2], rls_box[3]))
+        regions["u_rls"] = rls_boxes
+        densities["u_rls"] = unit_area["u_rls"] / sum(rect_area(box) for box in rls_boxes)
+
     # The read-register strips of the banks run along the channel edges, so the
     # rest of the window logic keeps to the middle of the row channels.
     win_boxes = [
-        rect(core_x + mouth, north_channel[1], column_x[2] + macro_w - channel, north_channel[3] - READ_DEPTH),
+        rect(core_x + mouth, north_channel[1] + write_depth, column_x[2] + macro_w - channel, north_channel[3] - READ_DEPTH),
         rect(core_x + mouth, south_channel[1] + READ_DEPTH, slot_x, south_channel[3] - READ_DEPTH),
         rect(west_channel[0], south_band_top + channel, west_channel[2], core[3] - mouth),
         rect(east_channel[0], south_band_top, east_channel[2], core[3] - mouth),
@@ -504,7 +555,7 @@ def write_tcl(plan, path):
         "}",
     ]
     # Bank regions first, so that the unit region takes only what is left
-    for unit, boxes in sorted(plan["regions"].items(), key=lambda item: not item[0].startswith("u_win_bank")):
+    for unit, boxes in sorted(plan["regions"].items(), key=lambda item: not item[0].startswith("u_win_")):
         box_text = " ".join("{" + " ".join(f"{value}" for value in box) + "}" for box in boxes)
         patterns = " ".join(plan["region_members"][unit])
         lines.append(f"add_region $block $dbu {unit} {{{box_text}}} {{{patterns}}}")
@@ -550,6 +601,8 @@ def main():
     parser.add_argument("--macro", default="sky130_sram_2kbyte_1rw1r_32x512_8")
     parser.add_argument("--stepping", choices=("A0", "B0"), default="A0")
     parser.add_argument("--channel", type=float, default=50.0)
+    parser.add_argument("--write-rows", type=int, nargs="*", default=list(WRITE_ROWS),
+                        help="macro rows whose banks get a strip for their write registers beside the write pins")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
