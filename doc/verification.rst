@@ -54,6 +54,8 @@ These checks run on every cycle of every run, in the core and ring domains.
        reset and is then high in every second cycle, and low otherwise.
        ``sym_tready`` is low while the core is in reset and in the first cycle
        after it, and a beat offered then is accepted in the second cycle.
+       In test mode the core domain leaves reset as ``rst_n`` rises, two
+       edges sooner, and the pattern moves with it.
    * - Latency
      - Every accepted sample gives one cancelled sample ``LATENCY`` cycles
        later, from the accepting edge to the edge that raises
@@ -71,7 +73,7 @@ These checks run on every cycle of every run, in the core and ring domains.
        byte of the node's own packets and the data bytes of the reads that it
        answers ``READ_OK``.
        ``ring_out_valid`` is low while the ring is in reset and until the
-       domain leaves it.
+       domain leaves it, which in test mode is as ``ring_rst_n`` rises.
    * - Refresh
      - After a reset, own reads are answered ``REJECTED`` or ``BUSY``, never
        ``REJECTED`` after ``BUSY``, and ``READ_OK`` within ``REFRESH_CYCLES``
@@ -107,7 +109,12 @@ Directed runs
   ``UNCLAIMED`` keeps it. While ``rst_n`` alone is low, own packets are
   ``REJECTED`` and other packets still pass. During the refresh after release
   a write is ``REJECTED`` and not applied, a read is ``BUSY``, and a read of an
-  unknown address or a write to a read-only register is ``REJECTED``. Finally
+  unknown address or a write to a read-only register is ``REJECTED``. The
+  last write before that core reset goes to ``CTRL``, the first address of the
+  refresh sweep, after an odd number of writes since the ring reset. The first
+  refresh after the reset then carries the write sequence bit from before that
+  write, so the node must drop it and count the sweep again, and ``CTRL`` must
+  read 0 once the copies are refreshed. Finally
   the ``clk`` period is raised to 400 ns, where the holding register cannot
   be free one packet later. The second of two back-to-back writes must then be
   ``BUSY`` and dropped, a write to a read-only register in that place must be
@@ -136,7 +143,14 @@ Directed runs
   not answered ``WRITE_OK``, the new one if the reset came more than five
   ``clk`` cycles after the ring edge that took the last byte of a write
   answered ``WRITE_OK``, by which time the core has applied it. Every other
-  register must keep its value.
+  register must keep its value. The swept write goes to ``CAR_FREQ``,
+  ``DELAY``, a ``CONST`` register or ``CTRL`` (with ``ENABLE`` clear) in
+  turn. Last, ``test_mode`` is set and both resets are applied for 120 ns.
+  With the synchronizers bypassed both domains leave reset as the ports rise,
+  and the checks in every run expect that. The copies must be refreshed, the
+  configuration must read its reset values and ``SAMPLES`` the samples
+  accepted since. ``test_mode`` is then cleared with both resets high, and the
+  samples must keep flowing.
 
 ``window``
   With the canceller disabled, a source that holds ``sym_tvalid`` high must
@@ -151,6 +165,28 @@ Directed runs
   show the window in range, the canceller running and no mute. The vector
   cases ``window``, ``prefetch`` and ``delay_max`` follow.
 
+  Last, the beats of case ``qpsk`` are offered later than the case gives, by
+  the largest delay at which no symbol is taken not valid. The bench finds it
+  by bisection over short probes of 2,400 cycles. Each probe clears
+  ``STATUS`` at cycle 800, once the symbols before symbol 0 have passed, and
+  reads the mute bit at its end. The reader's demand is periodic in that case,
+  so at the delay found (369 cycles) every word is read on the edge after the
+  macro has taken its write. The window must still mark each word valid and
+  return the symbols written, so the whole case must give its own cancelled
+  samples and settled registers. ``FILL`` is left out of that comparison,
+  because it depends on the beat times.
+
+``carrier``
+  Runs the vector case ``carrier``, then runs its first 7,000 cycles three
+  more times with a ``CAR_GAIN`` write that changes ``KP`` from 10 to 4 and
+  keeps ``KI``. The bench times each write so that the core applies it on a
+  chosen ``clk`` edge, the fourth after the ring edge that takes byte 7, by
+  stretching one low phase of the ring clock. The three edges are the one that
+  ends phase 1 before cycle 4,000, the one that ends cycle 4,000 (phase 0),
+  and the one after it. The loop filter applies ``KP`` in phase 0, so the
+  second and third runs must give the same cancelled samples, and the first
+  must differ from them. Up to cycle 4,000 every output must equal the case.
+
 ``rls``
   Runs the vector case ``rls_min``, in which ``RLS_COUNT`` must be non-zero.
   The bench then keeps offering samples, so that updates run on the symbols
@@ -159,26 +195,84 @@ Directed runs
   must equal its received sample, and every ``WEIGHT`` register must read 0.
   A ``CLEAR`` must empty the sticky bits of ``STATUS``.
 
-Coverage goals
---------------
+Coverage
+--------
 
-All runs together must reach 90% of the RTL's lines and branches, and catch
-26 of 30 mutants drawn over all modules and 14 of 20 in control logic, as
-sign-off measures them. Every finding of the design review that the bench can
-reach has a run, as listed in ``tb/README.rst``.
+Sign-off measures line and branch coverage over all runs together, and draws
+the mutants, with::
 
-The simulator's own line coverage, merged over the twelve runs, reaches 97.3%
-of the RTL lines (2,510 of 2,580). Most of what is left is in the test-mode
-paths of the reset synchronizer and the clock gate, and in the delay-locked
-loop and the RLS engine. This figure is the simulator's count, not the
-sign-off figure.
+    signoff run signoff/tpcc.toml --only bench,coverage,mutants
+
+Both coverage figures must reach 90%. Every finding of the design review that
+the bench can reach has a run, as listed in ``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the tests of this section
+     - Now
+   * - Lines
+     - 98.34% (1,654 of 1,682)
+     - 98.51% (1,655 of 1,680)
+   * - Branches
+     - 97.26% (887 of 912)
+     - 97.79% (886 of 906)
+
+The figures of the last column come from one run of that
+command on the RTL of commit ``5c16366``. The test-mode episode of the
+``reset`` run reaches the bypass of the reset synchronizers, and the ``CTRL``
+write before a core reset in the ``ring`` run reaches the dropped refresh that
+restarts the node's sweep count.
+
+Two exclusions in ``signoff/tpcc.toml`` take out code that no input of
+``tpcc`` can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Code
+     - Reason
+   * - ``tpcc_ring_regs``
+     - zero defaults of the sweep multiplexer
+     - The refresh sweep goes from 0x25 straight to 0x30, so it never visits
+       an address without a copy.
+   * - ``tpcc_rls``
+     - clamp of ``cfg_rls_lambda`` to 4 to 12
+     - The register file stores ``RLS_LAMBDA`` already clamped, so the
+       engine's own clamp never acts inside ``tpcc``.
+
+The following code stays uncovered.
+
+- The empty defaults of the two data-byte cases in ``tpcc_ring_node``. They
+  cannot be reached, because the read and write flags are set with the
+  status byte and cleared after byte 7. They are not excluded, because an
+  exclusion matches the text of a line, and the same ``default: ;`` in the
+  copy load of that module is reached.
+- The empty default of the configuration bank in ``tpcc_ring_regs``. Its
+  clock gate opens only for a write to 0x01 or 0x03 to 0x09 or in reset, so
+  only ``scan_en``, which is 0 outside scan shift, reaches it.
+- The reciprocal constants of the forgetting factor for ``L`` of 4 to 7, 9
+  and 10, and the halving of the RLS scale, which needs about
+  :math:`2^L \ln 2` updates (180 at ``L`` = 8). The vector cases use ``L`` of
+  8, 11 and 12 with at most 385 updates, and a check of the weights at other
+  values needs new cases from the model. The unit test of the RLS engine
+  covers them.
+- The limits of the RLS exponent at 0 and 255, which no run at the link's
+  levels approaches.
+- The saturation of the DLL's pending correction and rate. It needs loop
+  gains far above the stable range, and nothing at the ports shows it apart
+  from the model. The ``random`` scenario of the shaper's unit test reaches it.
 
 Results
 -------
 
 The runs below were made on the RTL at ``NTERMS`` = 6, the default of
-``tpcc``, with Verilator 5.046. The wall times are for one run each on one
-thread on a quiet machine. Under load they took up to 12 s together.
+``tpcc``, with Verilator 5.046, in the sign-off run that gave the coverage
+figures above. The wall times are for one run each on one thread, on a machine
+that was busy with layout jobs. Sign-off counts 10.1 s of simulation for the
+twelve runs, well under the limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -190,55 +284,55 @@ thread on a quiet machine. Under load they took up to 12 s together.
    * - ``workload``
      - ``workload``
      - pass, 37.501 Msample/s
-     - 0.6
+     - 1.1
    * - ``qpsk``
      - ``qpsk``
      - pass
-     - 0.3
+     - 0.5
    * - ``8psk``
      - ``8psk``
      - pass
-     - 0.3
+     - 0.5
    * - ``16apsk``
      - ``16apsk``
      - pass
-     - 0.2
+     - 0.4
    * - ``gaps``
      - ``gaps``
      - pass
-     - 0.4
+     - 0.6
    * - ``bursty``
      - ``bursty``
      - pass
-     - 0.4
+     - 0.8
    * - ``carrier``
-     - ``carrier``
+     - ``carrier``, then its first 7,000 cycles three times
      - pass
-     - 0.4
+     - 1.2
    * - ``drift``
      - ``drift``, ``drift_lo``, ``drift_hi``
      - pass
-     - 1.2
+     - 1.3
    * - ``ring``
      - directed
      - pass
-     - 0.2
+     - 0.4
    * - ``reset``
      - directed
      - pass
-     - 1.5
+     - 2.5
    * - ``window``
-     - directed, ``window``, ``prefetch``, ``delay_max``
+     - directed, ``window``, ``prefetch``, ``delay_max``, probes of ``qpsk``, ``qpsk``
      - pass
-     - 0.9
+     - 2.2
    * - ``rls``
      - ``rls_min``
      - pass
-     - 0.4
+     - 0.7
    * - All
      -
      - 12 of 12
-     - 7.1
+     - 12.2
 
 A case that followed one whose last beat was refused used to fail from its
 first RLS weight load on. The bench's symbol source held that beat across the
@@ -251,33 +345,46 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-the bench catches enough of both (26 and 14 needed). The two that changed the
-cycle of the window's start at enable are caught by the ``window`` run, which
-enables the canceller in mid-stream and checks that ``sym_tready`` falls for
-exactly two cycles from phase 0 of a slot. Four survive and still need a
-better test:
+the bench must catch 26 and 14 of them. The last run caught 28 of 30 and
+20 of 20. The two that changed the cycle of the window's start at enable are
+caught by the ``window`` run, which enables the canceller in mid-stream and
+checks that ``sym_tready`` falls for exactly two cycles from phase 0 of a
+slot. Four mutants survived the earlier bench. Two of them are now caught, and
+the other two cannot change any output at the default parameters.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Mutant
-     - Why no run sees it
-   * - ``tpcc_mpk``, ``product_b``
-     - bit 14 of ``power_delay`` inverted
-     - not yet understood; the ``16apsk`` case drives the reference at about
-       1,400 rms, four times the others, and still does not show it
-   * - ``tpcc_rls_div``, ``left``
-     - bit 4 of the quotient counter inverted in its zero test
-     - the counter's upper bit may never take part in the zero test
+     - Outcome
    * - ``tpcc_symwin``, bank 7
      - ``wr_en`` inverted
-     - the write address and data are held between writes, so the word is
-       written one cycle late and then rewritten with itself; only a read of
-       that word issued in the cycle after its write would see it
+     - Caught by the ``window`` run. The write of a bank 7 word lands one edge
+       late, so a word read on the edge after its write returns the old
+       contents while it is marked valid. With the beats just in time, case
+       ``qpsk`` differs from cancelled sample 1,466 on.
    * - ``tpcc_nco``, ``prop``
-     - the slot phase inverted in the phase detector's strobe
-     - the loop's response moves by one cycle only
+     - the slot phase inverted where the proportional step is registered
+     - Caught by the ``carrier`` run. The step then takes ``KP`` in phase 1,
+       so a ``KP`` that lands at the end of phase 0 acts one slot early, and
+       the run that lands a cycle sooner gives the same outputs.
+   * - ``tpcc_mpk``, ``product_b``
+     - bit 14 of ``power_delay`` inverted
+     - Cannot be seen at ``NTERMS`` = 6. This operand of the power multiplier
+       is used in phase 1, where the multiplier forms :math:`g_3 = g_2 g_1`
+       (specification, Basis and kernel, Pipeline). Only the order-7 term uses
+       :math:`g_3`, and that term exists only at ``NTERMS`` of 8 or 10,
+       which the bench cannot set. The unit test of the kernel runs both.
+   * - ``tpcc_rls_div``, ``left``
+     - bit 4 of the quotient counter inverted where it holds at zero
+     - Cannot change any output. Once the 23 quotient bits are done, the
+       counter reloads 16 instead of holding 0, and the quotient shifts on
+       from the second cycle after its last bit. The schedule reads the
+       reciprocal once, with the G micro-instruction right after the wait of
+       22 cycles, in the first cycle after the last bit (specification, RLS
+       engine, Schedule). Every update starts the divider afresh, and nothing
+       else reads it.
 
 What is not covered
 -------------------
@@ -292,9 +399,11 @@ What is not covered
   and only the reset sweep moves their phase.
 - Only the default parameters are run, because the bench does not override
   them. Other values of ``NTERMS`` are left to the unit tests.
-- Test mode is not exercised: the reset bypass, scan shift and capture are
+- In test mode only the reset bypass is run. Scan shift and capture are
   outside this bench.
-- Packets with other command values, short packets and packets with gaps are
-  not specified and not sent. A packet cut by a ring reset is not completed by
-  the ring master.
-- Gate-level runs and the sign-off coverage figure were not measured here.
+- A packet cut by a ring reset is not completed by the ring master.
+- A ``CAR_GAIN`` write is timed to a ``clk`` edge only in the ``carrier``
+  run. The bench relies on the fourth ``clk`` edge after the ring edge that
+  takes byte 7, which holds in simulation because no synchronizer resolves
+  late.
+- Gate-level runs were not made here.

@@ -15,6 +15,15 @@ module tpcc_tb;
   // Allow for the reset synchronizer, one polling packet and the rest of the answering packet
   localparam int REFRESH_LIMIT = REFRESH_CYCLES + 18;
 
+  // Just-in-time beats: probe length, when STATUS is cleared, a delay known to be too late
+  localparam int PROBE_CYCLES = 2400;
+  localparam int PROBE_CLEAR_CYCLE = 800;
+  localparam int PROBE_LATE = 480;
+
+  // Gain write landing: the case cycle of the slot, and the cycles run after it
+  localparam int LAND_CYCLE = 4000;
+  localparam int LAND_AFTER = 3000;
+
   // Bench limits
   localparam int RING_TIMEOUT = 20000;
   localparam real RESET_MIN_NS = 120.0;
@@ -198,6 +207,11 @@ module tpcc_tb;
   realtime case_first_output = 0.0;
   realtime case_last_output = 0.0;
 
+  // Case variations: beats moved later, outputs checked only before a cycle, outputs kept
+  longint beat_delay = 0;
+  longint case_compare_until = 0;
+  logic [23:0] case_record[$];
+
   // Samples waiting for their cancelled output
   longint pending_edge[$];
   logic [23:0] pending_data[$];
@@ -209,6 +223,10 @@ module tpcc_tb;
   longint samples_since_reset = 0;
   longint beats_since_reset = 0;
   longint outputs_since_reset = 0;
+
+  // Clock edges from a reset port rising to the domain leaving reset: two through the
+  // synchronizer, none when test mode bypasses it
+  int sync_edges = 2;
 
   // Window limit check
   bit window_check = 1'b0;
@@ -247,20 +265,20 @@ module tpcc_tb;
     if (checks_on) begin
 
       // Check ready pattern against the slot phase
-      expect_ready = rst_n && up_before >= 4 && (up_before % 2) == 0;
+      expect_ready = rst_n && up_before >= sync_edges + 2 && ((up_before - sync_edges) % 2) == 0;
       if (rx_tready !== expect_ready) begin
         fail($sformatf("rx_tready is %b, expected %b (%0d cycles after core reset release)",
                        rx_tready, expect_ready, up_before));
       end
-      if ((!rst_n || up_before < 3) && sym_tready !== 1'b0)
+      if ((!rst_n || up_before < sync_edges + 1) && sym_tready !== 1'b0)
         fail($sformatf("sym_tready is %b during core reset or the first cycle after it", sym_tready));
-      if (rst_n && up_before == 3 && sym_tvalid && sym_tready !== 1'b1)
+      if (rst_n && up_before == sync_edges + 1 && sym_tvalid && sym_tready !== 1'b1)
         fail("beat offered in the second cycle after core reset release was not accepted");
-      if (rst_n && up_before >= 3 && sym_tready !== 1'b0 && sym_tready !== 1'b1)
+      if (rst_n && up_before >= sync_edges + 1 && sym_tready !== 1'b0 && sym_tready !== 1'b1)
         fail("sym_tready is unknown");
-      if (sym_always_ready && rst_n && up_before >= 3 && sym_tready !== 1'b1)
+      if (sym_always_ready && rst_n && up_before >= sync_edges + 1 && sym_tready !== 1'b1)
         fail("sym_tready low while the canceller is disabled");
-      if (scan_out !== 8'h00)
+      if (!test_mode && scan_out !== 8'h00)
         fail($sformatf("scan_out is %h with test_mode low", scan_out));
 
       // Check bench-side stream stability
@@ -315,7 +333,10 @@ module tpcc_tb;
             case_first_output = edge_time;
           case_last_output = edge_time;
           case_outputs++;
-          if (can_next >= can_vector.size()) begin
+          case_record.push_back(can_tdata);
+          if (cycle >= case_compare_until) begin
+            pass();
+          end else if (can_next >= can_vector.size()) begin
             fail($sformatf("cancelled sample %0d (%h) in cycle %0d is beyond the expected list",
                            can_next, can_tdata, cycle));
           end else if (can_tdata !== can_vector[can_next]) begin
@@ -432,7 +453,7 @@ module tpcc_tb;
           sym_tdata <= rand32();
         end
         SOURCE_VECTOR: begin
-          if (sym_next < sym_vector.size() && cycle >= sym_offer[sym_next]) begin
+          if (sym_next < sym_vector.size() && cycle >= sym_offer[sym_next] + beat_delay) begin
             sym_tvalid <= 1'b1;
             sym_tdata <= sym_vector[sym_next];
           end else begin
@@ -484,6 +505,7 @@ module tpcc_tb;
   longint ring_edges = 0;
   int next_packet = 0;
   int started_packet = -1;
+  int ring_writes = 0;
   event packet_started;
 
   // Per packet: bytes sent, bytes seen one cycle later, state and times
@@ -513,7 +535,7 @@ module tpcc_tb;
         if (ring_out_valid !== 1'b0)
           fail("ring_out_valid high while the ring is in reset");
       end else begin
-        expect_valid = ring_before.valid && ring_before_up >= 2;
+        expect_valid = ring_before.valid && ring_before_up >= sync_edges;
         if (ring_out_valid !== expect_valid) begin
           fail($sformatf("ring_out_valid is %b, expected %b one cycle after the input",
                          ring_out_valid, expect_valid));
@@ -537,18 +559,22 @@ module tpcc_tb;
           end
           if (position == packet_length[id] - 1)
             packet_done[id] = 1'b1;
+
+          // Count the writes that the node sends to the core
+          if (own && is_write && position == 7 && packet_back[id][31:24] == WRITE_OK)
+            ring_writes++;
         end
       end
     end
 
     // Note when the node has taken a packet's last byte
-    if (ring_rst_n && ring_now.valid && ring_now.position == 7 && ring_now_up >= 2 &&
+    if (ring_rst_n && ring_now.valid && ring_now.position == 7 && ring_now_up >= sync_edges &&
         packet_length[ring_now.id] >= 8)
       packet_end[ring_now.id] = $realtime;
 
     // Drive the next byte
     beat = '{default: 0, id: -1};
-    if (ring_rst_n && ring_queue.size() > 0 && !(ring_queue[0].hold && ring_up < 2))
+    if (ring_rst_n && ring_queue.size() > 0 && !(ring_queue[0].hold && ring_up < sync_edges))
       beat = ring_queue.pop_front();
     ring_in_valid <= beat.valid;
     ring_in_data <= beat.valid ? beat.data : 8'(rand32());
@@ -572,6 +598,7 @@ module tpcc_tb;
         kept.push_back(ring_queue[index]);
     end
     ring_queue = kept;
+    ring_writes = 0;
     foreach (packet_done[id]) begin
       if (!packet_done[id] && !packet_lost[id] && !ring_hold_pending(id))
         packet_lost[id] = 1'b1;
@@ -1045,29 +1072,28 @@ module tpcc_tb;
   endtask
 
   logic [31:0] case_ctrl = '0;
+  bit case_seen[logic [7:0]];
 
-  task automatic run_case(input string name, output real msps);
-    bit ok;
+  // Reset, configure through the ring and start the sources at cycle 0. A case may be
+  // cut short at stop (0 for its own length).
+  task automatic case_begin(input string name, input longint stop, output bit ok);
     longint last_write;
-    longint start_edge;
-    longint waited;
-    int next_report;
-    int status;
-    logic [31:0] value;
     logic [31:0] expected;
-    bit seen[logic [7:0]];
 
-    msps = 0.0;
     load_case(name, ok);
     if (!ok)
       return;
     note($sformatf("case %s: %0d writes, %0d samples, %0d beats, %0d outputs in %0d cycles",
                    name, ring_address.size(), rx_vector.size(), sym_vector.size(),
                    can_vector.size(), meta["cycles"]));
+    if (beat_delay != 0)
+      note($sformatf("case %s: every beat offered %0d cycles later than the case gives", name,
+                     beat_delay));
 
     // Reset and configure through the ring
     restart({"case ", name});
     case_ctrl = '0;
+    case_seen.delete();
     last_write = edge_count;
     foreach (ring_address[index]) begin
       expect_write(ring_address[index], ring_data[index], {"case ", name});
@@ -1078,9 +1104,9 @@ module tpcc_tb;
 
     // Read back the last value written to each register
     for (int index = ring_address.size() - 1; index >= 0; index--) begin
-      if (seen.exists(ring_address[index]))
+      if (case_seen.exists(ring_address[index]))
         continue;
-      seen[ring_address[index]] = 1'b1;
+      case_seen[ring_address[index]] = 1'b1;
       if (ring_has_expect[index])
         expected = ring_expect[index];
       else
@@ -1094,7 +1120,9 @@ module tpcc_tb;
     while (rx_tready !== 1'b1)
       @(negedge clk);
     case_edge0 = edge_count + 2;
-    case_cycles = meta["cycles"];
+    case_cycles = (stop > 0) ? stop : meta["cycles"];
+    case_compare_until = case_cycles;
+    case_record.delete();
     case_outputs = 0;
     case_mismatches = 0;
     case_beats_before_rx = 0;
@@ -1105,11 +1133,14 @@ module tpcc_tb;
     rx_mode = SOURCE_VECTOR;
     sym_mode = SOURCE_VECTOR;
     case_active = 1'b1;
-    start_edge = edge_count;
+  endtask
 
-    // Report progress every tenth of the case
-    next_report = 1;
-    while (case_active) begin
+  // Wait until a case cycle, or the end of the case, reporting every tenth of the case
+  task automatic case_wait(input string name, input longint last_cycle);
+    longint waited;
+    int next_report;
+    next_report = int'((edge_count - case_edge0) * 10 / case_cycles) + 1;
+    while (case_active && edge_count - case_edge0 < last_cycle) begin
       @(negedge clk);
       waited = edge_count - case_edge0;
       if (waited >= next_report * case_cycles / 10) begin
@@ -1118,6 +1149,18 @@ module tpcc_tb;
         next_report++;
       end
     end
+  endtask
+
+  task automatic run_case(input string name, output real msps);
+    bit ok;
+    int status;
+    logic [31:0] value;
+
+    msps = 0.0;
+    case_begin(name, 0, ok);
+    if (!ok)
+      return;
+    case_wait(name, case_cycles);
     drain_outputs();
 
     // Check the counts
@@ -1130,12 +1173,15 @@ module tpcc_tb;
       fail($sformatf("case %s: %0d of %0d samples accepted", name, rx_next, rx_vector.size()));
     else
       pass();
-    if (meta.exists("beats_accepted") && sym_next != meta["beats_accepted"])
+
+    // Beats moved later leave the last ones unsent, and the case's beat counts do not apply
+    if (beat_delay == 0 && meta.exists("beats_accepted") && sym_next != meta["beats_accepted"])
       fail($sformatf("case %s: %0d beats accepted, expected %0d", name, sym_next,
                      meta["beats_accepted"]));
     else
       pass();
-    if (meta.exists("beats_before_rx") && case_beats_before_rx != meta["beats_before_rx"])
+    if (beat_delay == 0 && meta.exists("beats_before_rx") &&
+        case_beats_before_rx != meta["beats_before_rx"])
       fail($sformatf("case %s: %0d beats accepted before the first sample, expected %0d", name,
                      case_beats_before_rx, meta["beats_before_rx"]));
     else
@@ -1152,7 +1198,7 @@ module tpcc_tb;
     wait_sweeps();
     expect_read(REG_SAMPLES, 32'(samples_since_reset), {"case ", name, " end"});
     foreach (shadow[address]) begin
-      if (address != REG_CMD && !seen.exists(address))
+      if (address != REG_CMD && !case_seen.exists(address))
         expect_read(address, shadow[address], {"case ", name, " end"});
     end
     for (int address = REG_STATUS; address <= REG_RLS_COUNT; address++) begin
@@ -1161,12 +1207,15 @@ module tpcc_tb;
                      status_name(status)));
     end
 
-    // Check the settled register values that the case gives as reg_XX keys
+    // Check the settled register values that the case gives as reg_XX keys. The fill
+    // depends on when the beats came, so it is left out when they were moved.
     foreach (meta[key]) begin
       logic [7:0] address;
       if (key.len() != 6 || key.substr(0, 3) != "reg_")
         continue;
       address = 8'(key.substr(4, 5).atohex());
+      if (beat_delay != 0 && address == REG_FILL)
+        continue;
       expect_read(address, 32'(meta[key]), {"case ", name, " settled"});
     end
   endtask
@@ -1369,6 +1418,15 @@ module tpcc_tb;
 
     note("ring: own packets while the core is in reset");
     config_write(REG_DELAY, 32'h0000_1357, "ring before core reset");
+
+    // End on a CTRL write, the first address of the refresh sweep, after an odd number of
+    // writes since the ring reset. The first refresh after the core reset then carries the
+    // write sequence bit from before that write, so the node must drop it and count the
+    // sweep again, and CTRL must still read its reset value afterwards.
+    if (ring_writes % 2 == 1)
+      config_write(REG_DLL_GAIN, rand32(), "ring before core reset");
+    config_write(REG_CTRL, CTRL_DLL_EN | CTRL_RLS_EN, "ring before core reset");
+    wait_ring(8);
     assert_reset(RESET_CORE);
     wait_ring(4);
     expect_status(REG_ID, 1'b0, REJECTED, "ring in core reset");
@@ -1551,6 +1609,7 @@ module tpcc_tb;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] value;
+    logic [31:0] mask;
     realtime offset;
     realtime asserted;
     realtime applied_by;
@@ -1565,10 +1624,18 @@ module tpcc_tb;
       // Set a known old value from a random state
       start_traffic();
       ring_delay_ns = real'(rand32() % 13000) / 1000.0;
-      address = (step % 3 == 0) ? REG_CAR_FREQ : ((step % 3 == 1) ? REG_DELAY :
-                REG_CONST0 + 8'(rand32() % 16));
-      old_value = rand32() & reg_mask(address);
-      new_value = ~old_value & reg_mask(address);
+      // CTRL keeps ENABLE clear, so the samples still pass unchanged
+      case (step % 4)
+        0: address = REG_CAR_FREQ;
+        1: address = REG_DELAY;
+        2: address = REG_CONST0 + 8'(rand32() % 16);
+        default: address = REG_CTRL;
+      endcase
+      mask = reg_mask(address);
+      if (address == REG_CTRL)
+        mask = mask & ~CTRL_ENABLE;
+      old_value = rand32() & mask;
+      new_value = ~old_value & mask;
       config_write(address, old_value, text);
       config_write(REG_DLL_GAIN, rand32(), text);
       wait_ring(12);
@@ -1653,6 +1720,49 @@ module tpcc_tb;
     reset_sweep(RESET_BOTH, sweep_steps);
     stop_sources();
     drain_outputs();
+    test_mode_episode();
+  endtask
+
+  // In test mode each reset port drives its domain's flops directly, so both domains leave
+  // reset as the port rises, two clock edges sooner than through the synchronizers.
+  task automatic test_mode_episode();
+    string text;
+    longint samples_before;
+
+    text = "reset: test mode";
+    note({text, ", both resets for 120 ns with the synchronizers bypassed"});
+    random_config("test mode setup");
+    start_traffic();
+    wait_clk(20);
+    test_mode = 1'b1;
+    sync_edges = 0;
+    wait_clk(10);
+    samples_before = samples_since_reset;
+    if (samples_before == 0)
+      fail({text, ": no samples accepted before the reset"});
+    pulse_reset(RESET_BOTH, RESET_MIN_NS);
+    wait_clk(4);
+    if (samples_since_reset == 0)
+      fail({text, ": no sample accepted in the first cycles after release"});
+    else
+      pass();
+    wait_refresh(text, -1);
+    shadow_reset();
+    check_config({text, ", after refresh"});
+    stop_sources();
+    drain_outputs();
+    wait_sweeps();
+    expect_read(REG_SAMPLES, 32'(samples_since_reset), {text, ", sample count"});
+
+    // Leave test mode with both resets high, which moves no reset edge
+    test_mode = 1'b0;
+    sync_edges = 2;
+    start_traffic();
+    wait_clk(40);
+    stop_sources();
+    drain_outputs();
+    wait_sweeps();
+    expect_read(REG_SAMPLES, 32'(samples_since_reset), {text, ", after leaving it"});
   endtask
 
   // Window test
@@ -1775,6 +1885,198 @@ module tpcc_tb;
       split_list(case_list, names);
     end
     run_cases(names);
+    beats_in_time("qpsk");
+  endtask
+
+  // Run the first cycles of a case with every beat moved later, clear STATUS once the
+  // symbols before symbol 0 have gone and report whether a symbol was taken not valid
+  task automatic beat_probe(input string name, input longint delay, output bit muted);
+    bit ok;
+    int status;
+    logic [31:0] value;
+
+    beat_delay = delay;
+    case_begin(name, PROBE_CYCLES, ok);
+    muted = 1'b1;
+    if (!ok)
+      return;
+
+    // Symbols that arrive too late change the outputs, so none is compared
+    case_compare_until = 0;
+    case_wait(name, PROBE_CLEAR_CYCLE);
+    expect_write(REG_CMD, CMD_CLEAR, "window probe");
+    case_wait(name, case_cycles);
+    drain_outputs();
+    wait_sweeps();
+    reg_read(REG_STATUS, status, value);
+    if (status != READ_OK)
+      fail($sformatf("window probe: STATUS read answered %s", status_name(status)));
+    muted = value[STATUS_MUTED];
+    note($sformatf("window: beats %0d cycles late, STATUS = %h, %s", delay, value,
+                   muted ? "a symbol was taken not valid" : "no symbol taken not valid"));
+  endtask
+
+  // Offer every beat as late as the window allows. Each word is then read on the edge after
+  // its write reaches the macro, which the window must still mark valid and read correctly,
+  // so the case must give its own outputs and settled registers.
+  task automatic beats_in_time(input string name);
+    longint early;
+    longint late;
+    longint middle;
+    bit muted;
+    real msps;
+
+    note({"window: beats of case ", name, " offered just in time for the reader"});
+    early = 0;
+    late = PROBE_LATE;
+    beat_probe(name, early, muted);
+    if (muted)
+      fail({"window: a symbol was taken not valid with the beat times of case ", name});
+    beat_probe(name, late, muted);
+    if (!muted)
+      fail($sformatf("window: no symbol was taken not valid with beats %0d cycles late", late));
+
+    // The reader's demand is periodic, so the last delay without a muted symbol reads every
+    // word right after its write
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      beat_probe(name, middle, muted);
+      if (muted)
+        late = middle;
+      else
+        early = middle;
+    end
+    note($sformatf("window: the latest beat delay without a muted symbol is %0d cycles", early));
+    beat_delay = early;
+    run_case(name, msps);
+    beat_delay = 0;
+  endtask
+
+  // Carrier test
+
+  // Write a register so that the core applies it on clk edge number target. The core applies
+  // a write on the fourth clk edge after the ring edge that takes byte 7, so that ring edge is
+  // placed half a clk period after the edge three before the target.
+  task automatic landing_write(input logic [7:0] address, input logic [31:0] data,
+                               input longint target, input string context_text);
+    longint reference_edge;
+    realtime reference_time;
+    realtime target_time;
+    realtime last_byte;
+    realtime delay;
+    int id;
+    int status;
+    logic [31:0] value;
+
+    @(negedge clk);
+    reference_edge = edge_count;
+    reference_time = clk_rise_time;
+    target_time = reference_time + real'(target - reference_edge) * clk_period_ns;
+    last_byte = target_time - 3.5 * clk_period_ns;
+    if (ring_queue.size() != 0)
+      fail($sformatf("%s: ring busy before a timed write", context_text));
+
+    // Stretch one low phase of the ring clock so that byte 0 leaves on the next edge but one
+    forever begin
+      @(posedge ring_clk);
+      #1.0;
+      delay = last_byte - 8.0 * RING_PERIOD_NS - (ring_rise_time + RING_PERIOD_NS);
+      if (delay < RING_PERIOD_NS)
+        break;
+    end
+    if (delay < 0.0) begin
+      fail($sformatf("%s: too late to time the write", context_text));
+      return;
+    end
+    ring_delay_ns = delay;
+    ring_send(NODE_ADDR, address, 8'h01, 8'h00, data, 1, 1'b0, id);
+    ring_wait(id, status, value);
+    if (status != WRITE_OK)
+      fail($sformatf("%s: timed write answered %s", context_text, status_name(status)));
+    else if (!packet_end.exists(id) || packet_end[id] < last_byte - 0.01 ||
+             packet_end[id] > last_byte + 0.01)
+      fail($sformatf("%s: byte 7 taken at %.3f ns, planned for %.3f ns", context_text,
+                     packet_end.exists(id) ? packet_end[id] : 0.0, last_byte));
+    else
+      pass();
+  endtask
+
+  // The loop filter applies KP in phase 0 of a slot, so a new KP that lands on the edge ending
+  // phase 0 acts from the next slot, like one that lands a cycle later, and one that lands a
+  // cycle sooner acts in that slot already.
+  task automatic gain_landing(input string name);
+    logic [23:0] outputs[3][$];
+    logic [31:0] gain;
+    logic [31:0] new_gain;
+    longint target;
+    int first_difference;
+    bit ok;
+    string labels[3];
+
+    labels = '{"a cycle before the end of phase 0", "at the end of phase 0",
+               "a cycle after the end of phase 0"};
+    for (int run = 0; run < 3; run++) begin
+      note($sformatf("carrier: case %s with KP changed %s of cycle %0d", name, labels[run],
+                     LAND_CYCLE));
+      case_begin(name, LAND_CYCLE + LAND_AFTER, ok);
+      if (!ok)
+        return;
+      gain = reg_reset(REG_CAR_GAIN, min_interval);
+      foreach (ring_address[index]) begin
+        if (ring_address[index] == REG_CAR_GAIN)
+          gain = ring_data[index] & reg_mask(REG_CAR_GAIN);
+      end
+      new_gain = {gain[31:5], 5'd4};
+      if (gain[4:0] == 5'd4)
+        new_gain = {gain[31:5], 5'd8};
+      if ((case_ctrl & (CTRL_ENABLE | CTRL_CAR_EN)) != (CTRL_ENABLE | CTRL_CAR_EN))
+        fail({"carrier: case ", name, " does not run the carrier loop"});
+
+      // Cycle LAND_CYCLE is phase 0, because cycle 0 has rx_tready high
+      case_compare_until = LAND_CYCLE;
+      case_wait(name, LAND_CYCLE - 120);
+      target = case_edge0 + LAND_CYCLE + 1 + (run - 1);
+      landing_write(REG_CAR_GAIN, new_gain, target, "carrier gain landing");
+      case_wait(name, case_cycles);
+      drain_outputs();
+      outputs[run] = case_record;
+      note($sformatf("carrier: %0d outputs, KP %0d to %0d", outputs[run].size(), gain[4:0],
+                     new_gain[4:0]));
+    end
+
+    if (outputs[1].size() != outputs[2].size() || outputs[0].size() != outputs[1].size()) begin
+      fail("carrier: the gain landing runs gave different numbers of outputs");
+      return;
+    end
+    first_difference = -1;
+    foreach (outputs[1][index]) begin
+      if (outputs[1][index] !== outputs[2][index]) begin
+        first_difference = index;
+        break;
+      end
+    end
+    if (first_difference >= 0)
+      fail($sformatf("carrier: KP landing at the end of phase 0 and a cycle later differ from output %0d",
+                     first_difference));
+    else
+      pass();
+    first_difference = -1;
+    foreach (outputs[1][index]) begin
+      if (outputs[0][index] !== outputs[1][index]) begin
+        first_difference = index;
+        break;
+      end
+    end
+    if (first_difference < 0)
+      fail("carrier: KP landing a cycle before the end of phase 0 changed no output");
+    else
+      note($sformatf("carrier: KP landing a cycle sooner first changes output %0d", first_difference));
+  endtask
+
+  task automatic test_carrier();
+    real msps;
+    run_case("carrier", msps);
+    gain_landing("carrier");
   endtask
 
   // RLS test
@@ -1886,6 +2188,7 @@ module tpcc_tb;
       "reset": test_reset();
       "window": test_window();
       "rls": test_rls();
+      "carrier": test_carrier();
       default: begin
         if (case_list.len() > 0)
           split_list(case_list, names);
