@@ -1,9 +1,10 @@
-include = "signoff/tpcc.limits.toml"
+include = ["signoff/tpcc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/tpcc.v"
-def = "build/flow/results/sky130hd/tpcc/A0/3_place.def"
+def = "build/flow/results/sky130hd/tpcc/A0/6_final.def"
+gds = "build/flow/results/sky130hd/tpcc/A0/6_final.gds"
 
 # Functional mode and scan shift, from one SDC that reads SIGNOFF_MODE
 [[mode]]
@@ -61,3 +62,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Coverage exclusions: code that no input of tpcc reaches
+[[coverage.exclude]]
+module = "tpcc_ring_regs"
+text = ["default: sweep_value = 32'd0;"]
+reason = "the refresh sweep goes from 0x25 straight to 0x30 and never visits an address without a copy, so the zero defaults of the sweep multiplexer are never selected"
+
+[[coverage.exclude]]
+module = "tpcc_rls"
+text = ["lam <= (cfg_rls_lambda < 4'd4)"]
+reason = "the register file stores RLS_LAMBDA already held to 4 to 12, so the engine's own clamp of cfg_rls_lambda never acts inside tpcc"
