@@ -40,6 +40,8 @@ NETLIST := $(SYNTH_DIR)/tpcc.v
 FLOORPLAN := $(FLOW_DIR)/floorplan/$(VARIANT)
 RESULTS := $(FLOW_DIR)/results/sky130hd/tpcc/$(VARIANT)
 CHECKS := $(FLOW_DIR)/checks/$(VARIANT)
+REPORTS := $(FLOW_DIR)/reports/sky130hd/tpcc/$(VARIANT)
+LOGS := $(FLOW_DIR)/logs/sky130hd/tpcc/$(VARIANT)
 IMAGES := $(FLOW_DIR)/images
 
 # Stage stamps
@@ -66,7 +68,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place cts grt route final gds clocks timing picture power-sources signoff ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: all synth views floorplan global_place place cts grt route final gds clocks timing picture power-sources signoff ci-scan ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -159,8 +161,14 @@ final: $(RESULTS)/6_final.def
 $(FINAL_STAMP): FORCE $(ROUTE_STAMP)
 	$(STAMP) $@ $(ROUTE_STAMP)
 
+# The flow's final report writes the database, DEF and netlist first and then
+# extracts; its extraction refuses a layout with shorts, which sign-off then
+# reports, so a failed report only warns once those files exist.
 $(RESULTS)/6_final.def: $(FINAL_STAMP) $(RESULTS)/5_route.odb
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	rm -f $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) do-6_report || (test -f $(RESULTS)/6_final.def -a -f $(RESULTS)/6_final.v && \
+	    echo "final: the layout report failed, see $(LOGS)/6_report.log; 6_final.def and 6_final.v are written")
 
 # GDS with pin shapes on the pin datatype too
 gds: $(RESULTS)/6_final.gds
@@ -170,12 +178,20 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(ROOT)/flow/gds_pins.py
 	$(PYTHON_KLAYOUT) $(ROOT)/flow/gds_pins.py $@
 
 # Clock tree report over every register and SRAM clock pin, each corner alone
+# CLOCK_SPEF_DIR names a folder with the extracted ss_100C_1v60.spef and
+# ff_n40C_1v95.spef, such as sign-off's parasitics; without it the wires are
+# estimated from placement.
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
-CLOCK_SPEF ?=
+CLOCK_SPEF_DIR ?=
 clocks: $(CLOCK_ODB)
 	@mkdir -p $(CHECKS)
 	for corner in slow fast; do \
-	    $(FLOW_ENV) TPCC_ODB=$< TPCC_SPEF=$(CLOCK_SPEF) TPCC_CHECK_MODE=func TPCC_CLOCK_CORNER=$$corner \
+	    spef=""; \
+	    if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	        spef=$(CLOCK_SPEF_DIR)/$$( [ $$corner = slow ] && echo ss_100C_1v60 || echo ff_n40C_1v95 ).spef; \
+	        test -f $$spef || { echo "clocks: no $$spef"; exit 1; }; \
+	    fi; \
+	    $(FLOW_ENV) TPCC_ODB=$< TPCC_SPEF=$$spef TPCC_CHECK_MODE=func TPCC_CLOCK_CORNER=$$corner \
 	        $(ROUTER) $(ROOT)/flow/clock_report.tcl || exit 1; \
 	done
 
@@ -192,10 +208,11 @@ signoff: $(RESULTS)/6_final.gds
 	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
 	    (echo "signoff: the committed feed points differ from the layout; run make power-sources"; exit 1)
 	$(MAKE) fpcheck
-	$(MAKE) clocks CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef
 	$(MAKE) four-state
 	$(MAKE) scan-shift
-	cd $(ROOT) && signoff run signoff/tpcc.toml --out $(SIGNOFF_OUT)
+	cd $(ROOT) && signoff run signoff/tpcc.toml --out $(SIGNOFF_OUT); status=$$?; \
+	    $(MAKE) clocks CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	    exit $$status
 
 # Timing of the placed design in both modes
 timing: $(RESULTS)/3_place.odb
@@ -230,7 +247,7 @@ ci-early: $(RESULTS)/3_3_place_gp.def
 
 # Sign-off checks of the sources
 ci-signoff:
-	cd $(ROOT) && signoff run signoff/tpcc.toml --only lock,design,bench,mutants
+	cd $(ROOT) && signoff run signoff/tpcc.toml --only lock,design,bench,coverage,mutants
 
 # Unit tests of each block against its model, and the model's own checks
 UNIT_TESTS := tests/unit/symwin/test_symwin.py tests/unit/shaper/run.py tests/unit/mpk/run_mpk.py \
@@ -245,7 +262,12 @@ ci-fpcheck: $(RESULTS)/3_3_place_gp.def
 	    --config $(ROOT)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)
 
 # Everything that CI runs
-ci: unit-tests test-checks ci-signoff ci-flow ci-fpcheck equiv ci-early
+ci: unit-tests test-checks ci-signoff ci-flow ci-fpcheck ci-scan four-state four-state-selftest equiv ci-early
+
+# Scan shift of the globally placed netlist, whose chains are stitched
+ci-scan: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) scan-netlist SCAN_ODB=$<
+	$(MAKE) scan-shift-selftest SCAN_NETLIST=$(BUILD)/scan/3_3_place_gp.v
 
 # Constraints and taps of the placed design, by sign-off
 early: $(RESULTS)/3_place.def

@@ -6,8 +6,11 @@ at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with placement
 parasitics and ideal clocks, in mode func unless a record says otherwise.
 Runs 002 to 007 use a trial outline, because the netlist is larger than the
 aspect window allows (run 001). From run 008 the outline is derived from the
-cell area at an aspect of 1.5 and passes every floorplan rule. No run has been
-routed, so no DRC count exists yet.
+cell area at an aspect of 1.5 and passes every floorplan rule. From run 013
+the clock trees are built and timing after them uses propagated clocks. The
+overflow column gives the placer's overflow up to run 011 and, from run 013,
+the global router's overflow in tracks. The DRC column counts the detailed
+router's own violations.
 
 .. list-table::
    :header-rows: 1
@@ -114,5 +117,61 @@ routed, so no DRC count exists yet.
      -
      -
      -
+     -
+     -
+   * - 013 clock tree without regions
+     - global route (failed on overflow)
+     - +0.318 (after the tree)
+     - 0.0
+     - +0.150 (repair margin)
+     - 50,183 tracks
+     -
+     -
+   * - 014 first route
+     - detailed route, stopped
+     - +0.101 (global route)
+     - 0.0
+     - +0.150 (repair margin)
+     - 51,329 tracks
+     - 97 (second call)
+     -
+   * - 015 floorplan against congestion
+     - global route, five trials
+     - +0.092 (chosen trial)
+     - 0.0
+     - +0.150 (repair margin)
+     - 35,352 tracks (chosen)
+     -
+     -
+   * - 016 route on the new floorplan
+     - GDS
+     - +0.092 (global route)
+     - 0.0
+     - +0.150 (repair margin)
+     - 35,352 tracks
+     - 17 shorts
+     - 0.812 (sign-off)
+   * - 017 stepping B0 to global route
+     - global route
+     - +0.399 (global route)
+     - 0.0
+     - +0.150 (repair margin)
+     - 30,438 tracks
+     -
+     -
+   * - 018 first whole sign-off (layout of run 016)
+     - SIGNOFF FAIL, 24 checks passed
+     - +0.525 func ss
+     - 0.0
+     - -1.226 shift ss (scan_en)
+     -
+     - 17 shorts, 0 DRC markers
+     - 0.812
+   * - 019 fix trials
+     - global route, stopped
+     - +0.267 (placement)
+     -
+     -
+     - 71,328 tracks
      -
      -
