@@ -59,7 +59,7 @@ def make_plan(work, cells, cell_area):
     netlist = work / "tpcc.v"
     netlist.write_text("\n".join(lines) + "\n")
     args = Namespace(netlist=netlist, lef=[str(CELL_LEF), str(SRAM_LEF)], macro=SRAM, stepping="A0",
-                     channel=50.0)
+                     channel=50.0, write_rows=list(floorplan.WRITE_ROWS))
     return floorplan.build(args), count
 
 
