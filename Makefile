@@ -68,7 +68,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place cts grt route final gds clocks timing picture power-sources signoff ci-scan ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: all synth views floorplan global_place place cts grt route final gds clocks timing picture power-sources signoff ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -229,6 +229,15 @@ picture: $(RESULTS)/3_place.def
 	    TPCC_IMAGE=$(IMAGES)/$(PICTURE) openroad -exit -no_init $(ROOT)/flow/picture.tcl
 	@if [ "$(PUBLISH)" = 1 ]; then mkdir -p $(ROOT)/doc/images && \
 	    cp $(IMAGES)/$(PICTURE) $(ROOT)/doc/images/ && echo "picture: copied to doc/images"; fi
+
+# Picture of the routed layout, copied to doc/images with PUBLISH=1
+ROUTED_PICTURE = tpcc_$(shell echo $(STEPPING) | tr A-Z a-z)_routed.png
+routed-picture: $(RESULTS)/6_final.def
+	@mkdir -p $(IMAGES)
+	QT_QPA_PLATFORM=offscreen TPCC_DEF=$< TPCC_ROUTED=1 TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
+	    TPCC_IMAGE=$(IMAGES)/$(ROUTED_PICTURE) openroad -exit -no_init $(ROOT)/flow/picture.tcl
+	@if [ "$(PUBLISH)" = 1 ]; then mkdir -p $(ROOT)/doc/images && \
+	    cp $(IMAGES)/$(ROUTED_PICTURE) $(ROOT)/doc/images/ && echo "picture: copied to doc/images"; fi
 
 # Flow checks for CI, through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb
