@@ -9,6 +9,7 @@ FLOORPLAN_ARGS ?=
 VARIANT := $(STEPPING)$(TRIAL)
 THREADS := 8
 PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR ?= /opt/signoff
 PYTHON ?= python3
