@@ -99,7 +99,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(FLOORPLAN_STAMP): FORCE $(NETLIST) $(VIEWS_LEF)
 	$(STAMP) $@ $(NETLIST) $(VIEWS_LIB) $(VIEWS_LEF) $(SDC) $(ROOT)/flow/floorplan.py $(ROOT)/flow/config.mk \
-	    $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/pdn.tcl "=$(STEPPING) $(FLOORPLAN_ARGS)"
+	    $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/hooks/post_tapcell.tcl $(ROOT)/flow/pdn.tcl \
+	    "=$(STEPPING) $(FLOORPLAN_ARGS)"
 
 $(RESULTS)/2_floorplan.odb: $(FLOORPLAN_STAMP)
 	$(PYTHON) $(ROOT)/flow/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEF) $(VIEWS_LEF) \

@@ -12,6 +12,8 @@ ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 PIN_SIDES = [("rx_", "west"), ("sym_", "north"), ("can_", "east")]
 EDGE_GAP = 15.0
 CHANNEL_RANGE = (40.0, 60.0)
+# Rows narrower than this get no tap cells from the flow's tap step.
+MIN_TAP_ROW = 14.0
 PIN_RULE_SHARE = 0.85
 ASPECT_RANGE = (1.45, 1.60)
 UTILIZATION_GROWTH = 0.10
@@ -134,6 +136,10 @@ def check_outline(layout, plan, failures):
     else:
         core = plan["core"]
         failures.append("outline: the layout has no rows")
+    for x, y, count, step in layout["rows"]:
+        if count * step < MIN_TAP_ROW:
+            failures.append(f"taps: row at ({x:.2f}, {y:.2f}) is {count * step:.2f} um wide, under {MIN_TAP_ROW} um, "
+                            "and gets no tap cell")
     if any(abs(a - b) > 0.5 for a, b in zip(core, plan["core"])):
         failures.append(f"outline: core {core} differs from the plan {plan['core']}")
     aspect = plan["core_width_a0_um"] / (core[3] - core[1])

@@ -30,6 +30,7 @@ include $(TPCC_FLOORPLAN)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(TPCC_FLOORPLAN)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TPCC_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(TPCC_ROOT)/flow/pdn.tcl
+export POST_TAPCELL_TCL = $(TPCC_ROOT)/flow/hooks/post_tapcell.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3

@@ -72,7 +72,7 @@ def chain_flops():
 
 
 def write_def(path, plan, count, chains, macro_orient=None, macro_shift=0.0, pins=None, fill_count=None,
-              blockages=None, extra_nets=None, ungated=()):
+              blockages=None, extra_nets=None, ungated=(), short_row=False):
     dbu = 1000
 
     def d(value):
@@ -86,6 +86,9 @@ def write_def(path, plan, count, chains, macro_orient=None, macro_shift=0.0, pin
     sites = int(round((core[2] - core[0]) / 0.46))
     for row in range(rows):
         lines.append(f"ROW ROW_{row} unithd {d(core[0])} {d(core[1] + row * 2.72)} N DO {sites} BY 1 STEP 460 0 ;")
+    if short_row:
+        slot = plan["macros"][0]
+        lines.append(f"ROW ROW_short unithd {d(core[0])} {d(slot['y'])} N DO 28 BY 1 STEP 460 0 ;")
     components = []
     for slot in plan["macros"]:
         orient = (macro_orient or {}).get(slot["bank"], DEF_ORIENT[slot["orient"]])
@@ -197,6 +200,7 @@ def main():
             ("utilization below the plan", {"fill_count": count // 2}, {}, "utilization:"),
             ("signals on met5", {}, {"MAX_ROUTING_LAYER": "met5"}, "layers:"),
             ("missing soft blockage", {"blockages": list(plan["blockages"].values())[1:]}, {}, "soft blockage"),
+            ("row too short for a tap", {"short_row": True}, {}, "gets no tap cell"),
             ("ring flop in a core chain", {"chains": wrong_domain}, {}, "not on clk"),
             ("unbalanced chains", {"chains": unbalanced}, {}, "not balanced"),
             ("chain ends on a synchronizer", {"chains": sync_end, "extra_nets": sync_net}, {}, "synchronizer"),
