@@ -6,10 +6,10 @@ routing told to accept its overflow, to see how far the router gets and to
 bring up the later stages. Detailed routing had a limit of 45 minutes a call.
 
 Global routing ended with overflow on 51,329 tracks (met1 34,857, met3
-9,439). The first detailed routing call stopped after 30 minutes::
-
-    [WARNING DRT-9910] 948 violations are left after 8 rounds; this call does not close the route.
-    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (1844 to 1937 in 16 passes).
+9,439). The first detailed routing call stopped after 30 minutes, with 948
+violations left after 8 rounds, because the count fell too slowly to reach
+zero (1,844 to 1,937 in 16 passes; the router's lines stand among the log
+excerpts in ``tools/logs``).
 
 .. list-table::
    :header-rows: 1

@@ -7,9 +7,8 @@ and GDS stages), on the netlist of run 011.
 
 Global routing overflow was 35,352 tracks, as in the trial of run 015. The
 router's first call stopped itself after 10 minutes, against 30 minutes on
-the old floorplan::
-
-    [WARNING DRT-9910] 374 violations are left after 5 rounds; this call does not close the route.
+the old floorplan, with 374 violations left after 5 rounds (the router's line
+stands among the log excerpts in ``tools/logs``).
 
 After it, the antenna check found 1,260 nets over the ratio. The flow's repair
 loop (jumpers, diodes, then another routing call) ran four more times:
