@@ -7,7 +7,8 @@ SIM_EXE ?= poppy
 
 # Layout flow
 # The layout flow runs on the router, which takes OpenROAD's command line.
-FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+# The router stops a detailed routing call after 45 minutes.
+FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) TPCC_ROUTE_LIMIT_ARGS="-droute_time_limit 2700"
 ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # Equivalence
