@@ -11,11 +11,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(TPCC_ROOT)/flow/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TPCC_ROOT)/flow/hooks/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TPCC_ROOT)/flow/hooks/cell_padding.tcl
 
-# Route through overflow and stop detailed routing after 45 minutes
+# Route through overflow
 # The first full pass goes on to a GDS and sign-off with the violations
 # that remain, so that every check reports; a closed route is not claimed.
+# The router's own limit of 45 minutes a detailed routing call comes from
+# tools/ in TPCC_ROUTE_LIMIT_ARGS.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_ARGS = -droute_time_limit 2700 -verbose 1
+export DETAILED_ROUTE_ARGS = -verbose 1 $(TPCC_ROUTE_LIMIT_ARGS)
 
 # Reports
 export SKIP_REPORT_METRICS = 1
