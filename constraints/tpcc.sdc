@@ -153,18 +153,22 @@ set_false_path -hold -from $reset_ports
 # no hold relation between the clocks.
 # In the sign-off modes the bound runs from register to register, so that the
 # scan ports keep their own budgets in mode shift. In mode layout the free
-# scan_en crosses as well, so the bound covers the whole clocks.
+# scan_en crosses as well, so the setup bound covers the whole clocks, while
+# the hold exception stays from register to register: scan_en is then held
+# against both clocks' registers, as in mode shift, and the flow repairs it.
+set core_regs [all_registers -clock clk]
+set ring_regs [all_registers -clock ring_clk]
 if {$mode eq "layout"} {
     set core_side [get_clocks clk]
     set ring_side [get_clocks ring_clk]
 } else {
-    set core_side [all_registers -clock clk]
-    set ring_side [all_registers -clock ring_clk]
+    set core_side $core_regs
+    set ring_side $ring_regs
 }
 set_max_delay 13.333 -ignore_clock_latency -from $core_side -to $ring_side
 set_max_delay 13.333 -ignore_clock_latency -from $ring_side -to $core_side
-set_false_path -hold -from $core_side -to $ring_side
-set_false_path -hold -from $ring_side -to $core_side
+set_false_path -hold -from $core_regs -to $ring_regs
+set_false_path -hold -from $ring_regs -to $core_regs
 
 # Slew limit
 # The SRAM view sets 0.04 ns on its address and mask pins, which no cell meets.
