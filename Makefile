@@ -54,6 +54,7 @@ PLACE_STAMP := $(STAMPS)/$(VARIANT)/place.stamp
 CTS_STAMP := $(STAMPS)/$(VARIANT)/cts.stamp
 GRT_STAMP := $(STAMPS)/$(VARIANT)/grt.stamp
 ROUTE_STAMP := $(STAMPS)/$(VARIANT)/route.stamp
+ECO_STAMP := $(STAMPS)/$(VARIANT)/eco.stamp
 FINAL_STAMP := $(STAMPS)/$(VARIANT)/final.stamp
 
 include $(ROOT)/tools/tools.mk
@@ -69,7 +70,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place cts grt route final gds clocks timing picture power-sources signoff ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -149,19 +150,31 @@ $(RESULTS)/5_1_grt.odb: $(GRT_STAMP) $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt
 
 # Detailed routing and filler cells
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
 $(ROUTE_STAMP): FORCE $(GRT_STAMP)
 	$(STAMP) $@ $(GRT_STAMP)
 
-$(RESULTS)/5_route.odb: $(ROUTE_STAMP) $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(ROUTE_STAMP) $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+# ECO on the routed database: port buffers, slew, load and hold repair, and
+# the nets of the router's last violations routed again (flow/eco.tcl)
+eco: $(RESULTS)/5_route.odb
+
+$(ECO_STAMP): FORCE $(ROUTE_STAMP)
+	$(STAMP) $@ $(ROUTE_STAMP) $(ROOT)/flow/eco.tcl $(SDC)
+
+$(RESULTS)/5_route.odb: $(ECO_STAMP) $(RESULTS)/5_3_fillcell.odb
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
 
 # Final database, netlist and DEF
 final: $(RESULTS)/6_final.def
 
-$(FINAL_STAMP): FORCE $(ROUTE_STAMP)
-	$(STAMP) $@ $(ROUTE_STAMP)
+$(FINAL_STAMP): FORCE $(ECO_STAMP)
+	$(STAMP) $@ $(ECO_STAMP)
 
 # The flow's final report writes the database, DEF and netlist first and then
 # extracts; its extraction refuses a layout with shorts, which sign-off then
@@ -204,7 +217,9 @@ power-sources: $(RESULTS)/6_final.def
 
 # Every level from the sources to GDS, the whole sign-off run and the
 # project's own checks of the layout; outside CI
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff/tpcc
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds
 	$(PYTHON) $(ROOT)/flow/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/power_sources.toml
 	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
@@ -212,7 +227,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) fpcheck
 	$(MAKE) four-state
 	$(MAKE) scan-shift
-	cd $(ROOT) && signoff run signoff/tpcc.toml --out $(SIGNOFF_OUT); status=$$?; \
+	cd $(ROOT) && signoff run signoff/tpcc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) clocks CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	    exit $$status
 
