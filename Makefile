@@ -163,7 +163,7 @@ $(RESULTS)/5_3_fillcell.odb: $(ROUTE_STAMP) $(RESULTS)/5_1_grt.odb
 eco: $(RESULTS)/5_route.odb
 
 $(ECO_STAMP): FORCE $(ROUTE_STAMP)
-	$(STAMP) $@ $(ROUTE_STAMP) $(ROOT)/flow/eco.tcl $(SDC)
+	$(STAMP) $@ $(ROUTE_STAMP) $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_sizing.tcl $(SDC)
 
 $(RESULTS)/5_route.odb: $(ECO_STAMP) $(RESULTS)/5_3_fillcell.odb
 	rm -f $@

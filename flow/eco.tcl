@@ -10,10 +10,12 @@
 #   - the nets of the router's last violations, whose wires are taken out.
 # Only new, resized and moved cells change place; every other cell stays
 # where it was. Changed nets lose their wires and are routed again.
-# The repairs judge wires by the global router's estimate. A trial with the
-# routed wires extracted (the kit's OpenRCX rules) mended the extracted
-# misses but placed buffers whose own wires, estimated, were routed longer,
-# and broke setup in mode func; see runs/024.
+# The repairs judge wires by the global router's estimate, which misses some
+# long routed wires. A trial that repaired on extracted wires placed buffers
+# whose own wires, estimated, were routed longer, and broke setup in mode
+# func (runs/024). So a second round (flow/eco_sizing.tcl) extracts the
+# routed wires and only swaps the drivers of the pins and nets still over
+# their limits for stronger cells of the same function (runs/027).
 #
 # Runs inside the flow's environment (RESULTS_DIR, REPORTS_DIR, PLATFORM_DIR
 # and the libraries), reads 5_3_fillcell.odb and writes 5_route.odb.
@@ -54,11 +56,15 @@ proc timing_line {label} {
         [sta::endpoint_violation_count min] $slew $cap $fanout]
 }
 
-# What each cell and net was before the changes
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+# What each cell and net is before a round of changes
+proc cell_snapshot {} {
+    global block
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    return $cells
 }
 proc net_pins {net} {
     set pins {}
@@ -70,11 +76,94 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-set before_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before_nets [$net getName] [net_pins $net]
+proc net_snapshot {} {
+    global block
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return $nets
 }
+
+# Legalize only what is new, resized or moved, then take the wires out of
+# every net whose pins changed, were added, or moved with their cells, and of
+# the nets named in extra_nets. The global route must be incremental.
+proc settle_changes {before_cells before_nets extra_nets label} {
+    global block
+    set locked 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_cells $name]} continue
+        lassign [dict get $before_cells $name] master x y orient
+        lassign [$inst getLocation] nx ny
+        if {$master eq [[$inst getMaster] getName] && $x == $nx && $y == $ny &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            incr locked
+        }
+    }
+    source $::env(TPCC_ROOT)/flow/hooks/cell_padding.tcl
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+
+    set dirty [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set changed 1
+        if {[dict exists $before_cells $name]} {
+            lassign [dict get $before_cells $name] master x y orient
+            lassign [$inst getLocation] nx ny
+            set changed [expr {$master ne [[$inst getMaster] getName] || $x != $nx || $y != $ny ||
+                               $orient ne [$inst getOrient]}]
+        }
+        if {!$changed} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+            dict set dirty $name 1
+        }
+    }
+    foreach name $extra_nets {
+        dict set dirty $name 1
+    }
+    set cleared 0
+    foreach name [dict keys $dirty] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    note "$label: cells kept in place: $locked; nets to route again: [dict size $dirty], wires taken out: $cleared"
+}
+
+# Route what changed and count the router's violations
+proc route_changes {tag} {
+    set_propagated_clock [all_clocks]
+    set drc $::env(REPORTS_DIR)/5_4_${tag}_drc.rpt
+    detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/maze_$tag.log {*}$::env(DETAILED_ROUTE_ARGS)
+    set stream [open $drc]
+    set left [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+    return $left
+}
+
+set before_cells [cell_snapshot]
+set before_nets [net_snapshot]
 
 # Nets of the router's last violations
 set drc_nets {}
@@ -144,81 +233,33 @@ timing_line "after repair_design"
 repair_timing -hold -hold_margin 0.1 -verbose
 timing_line "after hold repair"
 
-# Legalize only what is new, resized or moved
-set locked 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_cells $name]} continue
-    lassign [dict get $before_cells $name] master x y orient
-    lassign [$inst getLocation] nx ny
-    if {$master eq [[$inst getMaster] getName] && $x == $nx && $y == $ny && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        incr locked
-    }
-}
-source $::env(TPCC_ROOT)/flow/hooks/cell_padding.tcl
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# Nets whose pins changed, were added, or moved with their cells lose their wires
-set dirty [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set changed 1
-    if {[dict exists $before_cells $name]} {
-        lassign [dict get $before_cells $name] master x y orient
-        lassign [$inst getLocation] nx ny
-        set changed [expr {$master ne [[$inst getMaster] getName] || $x != $nx || $y != $ny ||
-                           $orient ne [$inst getOrient]}]
-    }
-    if {!$changed} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] 1 }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-        dict set dirty $name 1
-    }
-}
-foreach name $drc_nets {
-    dict set dirty $name 1
-}
-set cleared 0
-foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
-note "cells kept in place: $locked; nets to route again: [dict size $dirty], wires taken out: $cleared"
-
+settle_changes $before_cells $before_nets $drc_nets "repairs"
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 timing_line "after global route"
+set left [route_changes eco]
+note "router violations after the repairs: $left"
 
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    {*}$::env(DETAILED_ROUTE_ARGS)
+# Second round: sizing on extracted wires
+source $::env(TPCC_ROOT)/flow/eco_sizing.tcl
+set before_cells [cell_snapshot]
+set before_nets [net_snapshot]
+global_route -start_incremental -allow_congestion
+set swapped [eco_sizing_round]
+if {[llength $swapped] > 0} {
+    settle_changes $before_cells $before_nets {} "sizing"
+    global_route -end_incremental -allow_congestion
+    set left [route_changes eco_sizing]
+    note "router violations after the sizing: $left"
+    eco_extract final
+    timing_line "extracted after"
+} else {
+    global_route -end_incremental -allow_congestion
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-set stream [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set left [regexp -all -line {^\s*violation type:} [read $stream]]
-close $stream
-note "router violations after the ECO: $left"
 close $report
 write_db $::env(RESULTS_DIR)/5_route.odb
