@@ -175,3 +175,67 @@ router's own violations.
      - 71,328 tracks
      -
      -
+   * - 020 whole sign-off of run 016's layout, report lost
+     - sign-off, verdict not kept
+     - +0.525 func ss
+     - 0.0
+     - -1.226 shift ss
+     -
+     -
+     - 0.812
+   * - 021 rebuild with the short rows taken out
+     - GDS of a route that did not close
+     - not read
+     -
+     - not read
+     - 49,238 tracks
+     - 880
+     -
+   * - 022 scan_en held against both clocks in mode layout
+     - detailed routing, stopped
+     - +0.301 (tree repair)
+     - 0.0
+     - +0.151 (repair margin)
+     -
+     - 8,350 (stopped)
+     -
+   * - 023 placer buffers out, regions dropped after global placement
+     - GDS, clean route
+     - +0.326 func ss (sign-off)
+     - 0.0
+     - +0.133 (sign-off)
+     - 32,706 tracks
+     - 0
+     - 0.813 (sign-off)
+   * - 024 ECO on the routed database
+     - GDS, three versions
+     - +0.326 func ss (sign-off)
+     - 0.0
+     - +0.136 (sign-off)
+     -
+     - 0
+     - 0.814
+   * - 025 stepping B0 on the final flow
+     - global route
+     - +0.313 (tree repair)
+     - 0.0
+     - +0.150 (repair margin)
+     - 33,198 tracks
+     -
+     -
+   * - 026 whole sign-off of the clean route
+     - SIGNOFF OPEN, 28 checks passed, electrical open
+     - +0.326 func ss
+     - 0.0
+     - +0.136 func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.814
+   * - 027 whole sign-off of the sized layout
+     - SIGNOFF PASS, 30 checks passed
+     - +0.327 func ss
+     - 0.0
+     - +0.137 func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.815
