@@ -342,8 +342,13 @@ mouths. The kernel sits next to the south band because it exchanges about 400
 wires with the RLS engine (weights and regressors). The write pins of the
 north row face the north gap, so the write registers of those banks sit there
 and one write bus runs along the gap instead of one for each bank. The unit
-regions only guide placement: they are dropped before the clock tree, whose
-buffers could otherwise only go to the gaps between regions.
+regions only guide global placement: they are dropped right after it,
+together with the buffers that global placement added. Cells outside a
+region are kept out of every region, so those buffers, and the later repair
+and tree buffers, could otherwise only go to the gaps between regions,
+hundreds of microns from their nets. The rows that the first macro column
+cuts to under 14 um in the west edge gap get no tap cells, so they are taken
+out and their place blocked.
 
 .. list-table:: Pins
    :header-rows: 1

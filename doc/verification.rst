@@ -406,4 +406,6 @@ What is not covered
   run. The bench relies on the fourth ``clk`` edge after the ring edge that
   takes byte 7, which holds in simulation because no synchronizer resolves
   late.
-- Gate-level runs were not made here.
+- The bench's own scripts run the RTL only. Gate-level runs of the bench, on
+  the synthesized and the final netlists, are made by sign-off's gatesim
+  check (24 of 24 passed in runs 026 and 027).
