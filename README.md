@@ -113,7 +113,7 @@ GDS (`make gds`: synthesis, floorplan, placement, clock trees, routing, the
 ECO stage, final database and GDS), checks the committed met5 feed points
 against the layout, runs the floorplan check, the four-state bench and the
 scan shift check on the routed netlist, then the whole sign-off run, and last
-the clock report on sign-off's extracted parasitics. About 50 minutes on 8
+the clock report on sign-off's extracted parasitics. About 45 minutes on 8
 cores, the sign-off run most of it. `SIGNOFF_ARGS=--record` writes the run's
 main figures to `runs/signoff.csv`, against which a later run's `record` check
 compares.
