@@ -92,3 +92,14 @@ load_ff = 15
 [[goal]]
 figure = "bench_throughput_msps"
 min = 37.5
+
+# Outline fixed at RTL freeze, 43% starting utilization at about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 4076000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4
+max = 1.6
