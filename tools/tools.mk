@@ -11,6 +11,10 @@ SIM_EXE ?= poppy
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) TPCC_ROUTE_LIMIT_ARGS="-droute_time_limit 2700"
 ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# Late change
+# The router's setting that keeps the start database's logic in stepping B0
+KEEP_LOGIC_TCL = $(ROOT)/tools/keep_logic.tcl
+
 # Equivalence
 EQUIV = SYNTH_EXE=$(SYNTH_EXE) PNR_EXE=$(PNR_EXE) EQUIV_EXE=$(EQUIV_EXE) $(ROOT)/tools/equiv.sh
 
