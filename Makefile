@@ -70,7 +70,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -95,6 +95,46 @@ $(SYNTH_STAMP): FORCE $(VIEWS_LIB)
 	$(STAMP) $@ $(RTL) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(SDC) $(SLOW_LIB) $(VIEWS_LIB) \
 	    "=$(UNIT_MODULES) NTERMS=$(NTERMS)"
 
+ifeq ($(STEPPING),B0)
+# Stepping B0, a late change on A0's final database
+# The logic, scan chains included, comes from A0; the clock tree, fill, taps,
+# wires and power grid are redone at the narrower outline.
+START_RESULTS := $(FLOW_DIR)/results/sky130hd/tpcc/A0
+START_ODB := $(START_RESULTS)/6_final.odb
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+.PHONY: start-database
+start-database:
+	$(MAKE) --no-print-directory final STEPPING=A0 TRIAL=
+
+$(START_ODB): start-database
+
+$(FLOORPLAN_STAMP): FORCE $(START_ODB) $(NETLIST) $(VIEWS_LEF)
+	$(STAMP) $@ $(START_ODB) $(NETLIST) $(VIEWS_LIB) $(VIEWS_LEF) $(SDC) $(ROOT)/flow/floorplan.py \
+	    $(ROOT)/flow/config.mk $(ROOT)/flow/late_change.tcl $(ROOT)/flow/hooks/post_tapcell.tcl $(ROOT)/flow/pdn.tcl \
+	    $(KEEP_LOGIC_TCL) \
+	    "=$(STEPPING) $(FLOORPLAN_ARGS)"
+
+$(RESULTS)/2_floorplan.odb: $(FLOORPLAN_STAMP)
+	$(PYTHON) $(ROOT)/flow/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEF) $(VIEWS_LEF) \
+	    --stepping $(STEPPING) $(FLOORPLAN_ARGS) --out $(FLOORPLAN)
+	@mkdir -p $(RESULTS) $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/late_change.tcl RUN_LOG_NAME_STEM=2_late_change \
+	    TPCC_START_ODB=$(START_ODB) TPCC_START_SDC=$(START_RESULTS)/2_floorplan.sdc \
+	    TPCC_KEEP_LOGIC_TCL=$(KEEP_LOGIC_TCL)
+	test -f $@
+
+# Global placement, keeping A0's scan chains
+global_place: $(RESULTS)/3_3_place_gp.odb
+
+$(GLOBAL_PLACE_STAMP): FORCE $(FLOORPLAN_STAMP)
+	$(STAMP) $@ $(FLOORPLAN_STAMP) $(ROOT)/flow/hooks/late_global_place.tcl $(ROOT)/flow/place_read_registers.tcl
+
+$(RESULTS)/3_3_place_gp.odb: $(GLOBAL_PLACE_STAMP) $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	    POST_GLOBAL_PLACE_TCL=$(ROOT)/flow/hooks/late_global_place.tcl
+else
 # Floorplan, scan swap, taps and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -117,6 +157,8 @@ $(GLOBAL_PLACE_STAMP): FORCE $(FLOORPLAN_STAMP)
 
 $(RESULTS)/3_3_place_gp.odb: $(GLOBAL_PLACE_STAMP) $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+endif
 
 # Repair and detailed placement
 place: $(RESULTS)/3_place.def
@@ -210,24 +252,44 @@ clocks: $(CLOCK_ODB)
 	        $(ROUTER) $(ROOT)/flow/clock_report.tcl || exit 1; \
 	done
 
+# Sign-off configuration and feed points of the stepping
+SIGNOFF_NAME := $(if $(filter B0,$(STEPPING)),tpcc_b0,tpcc)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)$(TRIAL)
+SIGNOFF_ARGS ?=
+
 # Supply feed points of the sign-off run, at both ends of every met5 strap
-POWER_SOURCES := $(ROOT)/signoff/power_sources.toml
+POWER_SOURCES := $(ROOT)/signoff/power_sources$(if $(filter B0,$(STEPPING)),_b0).toml
 power-sources: $(RESULTS)/6_final.def
 	$(PYTHON) $(ROOT)/flow/power_sources.py --def $< --out $(POWER_SOURCES)
 
-# Every level from the sources to GDS, the whole sign-off run and the
-# project's own checks of the layout; outside CI
-# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv.
-SIGNOFF_OUT ?= $(BUILD)/signoff/tpcc
-SIGNOFF_ARGS ?=
-signoff: $(RESULTS)/6_final.gds
-	$(PYTHON) $(ROOT)/flow/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/power_sources.toml
-	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
+# Both steppings from the sources to GDS, their whole sign-off runs, the
+# project's own checks of each layout and the pin comparison; outside CI
+# SIGNOFF_ARGS=--record writes each run's main figures to runs/signoff.csv.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-stepping STEPPING=A0 || status=1; \
+	$(MAKE) --no-print-directory signoff-stepping STEPPING=B0 || status=1; \
+	$(MAKE) --no-print-directory compare-pins || status=1; \
+	exit $$status
+
+# Pin locations of B0 against A0, for the strip of B0's floorplan
+PIN_REPORT := $(BUILD)/compare_pins.txt
+compare-pins:
+	$(PYTHON) $(ROOT)/flow/compare_pins.py $(FLOW_DIR)/results/sky130hd/tpcc/A0/6_final.def \
+	    $(FLOW_DIR)/results/sky130hd/tpcc/B0/6_final.def \
+	    --strip-um $$($(PYTHON) -c "import json; print(json.load(open('$(FLOW_DIR)/floorplan/B0/floorplan.json'))['strip_um'])") \
+	    --report $(PIN_REPORT)
+
+# One stepping to GDS, with its whole sign-off run
+signoff-stepping: $(RESULTS)/6_final.gds
+	$(PYTHON) $(ROOT)/flow/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/power_sources_$(VARIANT).toml
+	cmp $(BUILD)/power_sources_$(VARIANT).toml $(POWER_SOURCES) || \
 	    (echo "signoff: the committed feed points differ from the layout; run make power-sources"; exit 1)
 	$(MAKE) fpcheck
 	$(MAKE) four-state
 	$(MAKE) scan-shift
-	cd $(ROOT) && signoff run signoff/tpcc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) clocks CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	    exit $$status
 
@@ -312,3 +374,4 @@ equiv: $(RESULTS)/3_3_place_gp.odb
 # Bad-input test of the floorplan check
 test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_check_floorplan.py
+	$(PYTHON) $(ROOT)/tests/checks/test_compare_pins.py
