@@ -50,7 +50,7 @@ def pins(bus_x=None, bus_layer=None, extra=(), drop=()):
         entries.append(entry)
     entries += [east(f"q[{bit}]", "OUTPUT", 30000 + 1360 * bit) for bit in range(3)]
     # The south pin is drawn upside down, so its shape only reaches the edge when turned
-    entries.append(signal("clk", "INPUT", "met2", 50000, 0, (-140, -2000, 140, 0), orient="S"))
+    entries.append(signal("clk", "INPUT", "met2", 50000, 0, (-140, -2000, 140, 0), orient="S", status="PLACED"))
     entries += [supply("VDD", "POWER", 70000), supply("VSS", "GROUND", 56400)]
     entries += [list(entry) for entry in extra]
     return entries
