@@ -62,6 +62,13 @@ The A0 tables come from the final layout that run 027 signed off.
 
 .. include:: pins_a0.rst
 
+Stepping B0
+~~~~~~~~~~~
+
+The B0 tables come from B0's final layout, which is not yet signed off.
+
+.. include:: pins_b0.rst
+
 Supply
 ------
 
@@ -71,8 +78,8 @@ and ``VSS`` and ``VDD`` alternate every 13.6 um. Below them the grid has
 vertical met4 stripes 1.6 um wide at a pitch of 54.28 um and met1 rails along
 the cell rows. Each SRAM joins the grid where a met5 strap crosses the met4
 bars of its supply ring. The straps run across the core, from x = 10.12 um to
-the east core edge (2,454.56 um in A0), and stop 10.12 um short of the west
-and east die edges.
+the east core edge (2,454.56 um in A0 and 2,350.14 um in B0), and stop
+10.12 um short of the west and east die edges.
 
 You must feed every strap at both ends. Sign-off fed the block with ideal
 sources 1 um inside each end of every strap, at the points listed in
@@ -430,8 +437,8 @@ the block without building it.
 Not signed off, or estimated
 ----------------------------
 
-- Stepping B0 has no sign-off run, so its timing, power, IR drop, clock trees
-  and pin table are not measured yet.
+- Stepping B0 has no sign-off run, so its timing, power, IR drop and clock
+  trees are not measured yet.
 - The SRAM has a typical Liberty view only. At ss and ff it is used with a
   derate of 10% instead of views of those corners, so the slack of the SRAM
   read paths at ss and ff is an estimate.
