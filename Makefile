@@ -70,7 +70,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -101,6 +101,8 @@ ifeq ($(STEPPING),B0)
 # wires and power grid are redone at the narrower outline.
 START_RESULTS := $(FLOW_DIR)/results/sky130hd/tpcc/A0
 START_ODB := $(START_RESULTS)/6_final.odb
+include $(ROOT)/flow/late_change.mk
+ORFS += $(LATE_CHANGE_SETTINGS)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -113,7 +115,7 @@ $(START_ODB): start-database
 $(FLOORPLAN_STAMP): FORCE $(START_ODB) $(NETLIST) $(VIEWS_LEF)
 	$(STAMP) $@ $(START_ODB) $(NETLIST) $(VIEWS_LIB) $(VIEWS_LEF) $(SDC) $(ROOT)/flow/floorplan.py \
 	    $(ROOT)/flow/config.mk $(ROOT)/flow/late_change.tcl $(ROOT)/flow/hooks/post_tapcell.tcl $(ROOT)/flow/pdn.tcl \
-	    $(KEEP_LOGIC_TCL) \
+	    $(KEEP_LOGIC_TCL) $(ROOT)/flow/late_change.mk \
 	    "=$(STEPPING) $(FLOORPLAN_ARGS)"
 
 $(RESULTS)/2_floorplan.odb: $(FLOORPLAN_STAMP)
@@ -273,6 +275,27 @@ signoff:
 	$(MAKE) --no-print-directory compare-pins || status=1; \
 	exit $$status
 
+# Overflow of the global route by floorplan zone and layer, with a heat map
+CONGESTION_ODB ?= $(RESULTS)/5_1_grt.odb
+CONGESTION_ROUTED_ODB ?= $(RESULTS)/5_3_fillcell.odb
+CONGESTION := $(BUILD)/congestion/$(VARIANT)
+congestion: $(CONGESTION_ODB)
+	$(FLOW_ENV) TPCC_ODB=$(CONGESTION_ODB) TPCC_CONGESTION_DIR=$(CONGESTION)/global $(ROUTER) $(ROOT)/flow/congestion_report.tcl
+	$(if $(wildcard $(CONGESTION_ROUTED_ODB)),$(FLOW_ENV) TPCC_ODB=$(CONGESTION_ROUTED_ODB) TPCC_CONGESTION_DIR=$(CONGESTION)/routed $(ROUTER) $(ROOT)/flow/congestion_report.tcl)
+	$(PYTHON) $(ROOT)/flow/congestion_report.py --global $(CONGESTION)/global \
+	    $(if $(wildcard $(CONGESTION_ROUTED_ODB)),--routed $(CONGESTION)/routed) \
+	    --floorplan $(FLOORPLAN)/floorplan.json --csv $(CONGESTION)/zones.csv \
+	    --png $(IMAGES)/tpcc_$(shell echo $(STEPPING) | tr A-Z a-z)_congestion.png
+
+# Refusal of a database without a global route
+congestion-selftest: $(RESULTS)/3_3_place_gp.odb
+	$(FLOW_ENV) $(PYTHON) $(ROOT)/tests/checks/test_congestion_report.py --router "$(ROUTER)" --odb $<
+
+# Pin table of the integration notes, from the stepping's final DEF
+PIN_TABLE = doc/pins_$(shell echo $(STEPPING) | tr A-Z a-z).rst
+pin-table: $(RESULTS)/6_final.def
+	$(PYTHON) $(ROOT)/flow/pin_table.py --def $< --out $(ROOT)/$(PIN_TABLE) --stepping $(STEPPING)
+
 # Pin locations of B0 against A0, for the strip of B0's floorplan
 PIN_REPORT := $(BUILD)/compare_pins.txt
 compare-pins:
@@ -375,3 +398,6 @@ equiv: $(RESULTS)/3_3_place_gp.odb
 test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_check_floorplan.py
 	$(PYTHON) $(ROOT)/tests/checks/test_compare_pins.py
+	$(PYTHON) $(ROOT)/tests/checks/test_pin_table.py
+	$(PYTHON) $(ROOT)/tests/checks/test_signoff_excerpt.py
+	$(PYTHON) $(ROOT)/tests/checks/test_congestion_report.py
