@@ -257,6 +257,24 @@ if {[llength $swapped] > 0} {
     global_route -end_incremental -allow_congestion
 }
 
+# Third round: nets still over the limits, split on extracted wires
+if {[llength $swapped] == 0} {
+    eco_extract final
+}
+set before_cells [cell_snapshot]
+set before_nets [net_snapshot]
+global_route -start_incremental -allow_congestion
+if {[eco_split_round] > 0} {
+    settle_changes $before_cells $before_nets {} "split"
+    global_route -end_incremental -allow_congestion
+    set left [route_changes eco_split]
+    note "router violations after the split: $left"
+    eco_extract split
+    timing_line "extracted after the split"
+} else {
+    global_route -end_incremental -allow_congestion
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -81,3 +81,75 @@ proc eco_sizing_round {} {
     note "sizing: [llength $swapped] drivers swapped"
     return $swapped
 }
+
+# Pins and nets still over the sign-off limits after the sizing
+# Sizing cannot mend a long resistive wire behind a driver that is already at
+# its strongest, such as a detour the router took through a crowded channel.
+# Each such net gets a buffer halfway between its driver and the loads over
+# the limit, which the buffer then drives; both halves are routed again.
+# The split aims 13% under the limit of 1.5 ns: on one long scan enable net
+# this extraction gave 1.44 ns where sign-off's gave 1.64 ns, timed alike.
+set eco_split_slew 1.30
+set eco_split_buffer sky130_fd_sc_hd__buf_8
+
+proc eco_pin_location {pin} {
+    global block
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc eco_split_round {} {
+    global block eco_split_slew eco_split_buffer
+    set_max_transition $eco_split_slew [current_design]
+    set far [dict create]
+    foreach kind {max_slew max_capacitance} {
+        with_output_to_variable text { report_check_types -$kind -violators -digits 3 }
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name]} continue
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            set net_name [get_full_name $net]
+            if {[get_property $pin direction] eq "input"} {
+                dict lappend far $net_name $pin
+            } else {
+                foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    dict lappend far $net_name $load
+                }
+            }
+        }
+    }
+    set count 0
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    foreach net_name [dict keys $far] {
+        set net [get_nets $net_name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set loads [lsort -unique [dict get $far $net_name]]
+        lassign [eco_pin_location $driver] dx dy
+        set sx 0
+        set sy 0
+        foreach load $loads {
+            lassign [eco_pin_location $load] lx ly
+            set sx [expr {$sx + $lx}]
+            set sy [expr {$sy + $ly}]
+        }
+        set mx [expr {($dx + $sx / double([llength $loads])) / 2.0 / $dbu}]
+        set my [expr {($dy + $sy / double([llength $loads])) / 2.0 / $dbu}]
+        insert_buffer -net $net -load_pins $loads -buffer_cell $eco_split_buffer -location [list $mx $my] \
+            -buffer_name eco_split_buf_$count -net_name eco_split_net_$count
+        note [format "split: %s, %d loads over the limit, buffer eco_split_buf_%d at (%.1f, %.1f)" \
+            $net_name [llength $loads] $count $mx $my]
+        incr count
+    }
+    note "split: $count nets split"
+    return $count
+}
