@@ -108,6 +108,35 @@ foreach clock {clk ring_clk} {
         }
     }
 }
+# Read registers of each bank against its read port clock
+# A read register clocked ahead of its bank's clk1 loses that much of its
+# read path, since the read data settle after clk1.
+puts $report ""
+puts $report "read registers (loads of dout1) against the bank's clk1 (ns)"
+puts $report [format "  %-4s %8s %6s %8s %8s %8s" bank clk1 regs min max ahead]
+foreach macro [get_cells -quiet u_win.g_bank*.u_sram.u_macro] {
+    set name [get_full_name $macro]
+    regexp {g_bank\[(\d+)\]} $name -> bank
+    set clk1 [get_property [get_pins $name/clk1] arrival_max_rise]
+    set times {}
+    foreach pin [get_pins -quiet $name/dout1*] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$clock_pin eq ""} continue
+            lappend times [get_property $clock_pin arrival_max_rise]
+        }
+    }
+    if {[llength $times] == 0} {
+        puts $report "  $bank: no read register found"
+        incr failed
+        continue
+    }
+    set times [lsort -real $times]
+    puts $report [format "  %-4s %8.3f %6d %8.3f %8.3f %8.3f" $bank $clk1 [llength $times] \
+        [lindex $times 0] [lindex $times end] [expr {$clk1 - [lindex $times 0]}]]
+}
+
 close $report
 puts "clock_report: wrote $out"
 if {$failed} {
