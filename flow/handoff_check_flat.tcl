@@ -1,0 +1,81 @@
+# Port timing of the final netlist, for the hand-off view check
+
+set corners $::env(TPCC_CHECK_CORNERS)
+define_corners {*}$corners
+foreach lef $::env(TPCC_LEFS) {
+    read_lef $lef
+}
+foreach corner $corners {
+    foreach lib $::env(TPCC_LIBS_$corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_verilog $::env(TPCC_NETLIST)
+link_design tpcc
+foreach corner $corners {
+    read_spef -corner $corner $::env(TPCC_SPEF_$corner)
+}
+
+# Read the constraints. The project's SDC is read as sign-off reads it, behind
+# the clock trees in the named mode; a hand-off SDC is read alone.
+if {$::env(TPCC_CHECK_SDC_KIND) eq "project"} {
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $::env(TPCC_CHECK_MODE)
+}
+if {$::env(TPCC_CHECK_DRIVERS) eq "none"} {
+    # Leave the driving cells out, as the timing models were written
+    rename set_driving_cell project_set_driving_cell
+    proc set_driving_cell {args} {}
+}
+puts "handoff_check_flat: reading $::env(TPCC_CHECK_SDC)"
+source $::env(TPCC_CHECK_SDC)
+set_propagated_clock [all_clocks]
+puts "handoff_check_flat: constraints read"
+
+# Count the drivers without wires whose net has a load
+set loaded 0
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1} { incr loaded }
+}
+
+# Find the ports that are not clock sources
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set ports {}
+foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $object }]] {
+    set direction [get_property [get_ports $port] direction]
+    if {$direction in {input output} && $port ni $clock_ports} { lappend ports $port $direction }
+}
+
+# Report the worst path through each port, by corner, edge and side
+foreach corner $corners {
+    set file [string map [list %CORNER% $corner] $::env(TPCC_CHECK_OUT)]
+    set out [open $file w]
+    puts $out "@@ unannotated $loaded"
+    foreach {port direction} $ports {
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                if {$direction eq "input"} {
+                    set through [list -${edge}_from [get_ports $port]]
+                } else {
+                    set through [list -${edge}_to [get_ports $port]]
+                }
+                with_output_to_variable path {
+                    report_checks {*}$through -path_delay $side -corner $corner -unconstrained -format full -digits 6
+                }
+                puts $out "@@ port $port $direction $edge $side"
+                puts $out $path
+            }
+        }
+    }
+    close $out
+    puts "handoff_check_flat: wrote $file"
+}
