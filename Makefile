@@ -60,6 +60,7 @@ FINAL_STAMP := $(STAMPS)/$(VARIANT)/final.stamp
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/fourstate.mk
 include $(ROOT)/tools/scan.mk
+include $(ROOT)/flow/handoff.mk
 
 STAMP = @$(PYTHON) $(ROOT)/flow/stamp.py
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -312,8 +313,10 @@ signoff-stepping: $(RESULTS)/6_final.gds
 	$(MAKE) fpcheck
 	$(MAKE) four-state
 	$(MAKE) scan-shift
+	$(MAKE) handoff
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) clocks CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	    $(MAKE) check-views || status=1; \
 	    exit $$status
 
 # Timing of the placed design in both modes
@@ -401,3 +404,4 @@ test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_pin_table.py
 	$(PYTHON) $(ROOT)/tests/checks/test_signoff_excerpt.py
 	$(PYTHON) $(ROOT)/tests/checks/test_congestion_report.py
+	$(PYTHON) $(ROOT)/tests/checks/test_check_views.py

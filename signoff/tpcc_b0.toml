@@ -67,6 +67,15 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset directly and holds it released while it shifts"
 
+# Hand-off abstracts, rebuilt by make handoff from the final layout
+[[rebuilt]]
+committed = "handoff/tpcc_b0.lef"
+built = "build/handoff/B0/tpcc_b0.lef"
+
+[[rebuilt]]
+committed = "handoff/tpcc_b0_*.lib"
+built = "build/handoff/B0/tpcc_b0_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
