@@ -239,3 +239,51 @@ router's own violations.
      -
      - 0 router, 0 DRC markers
      - 0.815
+   * - 028 global-route overflow by zone (A0, read back)
+     - global and detailed route read back
+     -
+     -
+     -
+     - 31,911 tracks saved, 32,706 first route
+     - 0
+     -
+   * - 029 A0 rebuilt on a new machine, outline goals
+     - SIGNOFF FAIL, 29 checks passed, record open (new figure)
+     - +0.327 func ss
+     - 0.0
+     - +0.137 func ff
+     - 32,706 tracks
+     - 0 router, 0 DRC markers
+     - 0.815
+   * - 030 B0 late change on A0's database
+     - GDS, frozen logic refused (3,725 changes)
+     - +0.326 (tree repair)
+     -
+     -
+     - 19,523 tracks
+     - 0
+     -
+   * - 031 B0 with the logic kept
+     - GDS, quick sign-off: slack and slew open
+     - -0.059 func ss
+     - -0.06
+     - +0.110 func ff
+     - 18,018 tracks
+     - 0
+     - 0.808
+   * - 032 B0 with setup and slew margins
+     - GDS, quick sign-off: slew and load open
+     - +0.218 func ss
+     - 0.0
+     - +0.125 func ff
+     - 21,888 tracks
+     - 0
+     - 0.807
+   * - 033 ECO split round at 1.45 ns
+     - GDS, quick sign-off: slew open (6 pins)
+     - +0.268 func ss
+     - 0.0
+     - +0.119 func ff
+     -
+     - 0
+     - 0.812
