@@ -287,3 +287,11 @@ router's own violations.
      -
      - 0
      - 0.812
+   * - 034 B0's whole sign-off, split aimed at 1.30 ns
+     - SIGNOFF FAIL, 30 checks passed, record open (no rows yet)
+     - +0.161 func ss
+     - 0.0
+     - +0.137 func ff
+     - 17,390 tracks
+     - 0 router, 0 DRC markers
+     - 0.809
