@@ -71,7 +71,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table steppings-table congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -292,6 +292,16 @@ congestion: $(CONGESTION_ODB)
 congestion-selftest: $(RESULTS)/3_3_place_gp.odb
 	$(FLOW_ENV) $(PYTHON) $(ROOT)/tests/checks/test_congestion_report.py --router "$(ROUTER)" --odb $<
 
+# Table of both steppings for the steppings note, from their whole sign-off runs
+RUN ?=
+RUN_A0 ?= $(RUN)
+RUN_B0 ?= $(RUN)
+STEPPINGS_TABLE ?= $(ROOT)/doc/steppings_table.rst
+steppings-table:
+	@test -n "$(RUN_A0)" -a -n "$(RUN_B0)" || { echo "steppings-table: give RUN, or RUN_A0 and RUN_B0"; exit 1; }
+	$(PYTHON) $(ROOT)/flow/stepping_table.py --run-a0 $(RUN_A0) --run-b0 $(RUN_B0) --build $(BUILD) \
+	    --out $(STEPPINGS_TABLE)
+
 # Pin table of the integration notes, from the stepping's final DEF
 PIN_TABLE = doc/pins_$(shell echo $(STEPPING) | tr A-Z a-z).rst
 pin-table: $(RESULTS)/6_final.def
@@ -405,3 +415,4 @@ test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_signoff_excerpt.py
 	$(PYTHON) $(ROOT)/tests/checks/test_congestion_report.py
 	$(PYTHON) $(ROOT)/tests/checks/test_check_views.py
+	$(PYTHON) $(ROOT)/tests/checks/test_stepping_table.py
