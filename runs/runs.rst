@@ -295,3 +295,11 @@ router's own violations.
      - 17,390 tracks
      - 0 router, 0 DRC markers
      - 0.809
+   * - 035 both steppings from a clean checkout (``make signoff``)
+     - SIGNOFF PASS tpcc (29 checks) and tpcc_b0 (30 checks)
+     - +0.327 A0, +0.161 B0, func ss
+     - 0.0
+     - +0.137 both, func ff
+     - 32,706 A0, 17,390 B0 tracks
+     - 0 router, 0 DRC markers
+     - 0.815 A0, 0.809 B0
