@@ -15,9 +15,10 @@ pins with A0's::
     check_views: tpcc_b0: 31 passed, 0 failed
     compare_pins: PASS 125 pins checked, 2 supply pins by name only
 
-``lock`` has nothing to judge in a clone without the lock folder, and
-``record`` has nothing to compare while ``--record`` writes
-``runs/signoff.csv``; both were judged in the release runs (run 036). The
+``lock`` had nothing to judge in the clone; ``signoff run --only lock``
+passed for both configurations in the working checkout. ``record`` has
+nothing to compare while ``--record`` writes ``runs/signoff.csv``; the
+release runs (run 036) compare with it. The
 committed hand-off abstracts of both steppings equalled the views just built
 (``rebuilt``, 4 of 4 items each). The floorplan check passed at both outlines
 (utilization 0.447 and 0.496 placed), four-state passed in both reset orders,
