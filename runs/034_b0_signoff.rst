@@ -40,7 +40,7 @@ and the scan shift of the routed netlist passed on the same layout.
      - 0.261 ns (bank 7)
      - 0.306 ns (bank 7, run 027)
    * - Clock slew at tt, port skew of ``clk`` (func, ss)
-     - 116 ps, 0.277 ns
+     - 116 ps, 0.307 ns
      - 147 ps, 0.172 ns
    * - Worst distance to a tap
      - 13.8 um
@@ -61,6 +61,6 @@ and the scan shift of the routed netlist passed on the same layout.
 Every margin that run 027 called thin held or grew in B0: the clock slew,
 the ``clk`` skew and the read registers' lead over their bank's clock all
 fell, and the worst tap distance stayed at 13.8 um. The port skew rose
-from 0.172 to 0.277 ns, under its limit of 0.5 ns. The read paths' slack
+from 0.172 to 0.307 ns, under its limit of 0.5 ns. The read paths' slack
 and the SRAM power rest on the SRAM's typical-only view, derated by 10%,
 and are estimates.
