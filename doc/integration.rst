@@ -24,11 +24,15 @@ same supply grid.
      - 10.12 um west and east, 10.88 um south and north
      - the same
 
-A0 is signed off. The whole sign-off run 027 ended ``SIGNOFF PASS`` in modes
-``func`` and ``shift`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and
-every A0 figure in this guide comes from that run. B0 has no sign-off run yet,
-so none of the measured figures here applies to B0 unless it says so. The
-rules for pins, supply, routing and clocks below hold for both steppings.
+Both steppings are signed off. One ``make signoff`` from a clean checkout
+(run 035) built A0 from the sources and B0 from A0's final layout, and the
+whole sign-off run of each ended ``SIGNOFF PASS`` in modes ``func`` and
+``shift`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Every figure in
+this guide comes from run 035. Where the steppings differ, the tables give
+each its own column. B0 keeps A0's logic, scan chains and SRAM placement but
+has its own cell placement, clock trees and wires, so its timing, clock
+insertion and supply figures are its own. What moved between the two is
+described in the *Tanganyika-PCC steppings* document.
 
 The ports, registers and reset behaviour are specified in the *Tanganyika-PCC
 interface* document, and the structure and floorplan in the *Tanganyika-PCC
@@ -43,7 +47,9 @@ register ring and the test ports are on the south edge. North and south pins
 are on met2 and lie west of 1,989.0 um, so they fit B0's edge as well. East
 and west pins are on met3. In B0 every north, south and west pin keeps
 exactly A0's layer, shape and location, and each east pin keeps its layer and
-y and moves west by the strip, 104.42 um, in the same order.
+y and moves west by the strip, 104.42 um, in the same order. The pin
+comparison of run 035 checked all 125 signal pins of B0 against A0's and found
+no miss.
 
 The tables are generated from the final layout of each stepping. To write
 them again, run::
@@ -58,14 +64,14 @@ uniform.
 Stepping A0
 ~~~~~~~~~~~
 
-The A0 tables come from the final layout that run 027 signed off.
+The A0 tables come from the final layout that run 035 signed off.
 
 .. include:: pins_a0.rst
 
 Stepping B0
 ~~~~~~~~~~~
 
-The B0 tables come from B0's final layout, which is not yet signed off.
+The B0 tables come from the final layout that run 035 signed off.
 
 .. include:: pins_b0.rst
 
@@ -79,45 +85,68 @@ vertical met4 stripes 1.6 um wide at a pitch of 54.28 um and met1 rails along
 the cell rows. Each SRAM joins the grid where a met5 strap crosses the met4
 bars of its supply ring. The straps run across the core, from x = 10.12 um to
 the east core edge (2,454.56 um in A0 and 2,350.14 um in B0), and stop
-10.12 um short of the west and east die edges.
+10.12 um short of the west and east die edges. Both steppings have the same
+60 straps of each net at the same y.
 
 You must feed every strap at both ends. Sign-off fed the block with ideal
-sources 1 um inside each end of every strap, at the points listed in
-``signoff/power_sources.toml`` (x = 11.12 um and 2,453.56 um in A0, at the y
-of each strap). Continue each strap on met5 at its own y and width from your
-trunk across the die edge to the strap end. A block fed at fewer points has a
-larger drop than the one signed off.
+sources 1 um inside each end of every strap, at the y of each strap and at
+x = 11.12 um and 2,453.56 um in A0 (``signoff/power_sources.toml``) or
+x = 11.12 um and 2,349.14 um in B0 (``signoff/power_sources_b0.toml``).
+Continue each strap on met5 at its own y and width from your trunk across the
+die edge to the strap end. A block fed at fewer points has a larger drop than
+the one signed off.
 
-.. list-table:: Supply of A0 on the workload at tt_025C_1v80 (run 027)
+.. list-table:: Supply on the workload at tt_025C_1v80 (run 035)
    :header-rows: 1
 
    * - Figure
      - A0
+     - B0
    * - Supply
+     - 1.80 V
      - 1.80 V
    * - Power on the sustained workload
      - 139.02 mW
+     - 136.16 mW
    * - Current of each net
      - 77.2 mA
+     - 75.6 mA
    * - Straps of each net
+     - 60, so 120 feed points a net
      - 60, so 120 feed points a net
    * - Mean current of a strap
      - 1.29 mA (0.64 mA at each end)
+     - 1.26 mA (0.63 mA at each end)
+   * - Largest current of a strap, both ends together
+     - 4.21 mA (``VDD`` at y = 473.28 um)
+     - 3.98 mA (``VDD`` at y = 473.28 um)
+   * - Largest current at one feed point
+     - 3.29 mA (west end of that strap)
+     - 3.07 mA (west end of that strap)
    * - Direct-current limit of a 1.6 um met5 strap at 90 C (technology LEF)
+     - 16.3 mA
      - 16.3 mA
    * - Static IR drop of the block, fed at both ends of every strap
      - 0.355% (6.39 mV)
+     - 0.312% (5.62 mV)
    * - Limit on each rail
      - 3% (54 mV)
+     - 3% (54 mV)
 
-The mean current is the net's current shared evenly over the straps. Straps
-over busy logic carry more, and sign-off does not judge current density, so
-check your trunks against the currents that your own analysis gives.
+The currents of each strap and feed point are sign-off's own, from the
+current in every grid segment that its static analysis of run 035 wrote. The
+current of a net is shared unevenly. The busiest straps cross the SRAMs of the
+west column (``VDD`` over bank 6 and ``VSS`` over bank 3), and most of their
+current enters at the west end, so the largest feed currents rest on the SRAM
+power estimate. Sign-off does not judge current density, so size your trunks
+for at least the largest feed current above, and check them against the
+currents that your own analysis gives.
 
 The drops of the chip and of the block add, so the 3% limit on each rail is
-shared between the levels. The block's drop of 0.355% is 11.8% of that
-budget. If your chip holds the same 3% at every cell, your grid may drop
-2.645% (47.6 mV at 1.80 V) from the supply to the strap ends.
+shared between the levels. The block's drop is 11.8% of that budget in A0 and
+10.4% in B0. If your chip holds the same 3% at every cell, your grid may drop
+2.645% (47.6 mV at 1.80 V) from the supply to the strap ends of A0, and
+2.688% (48.4 mV) to those of B0.
 
 Clocks
 ------
@@ -145,53 +174,96 @@ need no phase relation between them.
 Each clock has its own tree inside the block. Balance your tree so that the
 registers that exchange data with the block are clocked when the block's
 registers are, which is the insertion delay below after the edge at the
-block's clock pin. The port budgets count from that instant.
+block's clock pin. The port budgets count from that instant. The trees of the
+two steppings were built separately, so take the figures of the stepping that
+you integrate.
 
-.. list-table:: Insertion delay from the clock pin to the registers (run 027)
+.. list-table:: Insertion delay from the clock pin to the registers (run 035)
    :header-rows: 1
 
-   * - Clock and corner
-     - Mean at the registers (ns)
-     - Late arrival, least to greatest (ns)
-     - Skew (ns)
-     - SRAM clock pins, late (ns)
-   * - ``clk``, ss_100C_1v60
+   * - Clock, corner and figure
+     - A0 (ns)
+     - B0 (ns)
+   * - ``clk``, ss_100C_1v60, mean at the registers
      - 3.573
-     - 3.484 to 4.044, mean 3.751
+     - 3.507
+   * - ``clk``, ss_100C_1v60, late arrival, least to greatest
+     - 3.485 to 4.045, mean 3.751
+     - 3.515 to 4.005, mean 3.682
+   * - ``clk``, ss_100C_1v60, skew
      - 0.560
-     - 3.545 to 3.841
-   * - ``clk``, tt_025C_1v80
+     - 0.489
+   * - ``clk``, ss_100C_1v60, SRAM clock pins, late
+     - 3.545 to 3.842
+     - 3.515 to 3.996
+   * - ``clk``, ss_100C_1v60, port registers in mode ``func``, farthest
+       from the mean
+     - 0.173
+     - 0.307
+   * - ``clk``, tt_025C_1v80, mean at the registers
      - 1.988
-     -
-     -
-     -
-   * - ``clk``, ff_n40C_1v95
+     - 1.960
+   * - ``clk``, ff_n40C_1v95, mean at the registers
      - 1.323
-     - 1.251 to 1.498, mean 1.389
-     - 0.247
+     - 1.315
+   * - ``clk``, ff_n40C_1v95, late arrival, least to greatest
+     - 1.251 to 1.499, mean 1.389
+     - 1.316 to 1.479, mean 1.381
+   * - ``clk``, ff_n40C_1v95, skew
+     - 0.248
+     - 0.163
+   * - ``clk``, ff_n40C_1v95, SRAM clock pins, late
      - 1.305 to 1.420
-   * - ``ring_clk``, ss_100C_1v60
+     - 1.343 to 1.470
+   * - ``ring_clk``, ss_100C_1v60, mean at the registers
      - 1.082
+     - 1.085
+   * - ``ring_clk``, ss_100C_1v60, late arrival, least to greatest
      - 1.112 to 1.156, mean 1.136
+     - 1.127 to 1.148, mean 1.139
+   * - ``ring_clk``, ss_100C_1v60, skew
      - 0.045
-     -
-   * - ``ring_clk``, tt_025C_1v80
+     - 0.021
+   * - ``ring_clk``, tt_025C_1v80, mean at the registers
      - 0.626
-     -
-     -
-     -
-   * - ``ring_clk``, ff_n40C_1v95
+     - 0.620
+   * - ``ring_clk``, ff_n40C_1v95, mean at the registers
      - 0.430
+     - 0.426
+   * - ``ring_clk``, ff_n40C_1v95, late arrival, least to greatest
      - 0.442 to 0.461, mean 0.451
+     - 0.443 to 0.454, mean 0.448
+   * - ``ring_clk``, ff_n40C_1v95, skew
      - 0.019
-     -
+     - 0.011
 
 The mean at the registers is sign-off's figure, midway between the early and
-late arrival, and is the reference of the port budgets. The late arrivals come
-from the clock reports of run 027, which give every register and SRAM clock
-pin with the late derate of 5% at the slow and fast corners only. ``clk``
-reaches 11,454 sinks (11,438 register pins and the 16 SRAM clock pins) and
-``ring_clk`` 966.
+late arrival, and is the reference of the port budgets. At tt_025C_1v80 the
+table gives only this mean, taken from the clock arrival figures of
+sign-off's report, because no clock report is made at that corner. The late
+arrivals come from the clock reports of run 035 on sign-off's extracted
+parasitics, which give every register and SRAM clock pin with the late derate
+of 5% at the slow and fast corners only. ``clk`` reaches 11,454 sinks (11,438
+register pins and the 16 SRAM clock pins) and ``ring_clk`` 966 in both
+steppings. Sign-off allows the registers of ``clk`` at the ports (125 in mode
+``func``) at most 0.5 ns from the mean.
+
+Each bank's read data settle after its ``clk1`` pin, so a read register
+clocked ahead of ``clk1`` loses that much of its read path. The clock reports
+compare the 32 read registers of each bank with the bank's ``clk1``.
+
+.. list-table:: Read registers ahead of their bank's ``clk1``, least to greatest (run 035)
+   :header-rows: 1
+
+   * - Corner
+     - A0 (ns)
+     - B0 (ns)
+   * - ss_100C_1v60
+     - +0.123 (bank 2) to +0.306 (bank 7)
+     - -0.014 (bank 6) to +0.261 (bank 7)
+   * - ff_n40C_1v95
+     - +0.027 (bank 2) to +0.164 (banks 4 and 7)
+     - -0.007 (bank 5) to +0.086 (banks 4 and 7)
 
 The constraints assume 0.4 ns of setup uncertainty and 50 ps of hold
 uncertainty on every clock in both modes. Every cell and net has an
@@ -208,7 +280,8 @@ setup and clock lateness. A minimum of 0 means that the data must not change
 at the pin before the edge, and that the block's outputs do not change before
 it either. Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every
 port, clocks included, carries 15 fF. The port timing holds as signed off
-only with drivers as strong and loads as small as these.
+only with drivers as strong and loads as small as these. The budgets are the
+same for both steppings.
 
 .. list-table:: Port budgets (the constraints and the sign-off limits)
    :header-rows: 1
@@ -266,29 +339,43 @@ through synchronizers. In mode ``func`` the scan inputs are bounded at
 13.333 ns without a hold check, because ``scan_en`` is 0. ``test_mode`` is
 static in both modes and has no budget.
 
-.. list-table:: Worst slack of A0 over all paths (run 027)
+.. list-table:: Worst slack over all paths (run 035)
    :header-rows: 1
 
    * - Mode and corner
-     - Setup (ns)
-     - Hold (ns)
+     - A0 setup (ns)
+     - A0 hold (ns)
+     - B0 setup (ns)
+     - B0 hold (ns)
    * - ``func``, ss_100C_1v60
      - +0.327
      - +0.584
+     - +0.161
+     - +0.367
    * - ``func``, tt_025C_1v80
      - +3.362
-     - +0.265
+     - +0.264
+     - +3.345
+     - +0.216
    * - ``func``, ff_n40C_1v95
      - +4.467
      - +0.137
+     - +4.429
+     - +0.137
    * - ``shift``, ss_100C_1v60
-     - +5.931
+     - +5.927
      - +0.584
+     - +5.960
+     - +0.367
    * - ``shift``, tt_025C_1v80
-     - +9.539
-     - +0.265
+     - +9.537
+     - +0.264
+     - +9.561
+     - +0.216
    * - ``shift``, ff_n40C_1v95
-     - +10.994
+     - +10.993
+     - +0.137
+     - +11.035
      - +0.137
 
 Resets
@@ -323,23 +410,24 @@ both clocks, the synchronizers in both directions and every pipeline.
        one refresh sweep of the register copies has ended.
 
 You may release the two resets in either order or together. The four-state
-check of run 027 passed in both orders. The copies are refreshed after the
-later of the two releases, so the node answers reads again within 294
-``ring_clk`` cycles (11.76 us) after the later domain has left reset. While
-only the core is in reset, the node keeps forwarding bytes and answers its own
-packets ``REJECTED``, from 2 or 3 ``ring_clk`` cycles after ``rst_n`` falls
-until 2 or 3 cycles after the core leaves reset. A register write that the
-core has not yet applied when a reset arrives is dropped, so write your
-configuration after both domains are out of reset and a read has been
-answered.
+check of run 035 passed in both orders on the netlist of each stepping. The
+copies are refreshed after the later of the two releases, so the node answers
+reads again within 294 ``ring_clk`` cycles (11.76 us) after the later domain
+has left reset. While only the core is in reset, the node keeps forwarding
+bytes and answers its own packets ``REJECTED``, from 2 or 3 ``ring_clk``
+cycles after ``rst_n`` falls until 2 or 3 cycles after the core leaves reset.
+A register write that the core has not yet applied when a reset arrives is
+dropped, so write your configuration after both domains are out of reset and
+a read has been answered.
 
 Scan
 ----
 
 Full scan is inserted in eight chains. Chain ``k`` runs from ``scan_in[k]`` to
-``scan_out[k]``, and no chain mixes clocks or inverts its data.
+``scan_out[k]``, and no chain mixes clocks or inverts its data. B0 keeps A0's
+chains and their order.
 
-.. list-table:: Chains (scan shift check of the routed A0 netlist, run 027)
+.. list-table:: Chains (scan check of both routed netlists, run 035)
    :header-rows: 1
 
    * - Chain
@@ -352,10 +440,9 @@ Full scan is inserted in eight chains. Chain ``k`` runs from ``scan_in[k]`` to
      - ``clk``
      - 1,634
 
-The 12,404 scan flops are all on a chain. The check of run 027 shifted 12,476
-bits through the eight chains of the routed netlist without an error. B0 is
-built from the same netlist with its scan order frozen, and its placement
-(run 025) had the same chain lengths.
+The 12,404 scan flops are all on a chain in both steppings. The check of run
+035 shifted 12,476 bits through the eight chains of each routed netlist, A0's
+and B0's, without an error.
 
 To test the block, hold ``test_mode`` at 1. This bypasses the reset
 synchronizers, so ``rst_n`` and ``ring_rst_n`` drive the flops directly, and
@@ -374,23 +461,24 @@ Routing over the block
 ----------------------
 
 The block routes its signals and clocks on met1 to met4 and uses met5 only
-for its supply straps (run 027 has no signal wire on met5). You may route over
-the block on met5 only, in the gaps between the straps and parallel to them.
-A gap is 12.0 um clear, and on the met5 grid (offset 1.7 um, pitch 3.4 um) it
-holds two tracks that keep the met5 spacing of 1.6 um to both straps. With six
-tracks below the lowest strap and two above the highest, A0 (run 027) offers
-246 horizontal tracks across the block. A vertical met5 wire over the block
-would short the straps.
+for its supply straps (the final layouts of run 035 have no signal wire on
+met5 in either stepping). You may route over the block on met5 only, in the
+gaps between the straps and parallel to them. A gap is 12.0 um clear, and on
+the met5 grid (offset 1.7 um, pitch 3.4 um) it holds two tracks that keep the
+met5 spacing of 1.6 um to both straps. With six tracks below the lowest strap
+and two above the highest, each stepping offers 246 horizontal tracks across
+the block. A vertical met5 wire over the block would short the straps.
 
 Treat the whole outline as blocked on met1 to met4 except for the pin shapes.
-In the A0 layout of run 027 the block's own wires use the margins between die
-and core on all four layers, and come within 0.10 um of the north and south
-die edges on met1 and met2. Keep your wires on met1 to met4 at least their
-layer's minimum spacing outside the die edge (0.14 um on met1 and met2,
-0.30 um on met3 and met4), except where they join a pin. The block places no
-cell within 10.12 um of its west and east edges or within 10.88 um of its
-south and north edges, and its met1 rails end at the core edge, so your cells
-may stand next to the die edge with taps of their own.
+In the final layouts of run 035 the block's own wires use the margins between
+die and core on all four layers in both steppings. On met1 they come within
+0.10 um of the north and south die edges, and on met2 within 0.10 um of the
+south edge and of A0's north edge (0.44 um from B0's). Keep your wires on met1
+to met4 at least their layer's minimum spacing outside the die edge (0.14 um
+on met1 and met2, 0.30 um on met3 and met4), except where they join a pin.
+The block places no cell within 10.12 um of its west and east edges or within
+10.88 um of its south and north edges, and its met1 rails end at the core
+edge, so your cells may stand next to the die edge with taps of their own.
 
 Views
 -----
@@ -405,7 +493,9 @@ The views of a stepping are built from its final routed database into
 ``make handoff-all`` builds both steppings. Each view is rebuilt only when
 the content of its inputs changes. The LEF and the three Liberty views of each
 stepping are also committed in ``handoff/``, so that you can place and time
-the block without building it.
+the block without building it. In run 035 the committed views of both
+steppings equalled the ones built from the signed-off layouts, and the view
+check passed 31 of 31 items for each stepping.
 
 .. list-table::
    :header-rows: 1
@@ -420,9 +510,9 @@ the block without building it.
        every pin with its layer and shape, the met5 supply straps, and
        obstructions on met1 to met4.
    * - Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - timing the chip with the block as one cell, the slow view for setup
-       and the fast one for hold. Each view is written with only its corner
-       loaded, from the extracted wires.
+     - timing the chip with the block as one cell in mode ``func``, the slow
+       view for setup and the fast one for hold. Each view is written with
+       only its corner loaded, from the extracted wires.
    * - Netlist without supply pins
      - simulation and equivalence checks of the chip
    * - Netlist with supply pins
@@ -434,17 +524,106 @@ the block without building it.
      - the block's own constraints in flat timing. Each file stands alone and
        reads nothing outside the views.
 
+The timing models are written from the router's extraction, and sign-off
+extracts with its own tool from the same rules, so the models and sign-off
+differ a little at every port. The view check allows 7% of the whole path
+delay behind each port figure (the clock insertion and the data path from or
+to the port), and at least 20 ps. Every port of both steppings stayed within
+it in run 035.
+
+.. list-table:: Largest difference of the timing models from sign-off's timing (view check, run 035)
+   :header-rows: 1
+
+   * - Corner
+     - A0, largest share of the path
+     - A0, largest difference (ns)
+     - B0, largest share of the path
+     - B0, largest difference (ns)
+   * - ss_100C_1v60
+     - 5.4%
+     - 0.282
+     - 5.4%
+     - 0.380
+   * - tt_025C_1v80
+     - 6.2%
+     - 0.226
+     - 6.6%
+     - 0.230
+   * - ff_n40C_1v95
+     - 6.2%
+     - 0.151
+     - 6.7%
+     - 0.156
+
+The largest differences are optimistic. The models ask less hold of the
+inputs than sign-off does, by up to 0.247 ns in A0 and 0.255 ns in B0 at
+ss_100C_1v60, and give earlier outputs, by up to 0.282 ns in A0 and 0.380 ns
+in B0 at the same corner. They mostly ask more setup of the inputs than
+sign-off does, but less for a few inputs, by up to 0.05 ns in A0 and 0.11 ns
+in B0.
+
 Not signed off, or estimated
 ----------------------------
 
-- Stepping B0 has no sign-off run, so its timing, power, IR drop and clock
-  trees are not measured yet.
+These points are open in both steppings and need action when you integrate
+the block:
+
+- The timing models agree with sign-off only within the tolerance above. Keep
+  7% of the path delay as margin at the block's ports when you time the chip
+  with them, most of all on the hold of the inputs and the setup of the
+  outputs.
+- The timing models cover mode ``func`` only. Time the scan shift (mode
+  ``shift``) flat, with the netlist, the SPEF and the ``shift`` SDC of the
+  stepping. The models also leave out the block's path exceptions, so
+  ``rst_n``, ``ring_rst_n`` and ``scan_in`` have arcs against their clock
+  although the block's SDC bounds them at one ``clk`` period without a hold
+  check. The ``scan_out`` pins are 0 in mode ``func`` and have no arc.
+- The setup and hold arcs of the models already carry the block's derates,
+  but the clock-to-output arcs carry none. Your top must apply the block's
+  derates of 5% on cell and net delays to the instance, as it does to your
+  own cells. The guide to the hand-off views (*Hand-off views*, section Using
+  the views) gives the details.
 - The SRAM has a typical Liberty view only. At ss and ff it is used with a
-  derate of 10% instead of views of those corners, so the slack of the SRAM
-  read paths at ss and ff is an estimate.
-- The SRAM power, 53.28 mW of the 139.02 mW in run 027, comes from the
-  typical view and is an estimate. The IR drop and the strap currents rest on
-  it.
+  derate of 10% instead of views of those corners, so every slack that
+  involves an SRAM arc at ss and ff is an estimate. The table below gives
+  these slacks. At ss_100C_1v60 the worst hold slack of each stepping is on
+  an SRAM input pin, so that figure in the slack table above is an estimate
+  too.
+- The SRAM power, 53.28 mW of the 139.02 mW in A0 and of the 136.16 mW in B0,
+  comes from the typical view and is an estimate. The IR drop and the strap
+  and feed-point currents rest on it.
+
+.. list-table:: Slack that rests on the SRAM's typical view (sign-off, mode ``func``, run 035)
+   :header-rows: 1
+
+   * - Paths and corner
+     - A0 setup (ns)
+     - A0 hold (ns)
+     - B0 setup (ns)
+     - B0 hold (ns)
+   * - Read paths (``dout1`` to the read registers), ss_100C_1v60
+     - +4.807
+     - +6.958
+     - +4.907
+     - +6.736
+   * - Read paths, ff_n40C_1v95
+     - +5.404
+     - +6.957
+     - +5.537
+     - +6.863
+   * - Paths into the SRAM pins, ss_100C_1v60
+     - +6.875
+     - +0.584
+     - +7.830
+     - +0.367
+   * - Paths into the SRAM pins, ff_n40C_1v95
+     - +10.884
+     - +0.184
+     - +11.199
+     - +0.139
+
+These are not analysed or not checked by sign-off in either stepping:
+
 - The IR drop is static. Dynamic drop and current density in the grid are
   not analysed.
 - LVS treats the SRAMs as black boxes.
