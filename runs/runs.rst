@@ -303,3 +303,11 @@ router's own violations.
      - 32,706 A0, 17,390 B0 tracks
      - 0 router, 0 DRC markers
      - 0.815 A0, 0.809 B0
+   * - 036 release 1.0 (``--release`` on both)
+     - SIGNOFF PASS tpcc (30 checks) and tpcc_b0 (31 checks)
+     - +0.327 A0, +0.161 B0, func ss
+     - 0.0
+     - +0.137 both, func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.815 A0, 0.809 B0
