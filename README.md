@@ -6,80 +6,108 @@ satellite, from the delayed transmit symbols, passes it through an adaptive
 memory-polynomial model of the transponder amplifier, turns it to the received
 carrier phase and subtracts it from the composite, at 37.5 Msample/s for one
 carrier of up to 18.75 Msym/s. It is one flat block in sky130hd at 75 MHz with
-eight 512x32 SRAMs, built in two steppings (A0, and B0 on an outline narrowed
-at the east edge).
+eight 512x32 SRAMs, built in two steppings: A0, and B0 on an outline narrowed
+by 104.42 um at the east edge for a larger neighbour.
 
 ![Routed A0 layout](doc/images/tpcc_a0_routed.png)
 
-The routed A0 layout (`make routed-picture`, run 027): the eight window SRAMs
+The routed A0 layout (`make routed-picture`, run 035): the eight window SRAMs
 in the north-west, the kernel, NCO and shaper in the south-east slot and east
 strip, the RLS engine in the south band and the ring beside the south pins.
 
 ## Status
 
-A0 is routed, streamed to GDS and signed off: the whole sign-off run in
-modes `func` and `shift` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-ended `SIGNOFF PASS tpcc: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` (run 027), with an empty pending list. B0 is placed through
-global routing only.
+Both steppings are routed, streamed to GDS and signed off. One `make signoff`
+from a clean checkout at commit `8406a49` rebuilt A0 from the sources and B0
+from A0's final database, and the whole sign-off run of each, in modes `func`
+and `shift` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, ended
+`SIGNOFF PASS tpcc: 29 passed` and `SIGNOFF PASS tpcc_b0: 30 passed` (run 035), with an empty
+pending list. The project's own checks passed on both layouts: the floorplan
+and scan check, the scan shift through every chain of the routed netlist,
+the four-state bench, the clock report, the hand-off view check and the
+pin-location comparison. Release 1.0 is commit `60e3763`: on run 035's layouts,
+`signoff run --release` passed for both configurations (`SIGNOFF PASS tpcc:
+30 passed`, `SIGNOFF PASS tpcc_b0: 31 passed`, run 036), with the record of
+run 035 compared and nothing open.
 
-The figures below come from the whole sign-off run 027 (`make signoff`) at
-commit `9c7aab6`, on the layout that the flow of that commit builds from a
-clean checkout; later commits change only documents, pictures and run
-records, none of the flow's inputs. Runs are
-recorded in `runs/`, with short excerpts of the sign-off reports in
-`runs/signoff/`.
+The figures below come from run 035 at commit `8406a49`; later commits
+change only documents, run records, tests and report targets, none of the
+flow's inputs. Runs are recorded in `runs/`, with short excerpts of the
+sign-off reports, the five worst paths among them, in `runs/signoff/`.
 
-**RTL freeze.** The RTL is frozen as of commit `9c7aab6`. It has not changed
-since commit `fcfd7c6`: the first full pass, its sign-off runs and the review
-table called for no RTL change. From here an RTL change needs a reason from a
-report, a review finding or a failing test. The outline, fixed with it:
+**RTL freeze.** The RTL is frozen as of commit `9c7aab6`, unchanged since
+`fcfd7c6`. B0 keeps A0's logic exactly, which its sign-off's `frozen` check
+confirms against A0's final layout. The outline, fixed with the freeze:
 
 | Figure | A0 | B0 |
 |---|---|---|
-| Die | 2,464.68 x 1,653.76 um (4.076 mm2) | 2,360.26 x 1,653.76 um (3.903 mm2) |
+| Die | 2,464.68 x 1,653.76 um (4.076 mm2), aspect 1.490 | 2,360.26 x 1,653.76 um (3.903 mm2), aspect 1.427 |
 | Core | 2,444.44 x 1,632.00 um (3.989 mm2) | 2,340.02 x 1,632.00 um (3.819 mm2) |
 | Starting utilization (cells with scan over the free area) | 42.9% | 47.6% |
 | Channels | 50.14 and 49.68 um between columns, 52.66 um between rows | the same |
 | Strip taken from the east edge | | 104.42 um |
 
-| Target | Required | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput, sustained workload | at least 37.5 Msample/s | 37.501 Msample/s | sign-off `bench`, run 027 | met |
-| Testbench on the RTL | 12 runs at most, under 40 s, all pass | 12 runs, 16 items, all pass | sign-off `bench`, run 027 | met |
-| Coverage | 90% of lines and branches | 98.5% of lines, 97.8% of branches | sign-off `coverage`, run 027 | met, in CI |
-| Mutants | 26 of 30 and 14 of 20 caught (85% and 70%) | 28 of 30, 20 of 20 | sign-off `mutants`, run 027 | met |
-| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | sign-off `gatesim`, run 027 | met |
-| Cells | sign-off's bound of 114,000 logic cells, buffers and ties aside (76,000 planned) | 62,552 logic cells of 63,027 synthesized; 73,629 placed | run 027 | met; 1.6 times the 38,000 of the plan's estimate |
-| Equivalence, RTL match, structure, crossings | pass | pass | run 027 | met |
-| Clock trees | built, SRAM pins at the flops' latency | `clk` 3.48 to 4.04 ns over 11,454 sinks at ss, SRAM clock pins 3.55 to 3.82 ns; `ring_clk` skew 0.045 ns | `make clocks`, run 027 | met |
-| Setup, both modes | not negative at every corner | func +0.327 ns at ss (+3.362 tt, +4.467 ff); shift +5.931 ns at ss | run 027 | met |
-| Hold, both modes | not negative at every corner | func +0.137 ns at ff (+0.584 ss, +0.265 tt); shift +0.137 ns at ff | run 027 | met |
-| Routing, antennas, DRC, LVS | no violation | none | run 027 | met |
-| Slew, load, port buffers | within limits, every port buffered | within limits | run 027 | met |
-| Taps | every cell within 15 um of a tap | worst 13.8 um | run 027 | met |
-| Static IR drop, fed at both ends of every met5 strap | at most 3% | 0.355% (6.39 mV) at 139.02 mW on the workload | run 027 | met |
-| Scan shift through every chain, routed netlist | every bit | 12,476 bits, no error | `make scan-shift`, run 027 | met |
-| Four-state, control outputs after reset | never X | none in either reset order | `make four-state`, run 027 | met |
-| Stepping B0 | placed to global route | fits, floorplan check clean, overflow 33,198 tracks | run 025 | placed only |
-| Cancellation depth (model) | aim of 25 dB | 21.6 dB | `model/run_link.py --fit` | below the aim |
-
-Closed: the specification, interface document and review table; the bit-true
-model; the RTL at full size with `NTERMS` = 6, now frozen; the testbench with
-coverage and mutants; the constraints for both modes; synthesis; the floorplan
-derived from the measured area; placement, scan stitching, clock trees,
-routing, the ECO stage and the GDS of A0; the whole sign-off run of A0; the
-scan shift and four-state checks; B0 placement through global routing.
-
-Open: B0 is placed only, not routed or signed off. The model's cancellation
-depth is below its 25 dB aim. Two mutants survive (listed in
-`doc/verification.rst`). The layout closes only with the ECO stage after
-routing (`flow/eco.tcl`, runs 024 and 027), whose repairs judge new wires by
-an estimate and then size drivers on extracted wires.
+Figures marked (est.) rest on the SRAM's typical-only timing and power view,
+which sign-off derates by 10% at ss and ff: the SRAM read paths' slack at ss
+and ff, the hold slack at ss (whose worst path ends on an SRAM input) and
+the SRAM power (53.28 mW of each stepping's total) are estimates, not
+signed-off values.
 
 The plan's outline rule took the A0 width from the macro array, which holds
 only up to about 0.53 mm2 of cells. At the measured 0.734 mm2 the outline is
 instead derived at aspect 1.5, with the array as the least B0 width (run 008).
+
+| Target | Required | A0 | B0 | Run | State |
+|---|---|---|---|---|---|
+| Throughput, sustained workload | at least 37.5 Msample/s | 37.501 Msample/s | the same RTL | sign-off `bench`, run 035 | met |
+| Testbench on the RTL | 12 runs at most, under 40 s, all pass | 12 runs, 16 items, all pass | the same | run 035 | met |
+| Coverage | 90% of lines and branches | 98.5% of lines, 97.8% of branches | the same | run 035 | met, in CI |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 20 of 20 | the same | run 035 | met |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | 24 of 24 | run 035 | met |
+| Cells | sign-off's bound of 114,000 logic cells | 62,552 logic cells; 73,635 placed | 62,552 logic cells; 73,339 placed | run 035 | met |
+| Die area | A0 at most 4,076,000 um2, B0 at most its outline | 4,075,989 um2 | 3,903,304 um2 | sign-off `goals`, run 035 | met |
+| Die aspect | 1.4 to 1.6 | 1.490 | 1.427 | sign-off `goals`, run 035 | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | pass | run 035 | met |
+| Frozen logic, ports and pin order of B0 against A0 | no change | | 0 changes; 6,764 cells added, 7,040 removed, 7,716 resized, 66,336 moved | sign-off `frozen`, run 035 | met |
+| Pin locations of B0 against A0 | N, S, W exact; E moved by the strip in order | | 125 pins, 0 misses | `make compare-pins`, run 035 | met |
+| Clock trees | built, SRAM pins at the flops' latency | `clk` 3.485 to 4.045 ns at ss, skew 0.560 ns | `clk` 3.515 to 4.005 ns at ss, skew 0.489 ns | `make clocks`, run 035 | met |
+| Clock slew at tt, port skew of `clk` at ss | at most 150 ps, 0.5 ns | 147 ps, 0.173 ns | 116 ps, 0.307 ns | sign-off `clocks`, run 035 | met |
+| Setup, both modes | not negative at every corner | func +0.327 ns at ss, +4.467 at ff; shift +5.927 at ss | func +0.161 ns at ss, +4.429 at ff; shift +5.960 at ss | run 035 | met |
+| Hold, both modes | not negative at every corner | +0.137 ns at ff, +0.584 at ss (est., on an SRAM input) | +0.137 ns at ff, +0.367 at ss (est., on an SRAM input) | run 035 | met |
+| SRAM read paths (`dout1` to the read registers), setup | not negative | +4.807 ns at ss, +5.404 at ff (est.) | +4.907 ns at ss, +5.537 at ff (est.) | sign-off `slack` reports, run 035 | met |
+| Routing, antennas, DRC, LVS | no violation | none | none | run 035 | met |
+| Slew, load, port buffers | within limits, every port buffered | within limits | within limits | run 035 | met |
+| Taps | every cell within 15 um of a tap | worst 13.8 um | worst 13.8 um | run 035 | met |
+| Static IR drop, fed at both ends of every met5 strap | at most 3% | 0.355% (6.39 mV) at 139.02 mW (SRAM power est.) | 0.312% (5.62 mV) at 136.16 mW (SRAM power est.) | run 035 | met |
+| Scan shift through every chain, routed netlist | every bit | 12,476 bits, no error | 12,476 bits, no error | `make scan-shift`, run 035 | met |
+| Four-state, control outputs after reset | never X | none in either reset order | the same RTL | `make four-state`, run 035 | met |
+| Hand-off views | built, consistent, committed abstracts rebuilt | 31 of 31 checks; abstracts rebuilt equal | 31 of 31 checks; abstracts rebuilt equal | `make handoff`, `make check-views`, run 035 | met |
+| Cancellation depth (model) | aim of 25 dB | 21.6 dB | the same | `model/run_link.py --fit` | below the aim |
+
+Closed: the specification, interface document and review table; the bit-true
+model; the RTL at full size with `NTERMS` = 6, frozen; the testbench with
+coverage and mutants; the constraints for both modes; synthesis; the
+floorplan; placement, scan stitching, clock trees, routing, the ECO stage and
+the GDS of both steppings; B0 as a late change on A0's database with its
+logic kept; the whole sign-off of both steppings; the pin-location
+comparison; the hand-off views with their consistency check; the integration
+notes and the note on what moved between the steppings.
+
+Open: the model's cancellation depth is below its 25 dB aim. Two mutants survive the bench (kernel power bit 14 at `NTERMS` 6,
+RLS divider counter bit 4); that neither can change an output is argued in
+`doc/verification.rst`. Both
+layouts close only through the ECO stage after routing (`flow/eco.tcl`,
+runs 024, 027 and 033): its repairs judge new wires by an estimate, then
+size drivers and split long nets on its own extraction, which reads slews up
+to 13% under sign-off's, so it aims well under the limits. The global route
+reports 32,706 (A0) and 17,390 (B0) tracks of overflow, which detailed
+routing clears; most of it is the share of met1 and met2 that the global
+router's layer adjustments hold back (run 028). The hand-off timing models
+agree with sign-off's port timing within 7% of the path delay, not exactly,
+and are optimistic by up to 0.38 ns on input hold and output setup at ss
+(`handoff/README.rst`). Thin margins: the clock slew of A0 (147 ps against
+150 ps at tt) and the worst tap distance of both (13.8 um against 15 um).
+Every figure marked (est.) rests on the SRAM's typical-only view.
 
 ## What you need
 
@@ -108,22 +136,27 @@ the four-state bench with its self-test, the equivalence check of the globally
 placed netlist against the RTL, and `signoff run --early` on the globally
 placed DEF. `.ci/run` calls it.
 
-`make signoff` runs outside CI. It builds every stage from the sources to the
-GDS (`make gds`: synthesis, floorplan, placement, clock trees, routing, the
-ECO stage, final database and GDS), checks the committed met5 feed points
-against the layout, runs the floorplan check, the four-state bench and the
-scan shift check on the routed netlist, then the whole sign-off run, and last
-the clock report on sign-off's extracted parasitics. About 45 minutes on 8
-cores, the sign-off run most of it. `SIGNOFF_ARGS=--record` writes the run's
-main figures to `runs/signoff.csv`, against which a later run's `record` check
-compares.
+`make signoff` runs outside CI. For A0 and then for B0 it builds every stage
+to the GDS, checks the committed met5 feed points against the layout, runs
+the floorplan check, the four-state bench and the scan shift check on the
+routed netlist, builds the hand-off views, runs the whole sign-off
+(`signoff/tpcc.toml`, `signoff/tpcc_b0.toml`), the clock report on
+sign-off's extracted parasitics and the view consistency check. Last it
+compares B0's pins with A0's. A0 is built from the sources (synthesis,
+floorplan, placement, clock trees, routing, the ECO stage, final database);
+B0 starts from A0's final database. About 62 minutes on 8 cores, the
+sign-off runs most of it. `SIGNOFF_ARGS=--record` writes each run's main
+figures to `runs/signoff.csv`, against which a later run's `record` check
+compares. `make signoff-stepping STEPPING=B0` runs one stepping.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`,
 `make timing`, `make clocks`, `make picture`, `make routed-picture`,
-`make early` and `make fpcheck`; add `STEPPING=B0` for the other stepping, or
-`TRIAL=name` to build a trial in a folder of its own. Each stage runs again
-only when the content of its inputs changes.
+`make early`, `make fpcheck`, `make handoff` (`make handoff-all` for both
+steppings), `make check-views`, `make compare-pins`, `make congestion`,
+`make pin-table` and `make steppings-table RUN=N`; add `STEPPING=B0` for the
+other stepping, or `TRIAL=name` to build a trial in a folder of its own. Each
+stage runs again only when the content of its inputs changes.
 
 ## Model and vectors
 
@@ -135,6 +168,10 @@ testbench cases into `tests/cases/` from fixed seeds.
 
 - [Specification](doc/spec.rst), with the unit sections in `doc/units/`
 - [Interface](doc/interface.rst): ports, registers, ring packets, resets
+- [Integration notes](doc/integration.rst): pins of both steppings, supply
+  hookup, clocks, resets, scan and the hand-off views
+- [Steppings](doc/steppings.rst): what moved between A0 and B0
+- [Hand-off views](handoff/README.rst)
 - [Design review](doc/design_review.rst)
 - [Reference model](doc/model.rst)
 - [Verification](doc/verification.rst) and the testbench plan in
