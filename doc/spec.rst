@@ -376,11 +376,13 @@ the supply on each rail. Signals route on met1 to met4.
 Stepping B0
 -----------
 
-B0 takes the A0 netlist after scan stitching, frozen with its scan order, onto
-an outline narrower by the strip ``s``. Standard-cell utilization rises from
-43% to about 48%. Buffers, sizes, placement and the clock tree are redone.
-North, south and west pins keep their exact places, and each east pin moves
-west with the edge in the same order.
+B0 is a late change on A0's final database. It keeps A0's logic, scan chains
+and scan order, and moves onto an outline narrower by the strip ``s``.
+Standard-cell utilization rises from 43% to about 48%. Buffers, sizes,
+placement, taps, the power grid and the clock tree are redone, and the
+repairs may not rebuild logic. North, south and west pins keep their exact
+places, and each east pin moves west with the edge in the same order. The
+steppings document describes the build and compares both steppings.
 
 Unit documents
 --------------
