@@ -71,3 +71,22 @@ on the SRAM's typical-only view, derated by 10%, and are estimates.
    * - Frozen check: cells added, removed, resized, moved
      -
      - 6,764, 7,040, 7,716, 66,336
+
+Where B0's global route overflows
+---------------------------------
+
+``make congestion STEPPING=B0`` read B0's global route back at 18,247 tracks
+(the first route reported 17,390). As in A0 (run 028), the overflow lies in
+the SRAM channels: 35.0% in the north row channel (6,390 tracks, 5,163 of
+them on met1), 10.8% in the north gap, 8.1% in the west column channel, and
+21.1% on the SRAM edges, with 2.2% in the RLS band (A0: 26%). The cause is
+the one of run 028: the layer adjustments of the global route hold back
+about half of met1 and 39% of met2, which detailed routing then uses. B0's
+total is about half of A0's because the late change places the RLS band
+with far less overflow. The adjustments were left as they are, since a change
+moves the timing estimate at global route of both steppings.
+
+The report itself failed its own sum check on this database: the met2
+markers add to 3,726 tracks where the router reports 3,725, in one vertical
+GCell. The zone figures above are from that run; the one-track difference
+is not explained.
