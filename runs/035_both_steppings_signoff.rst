@@ -81,9 +81,10 @@ the SRAM channels: 35.0% in the north row channel (6,390 tracks, 5,163 of
 them on met1), 10.8% in the north gap, 8.1% in the west column channel, and
 21.1% on the SRAM edges, with 2.2% in the RLS band (A0: 26%). The cause is
 the one of run 028: the layer adjustments of the global route hold back
-about half of met1 and 39% of met2, which detailed routing then uses. B0's
-total is about half of A0's because the late change places the RLS band
-with far less overflow. The adjustments were left as they are, since a change
+about half of met1 and 39% of met2, which detailed routing then uses. Most of
+the difference from A0's 31,911 read-back tracks lies in the RLS band (405
+tracks against 8,291); why B0's placement left that band so much freer was
+not studied. The adjustments were left as they are, since a change
 moves the timing estimate at global route of both steppings.
 
 The report itself failed its own sum check on this database: the met2
