@@ -349,8 +349,26 @@ the bench must catch 26 and 14 of them. The last run caught 28 of 30 and
 20 of 20. The two that changed the cycle of the window's start at enable are
 caught by the ``window`` run, which enables the canceller in mid-stream and
 checks that ``sym_tready`` falls for exactly two cycles from phase 0 of a
-slot. Four mutants survived the earlier bench. Two of them are now caught, and
-the other two cannot change any output at the default parameters.
+slot. Four mutants survived the earlier bench. Two of them are now caught. The
+other two are argued in the table to change no output, but neither is caught
+or proved, so both stay open.
+
+The equivalence check of a changed copy of the RTL against the RTL gives no
+verdict on either survivor at the ports of ``tpcc`` within its budget of 20
+minutes. It gives none either for a neighbouring bit of each that does change
+an output, so at this size the check cannot tell these mutants from real
+faults. You run it with::
+
+    python3 tests/mutants/run_mutants.py
+    python3 tests/mutants/run_mutants.py --controls
+
+The first command makes a changed copy of ``rtl/`` for each survivor under
+``build/mutants``, compares it with the RTL from a reset of both domains, with
+every input free after the reset, and fails unless the two are proved equal.
+The second runs the control, the ring reset held high (mutant 26 of the
+sign-off draw, caught by the ``ring`` run), which must be found to differ and
+is, in 80 to 100 s. Naming ``power`` or ``quotient_count`` in the first
+command runs the neighbouring bits.
 
 .. list-table::
    :header-rows: 1
@@ -371,20 +389,27 @@ the other two cannot change any output at the default parameters.
        the run that lands a cycle sooner gives the same outputs.
    * - ``tpcc_mpk``, ``product_b``
      - bit 14 of ``power_delay`` inverted
-     - Cannot be seen at ``NTERMS`` = 6. This operand of the power multiplier
-       is used in phase 1, where the multiplier forms :math:`g_3 = g_2 g_1`
+     - Open: argued, not shown. This operand of the power multiplier is used
+       in phase 1, where the multiplier forms :math:`g_3 = g_2 g_1`
        (specification, Basis and kernel, Pipeline). Only the order-7 term uses
        :math:`g_3`, and that term exists only at ``NTERMS`` of 8 or 10,
        which the bench cannot set. The unit test of the kernel runs both.
+       A product of phase 1 is held only in the edge at which a reset breaks
+       the alternation of the slot phase, and in functional mode the second
+       edge of the synchronized reset replaces it. The equivalence check (``power_delay``) stopped
+       without a verdict after 833 s, as it does for bit 14 of ``power`` in
+       phase 0 (``power``), which changes :math:`g_2`.
    * - ``tpcc_rls_div``, ``left``
      - bit 4 of the quotient counter inverted where it holds at zero
-     - Cannot change any output. Once the 23 quotient bits are done, the
+     - Open: argued, not shown. Once the 23 quotient bits are done, the
        counter reloads 16 instead of holding 0, and the quotient shifts on
        from the second cycle after its last bit. The schedule reads the
        reciprocal once, with the G micro-instruction right after the wait of
        22 cycles, in the first cycle after the last bit (specification, RLS
        engine, Schedule). Every update starts the divider afresh, and nothing
-       else reads it.
+       else reads it. The equivalence check (``quotient_counter``) stopped
+       without a verdict after 814 s, as it does for bit 4 inverted where the
+       counter counts down (``quotient_count``), which cuts the division short.
 
 What is not covered
 -------------------
