@@ -94,8 +94,13 @@ comparison; the hand-off views with their consistency check; the integration
 notes and the note on what moved between the steppings.
 
 Open: the model's cancellation depth is below its 25 dB aim. Two mutants survive the bench (kernel power bit 14 at `NTERMS` 6,
-RLS divider counter bit 4); that neither can change an output is argued in
-`doc/verification.rst`. Both
+RLS divider counter bit 4). That neither can change an output is argued in
+`doc/verification.rst` but not shown: no test catches them, and their
+equivalence runs against the RTL at the ports of `tpcc`
+(`tests/mutants/run_mutants.py`) end without a verdict after about 14
+minutes, as do runs on neighbouring bits that do reach an output. Both
+items stand as the project's own rows in `signoff/pending`, which the
+sign-off checks do not judge; they were added after the release runs. Both
 layouts close only through the ECO stage after routing (`flow/eco.tcl`,
 runs 024, 027 and 033): its repairs judge new wires by an estimate, then
 size drivers and split long nets on its own extraction, which reads slews up
