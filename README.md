@@ -21,8 +21,8 @@ Both steppings are routed, streamed to GDS and signed off. One `make signoff`
 from a clean checkout at commit `8406a49` rebuilt A0 from the sources and B0
 from A0's final database, and the whole sign-off run of each, in modes `func`
 and `shift` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, ended
-`SIGNOFF PASS tpcc: 29 passed` and `SIGNOFF PASS tpcc_b0: 30 passed` (run 035), with an empty
-pending list. The project's own checks passed on both layouts: the floorplan
+`SIGNOFF PASS tpcc: 29 passed` and `SIGNOFF PASS tpcc_b0: 30 passed` (run 035), with no sign-off
+item pending. The project's own checks passed on both layouts: the floorplan
 and scan check, the scan shift through every chain of the routed netlist,
 the four-state bench, the clock report, the hand-off view check and the
 pin-location comparison. Release 1.0 is commit `60e3763`: on run 035's layouts,
