@@ -397,7 +397,7 @@ command runs the neighbouring bits.
        A product of phase 1 is held only in the edge at which a reset breaks
        the alternation of the slot phase, and in functional mode the second
        edge of the synchronized reset replaces it. The equivalence check (``power_delay``) stopped
-       without a verdict after 833 s, as it does for bit 14 of ``power`` in
+       without a verdict after 833 s and 851 s in two runs, as it does for bit 14 of ``power`` in
        phase 0 (``power``), which changes :math:`g_2`.
    * - ``tpcc_rls_div``, ``left``
      - bit 4 of the quotient counter inverted where it holds at zero
