@@ -396,9 +396,10 @@ command runs the neighbouring bits.
        which the bench cannot set. The unit test of the kernel runs both.
        A product of phase 1 is held only in the edge at which a reset breaks
        the alternation of the slot phase, and in functional mode the second
-       edge of the synchronized reset replaces it. The equivalence check (``power_delay``) stopped
-       without a verdict after 833 s and 851 s in two runs, as it does for bit 14 of ``power`` in
-       phase 0 (``power``), which changes :math:`g_2`.
+       edge of the synchronized reset replaces it. The equivalence check
+       (``power_delay``) stopped without a verdict after 833 s and 851 s in
+       two runs, as it does for bit 14 of ``power`` in phase 0 (``power``),
+       which changes :math:`g_2`.
    * - ``tpcc_rls_div``, ``left``
      - bit 4 of the quotient counter inverted where it holds at zero
      - Open: argued, not shown. Once the 23 quotient bits are done, the
