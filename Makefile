@@ -62,6 +62,11 @@ include $(ROOT)/tools/fourstate.mk
 include $(ROOT)/tools/scan.mk
 include $(ROOT)/flow/handoff.mk
 
+# Equivalence runs of the surviving mutants, and the control that must differ
+MUTANTS_DIR := $(BUILD)/mutants
+MUTANTS_RUN = $(MUTANT_EQUIV_ENV) $(PYTHON) $(ROOT)/tests/mutants/run_mutants.py --build $(MUTANTS_DIR) \
+    --prover $(MUTANT_EQUIV) --cell-lib $(SLOW_LIB) --sram-lib $(VIEWS_LIB)
+
 STAMP = @$(PYTHON) $(ROOT)/flow/stamp.py
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) $(FLOW_TOOLS) \
@@ -71,7 +76,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table steppings-table congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -301,6 +306,14 @@ steppings-table:
 	@test -n "$(RUN_A0)" -a -n "$(RUN_B0)" || { echo "steppings-table: give RUN, or RUN_A0 and RUN_B0"; exit 1; }
 	$(PYTHON) $(ROOT)/flow/stepping_table.py --run-a0 $(RUN_A0) --run-b0 $(RUN_B0) --build $(BUILD) \
 	    --out $(STEPPINGS_TABLE)
+
+# Surviving mutants against the RTL (about 28 minutes; undecided fails)
+mutant-proofs: $(VIEWS_LIB)
+	$(MUTANTS_RUN)
+
+# A caught mutant that the same job must find to differ
+mutant-proofs-selftest: $(VIEWS_LIB)
+	$(MUTANTS_RUN) --controls
 
 # Pin table of the integration notes, from the stepping's final DEF
 PIN_TABLE = doc/pins_$(shell echo $(STEPPING) | tr A-Z a-z).rst
