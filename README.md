@@ -159,7 +159,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make timing`, `make clocks`, `make picture`, `make routed-picture`,
 `make early`, `make fpcheck`, `make handoff` (`make handoff-all` for both
 steppings), `make check-views`, `make compare-pins`, `make congestion`,
-`make pin-table` and `make steppings-table RUN=N`; add `STEPPING=B0` for the
+`make pin-table`, `make steppings-table RUN=N`, and `make mutant-proofs` with
+`make mutant-proofs-selftest`; add `STEPPING=B0` for the
 other stepping, or `TRIAL=name` to build a trial in a folder of its own. Each
 stage runs again only when the content of its inputs changes.
 
