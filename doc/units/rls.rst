@@ -510,8 +510,14 @@ goes in at the tail as the old one leaves the head, in the same cycle. The
 operand multiplexers are therefore a head selector over ``NTERMS`` - 1 rings,
 registered before the multipliers. The diagonal, the gain numerator, the
 basis vector (later reused for the gain) and the working weights are one word
-per term behind per-word clock gates (``tpcc_rls_word``). The reciprocal is a
-restoring divider (``tpcc_rls_div``).
+per term behind per-word clock gates (``tpcc_rls_word``).
+
+The reciprocal is a restoring divider (``tpcc_rls_div``), which the DIV
+micro-instruction starts with the normalized divisor :math:`n`. A start clears
+the quotient. The divider then takes exactly 23 quotient steps after the
+start, one a cycle and the most significant bit first, so that after
+:math:`k` steps the quotient is :math:`\lfloor 2^{22+k} / n \rfloor` and after
+the last it is :math:`r`. It then holds the quotient until the next start.
 
 Synthesis of ``tpcc_rls`` alone at ss_100C_1v60, before scan insertion, gives
 the figures below at ``NTERMS`` = 8. The synthesis estimate of the layout
