@@ -2,6 +2,7 @@
 # Consistency check of the hand-off views
 
 import argparse
+import concurrent.futures
 import os
 import re
 import shlex
@@ -12,23 +13,25 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 
 # A model's port figure may differ from sign-off's by this share of the whole
-# path delay behind it (clock insertion and data path), and by at least the
-# floor in ns. The models are timed on the router's extraction with sign-off's
-# rules, and sign-off's own extractor puts A0's port figures up to 6.3% of
-# their path from it; see Hand-off views, section Tolerances.
-TOLERANCE_SHARE = 0.07
+# path delay behind it (clock insertion and data path), or by the floor in ns
+# where that is larger, on either side
+TOLERANCE_SHARE = 0.02
 TOLERANCE_NS = 0.020
 
-# On the hand-off's own parasitics a model must give the flat figures to this
-# much in ns. It is left for table interpolation and for the SRAM's own derate
-# on the few paths through it, which a top applies as the block's 5%.
+# With the timer that wrote it, a model must give the flat figures to this much
+# in ns, which leaves table interpolation
 MODEL_TOLERANCE_NS = 0.015
+
+# A figure is pessimistic where the model asks more setup or hold of an input,
+# gives an output later for the top's setup, or earlier for its hold
+PESSIMISTIC_SIGN = {"setup": 1, "hold": 1, "output_late": 1, "output_early": -1}
 
 # A port slack with the hand-off SDC may differ from that with the project's
 # SDC, both read with the same libraries and wires, by the rounding of the
 # written numbers
 SDC_TOLERANCE_NS = 0.001
 
+EXCEPTION_HEADINGS = ["Mode", "Corner", "Port", "Bound (ns)", "Internal delay (ns)", "Top budget (ns)"]
 TIMING_KINDS = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock_to_output"}
 TRANSITIONS = {"input_net_transition", "related_pin_transition", "constrained_pin_transition"}
 SDC_COMMANDS = {
@@ -243,17 +246,13 @@ def liberty_figures(library, cell, loads):
     return figures
 
 
-def model_figures(figures, derates):
-    """{(port, clock, figure, edge): ns} as a top times the model with the block's derates on its cells.
-
-    The derates scale the clock-to-output arcs, which are delays, and leave the
-    setup and hold arcs, which are checks and hold the block's derates already.
-    """
+def model_figures(figures):
+    """{(port, clock, figure, edge): ns} as a top times the model, which holds the block's derates."""
     found = {}
     for (port, clock, kind, edge), values in figures.items():
         if kind == "clock_to_output":
-            found[(port, clock, "output_late", edge)] = max(values) * derates.get("late", 1.0)
-            found[(port, clock, "output_early", edge)] = min(values) * derates.get("early", 1.0)
+            found[(port, clock, "output_late", edge)] = max(values)
+            found[(port, clock, "output_early", edge)] = min(values)
         else:
             found[(port, clock, kind, edge)] = max(values)
     return found
@@ -546,7 +545,7 @@ def compare_ports(findings, views):
 # Timer reports
 
 def report_sections(text):
-    """{(port, direction, edge, side): report text} and the other @@ lines."""
+    """{(port, direction, edge, side, clock): report text} and the other @@ lines."""
     sections, facts = {}, {}
     key, lines = None, []
     for line in text.splitlines():
@@ -555,7 +554,7 @@ def report_sections(text):
                 sections[key] = "\n".join(lines)
             words = line.split()
             if words[1] == "port":
-                key, lines = tuple(words[2:6]), []
+                key, lines = (tuple(words[2:7]) + ("",))[:5], []
             else:
                 facts[" ".join(words[1:-1])] = words[-1]
                 key = None
@@ -594,6 +593,8 @@ def read_path(text, port, direction):
         path["slack"] = float(slack[1])
     if any(row[2] in ("max_delay", "min_delay") for row in capture) or path["group"] in ("path delay", "asynchronous"):
         path["exception"] = True
+    bound = [row for row in capture if row[2] == "max_delay"]
+    path["max_delay"] = bound[0][0] if bound and bound[0][0] is not None else None
     clock = next((re.match(r"clock (\S+) \((rise|fall) edge\)", row[2]) for row in launch
                   if re.match(r"clock \S+ \((rise|fall) edge\)", row[2])), None)
     path["launch_clock"] = clock[1] if clock else None
@@ -617,7 +618,7 @@ def read_path(text, port, direction):
 def flat_figures(sections):
     """{(port, clock, figure, edge): (ns, path delay)} of the flat paths, and the ports left out with the reason."""
     found, left_out = {}, {}
-    for (port, direction, edge, side), text in sections.items():
+    for (port, direction, edge, side, clock), text in sections.items():
         path = read_path(text, port, direction)
         if path is None:
             continue
@@ -646,22 +647,49 @@ def flat_figures(sections):
     return found, left_out
 
 
+def exception_figures(sections):
+    """{port: (internal delay in ns, bound)} of the ports under a path delay bound.
+
+    The internal delay is what the bound leaves no slack for, from a port
+    arrival of 0 through the endpoint's own check, over both edges.
+    """
+    found = {}
+    for (port, direction, edge, side, clock), text in sections.items():
+        if direction != "input" or side != "max":
+            continue
+        path = read_path(text, port, direction)
+        if path is None or not path["exception"]:
+            continue
+        if path["max_delay"] is None or path["slack"] is None:
+            raise ViewError(f"the path delay report from {port} gives no bound or slack")
+        internal = path["max_delay"] - path["slack"] - path["port_arrival"]
+        if port not in found or internal > found[port][0]:
+            found[port] = (internal, path["max_delay"])
+    return found
+
+
 def port_slacks(sections):
     found = {}
-    for (port, direction, edge, side), text in sections.items():
+    for (port, direction, edge, side, clock), text in sections.items():
         path = read_path(text, port, direction)
         if path is not None and path["slack"] is not None:
-            found[(port, edge, side)] = path["slack"]
+            found[(port, edge, side, clock)] = path["slack"]
     return found
 
 
 def compare_timing(findings, name, model, flat, left_out, clocks, table, share, floor):
-    """Each model figure against the flat one; every figure of either side must have its partner."""
+    """Each model figure against the flat one; every figure of either side must have its partner.
+
+    A figure outside the bound fails on either side; the table and the message
+    say which side it lies on.
+    """
     by_port = {(port, clocks.get(clock, clock), figure, edge): value for (port, clock, figure, edge), value in flat.items()}
     rows, outside, unmatched = [], [], []
     for key in sorted(set(model) | set(by_port)):
         port = key[0]
         if port in left_out:
+            if key in model and left_out[port] == "path exception":
+                unmatched.append(f"{'/'.join(key)} is an arc of a port under a path exception")
             continue
         if key not in model or key not in by_port:
             unmatched.append(f"{'/'.join(key)} only in the {'model' if key in model else 'flat timing'}")
@@ -669,24 +697,80 @@ def compare_timing(findings, name, model, flat, left_out, clocks, table, share, 
         reference, span = by_port[key]
         difference = model[key] - reference
         allowed = max(floor, share * abs(span))
-        rows.append((key, model[key], reference, span, difference, allowed))
+        side = "pessimistic" if difference * PESSIMISTIC_SIGN[key[2]] >= 0 else "optimistic"
+        rows.append((key, model[key], reference, span, difference, allowed, side))
         if abs(difference) > allowed:
-            outside.append(f"{'/'.join(key)} {model[key]:.3f} against {reference:.3f}")
+            outside.append(f"{'/'.join(key)} {model[key]:.3f} against {reference:.3f} ({side})")
     with open(table, "w") as file:
         file.write(f"{'port':<18} {'clock':<9} {'figure':<13} {'edge':<5} {'model':>9} {'flat':>9} {'path':>8} "
-                   f"{'diff':>8} {'allowed':>8}\n")
-        for key, value, reference, span, difference, allowed in rows:
+                   f"{'diff':>8} {'allowed':>8} side\n")
+        for key, value, reference, span, difference, allowed, side in rows:
             file.write(f"{key[0]:<18} {key[1]:<9} {key[2]:<13} {key[3]:<5} {value:9.4f} {reference:9.4f} {span:8.4f} "
-                       f"{difference:8.4f} {allowed:8.4f}\n")
+                       f"{difference:8.4f} {allowed:8.4f} {side}\n")
         for port, reason in sorted(left_out.items()):
             file.write(f"{port:<18} not compared: {reason}\n")
-    worst = max(rows, key=lambda row: abs(row[4]) / row[5], default=None)
-    text = (f"{len(rows)} figures, worst {worst[0][0]} {worst[0][2]} {worst[0][3]} off by {worst[4]:+.3f} ns "
-            f"({abs(worst[4]) / abs(worst[3]):.1%} of its path)") if worst else "no figure"
     bound = f"{share:.0%} of the path or {floor * 1000:.0f} ps" if share else f"{floor * 1000:.0f} ps"
+    worst = {}
+    for row in rows:
+        if row[6] not in worst or abs(row[4]) / row[5] > abs(worst[row[6]][4]) / worst[row[6]][5]:
+            worst[row[6]] = row
+    text = "; ".join(f"worst {side} {row[0][0]} {row[0][2]} {row[0][3]} by {abs(row[4]) * 1000:.1f} ps "
+                     f"({abs(row[4]) / abs(row[3]):.2%} of its path, {abs(row[4]) / row[5]:.0%} of the bound)"
+                     for side, row in sorted(worst.items())) or "no figure"
     findings.check(name, bool(rows) and not outside and not unmatched,
                    "; ".join(outside[:5] + unmatched[:5]) if outside or unmatched else
-                   f"{text}, within {bound}; {len(set(left_out))} ports not compared; table in {table}")
+                   f"{len(rows)} figures within {bound}: {text}; {len(set(left_out))} ports not compared; table in {table}")
+    return rows
+
+
+def read_exceptions(path):
+    """{(mode, corner, port): (bound, internal, budget)} of the hand-off's table of exception bounds."""
+    rows = {}
+    lines = Path(path).read_text().splitlines()
+    header = ", ".join(f'"{column}"' for column in EXCEPTION_HEADINGS)
+    try:
+        start = next(index for index, line in enumerate(lines) if line.strip() == f":header: {header}")
+    except StopIteration:
+        raise ViewError(f"{path} has no table headed {header}") from None
+    for line in lines[start + 1:]:
+        if not line.strip():
+            continue
+        words = [word.strip() for word in line.split(",")]
+        if not line.startswith("   ") or len(words) != len(EXCEPTION_HEADINGS):
+            raise ViewError(f"unreadable row of {path}: {line.strip()}")
+        mode, corner, port = words[:3]
+        if (mode, corner, port) in rows:
+            raise ViewError(f"{path} names {port} twice in mode {mode} at {corner}")
+        rows[(mode, corner, port)] = tuple(float(word) for word in words[3:])
+    if not rows:
+        raise ViewError(f"{path} has no bound")
+    return rows
+
+
+def judge_exceptions(findings, name, mode, corner, table, flat_text, where, share, floor):
+    """The top's bounds on the exception ports against the flat paths from them."""
+    measured = exception_figures(flat_sections(flat_text, where))
+    given = {port: values for (row_mode, row_corner, port), values in table.items()
+             if (row_mode, row_corner) == (mode, corner)}
+    problems, worst = [], None
+    for port in sorted(set(measured) | set(given)):
+        if port not in given or port not in measured:
+            problems.append(f"{port} only in the {'table' if port in given else 'flat timing'}")
+            continue
+        bound, internal, budget = given[port]
+        flat_internal, flat_bound = measured[port]
+        difference = internal - flat_internal
+        allowed = max(floor, share * abs(flat_internal))
+        if abs(bound - flat_bound) > SDC_TOLERANCE_NS or abs(budget - (bound - internal)) > SDC_TOLERANCE_NS:
+            problems.append(f"{port} gives a bound of {bound:.3f} and budget {budget:.3f} against the flat bound "
+                            f"{flat_bound:.3f}")
+        elif abs(difference) > allowed:
+            side = "pessimistic" if difference > 0 else "optimistic"
+            problems.append(f"{port} internal delay {internal:.3f} against {flat_internal:.3f} ({side})")
+        if worst is None or abs(difference) / allowed > abs(worst[1]) / worst[2]:
+            worst = (port, difference, allowed)
+    text = (f"{len(given)} ports, worst {worst[0]} off by {worst[1] * 1000:+.1f} ps" if worst else "no port")
+    findings.check(name, bool(given) and not problems, "; ".join(problems[:5]) if problems else text)
 
 
 def count_warnings(text):
@@ -698,22 +782,28 @@ def count_warnings(text):
 def check_files(findings, name, views, def_file, corners, modes):
     """Reads the views and checks their ports, supplies, outline, pins and SDC text; returns what was read."""
     lef = read_lef((views / f"{name}.lef").read_text(), "tpcc")
-    libraries = {corner: read_liberty((views / f"{name}_{corner}.lib").read_text()) for corner in corners}
+    libraries = {}
+    for mode in modes:
+        for corner in corners:
+            path = views / f"{name}_{corner}_{mode}.lib"
+            if findings.check(f"views/{mode}/{corner}", path.is_file(), f"model {path.name} "
+                              f"{'read' if path.is_file() else 'is missing'}"):
+                libraries[(mode, corner)] = read_liberty(path.read_text())
     sdcs = {mode: read_sdc((views / f"{name}_{mode}.sdc").read_text()) for mode in modes}
     netlist_bits, netlist_buses = read_netlist_ports(views / f"{name}.v", "tpcc")
     powered_bits, _ = read_netlist_ports(views / f"{name}.pg.v", "tpcc")
     die, units, def_pins = read_def_pins(def_file)
-    print(f"check_views: {name}: LEF, {len(libraries)} Liberty views, 2 netlists, {len(sdcs)} SDC files "
+    print(f"check_views: {name}: LEF, {len(libraries)} timing models, 2 netlists, {len(sdcs)} SDC files "
           f"and the final DEF read")
 
     # Compare the ports of the views
     signal = {pin: data["direction"] for pin, data in lef["pins"].items() if data["use"] == "SIGNAL"}
     supplies = {pin: data["use"] for pin, data in lef["pins"].items() if data["use"] != "SIGNAL"}
     port_views = {"netlist": (netlist_bits, netlist_buses), "LEF": (signal, None)}
-    for corner, library in libraries.items():
+    for (mode, corner), library in libraries.items():
         bits, buses, pg_pins = liberty_ports(library, liberty_cell(library, "tpcc"))
-        port_views[f"Liberty {corner}"] = (bits, buses)
-        findings.check(f"supplies/Liberty {corner}", sorted(pg_pins) == sorted(supplies),
+        port_views[f"Liberty {corner} {mode}"] = (bits, buses)
+        findings.check(f"supplies/Liberty {corner} {mode}", sorted(pg_pins) == sorted(supplies),
                        f"supply pins {', '.join(sorted(pg_pins))} against the LEF's {', '.join(sorted(supplies))}")
     for mode, sdc in sdcs.items():
         port_views[f"SDC {mode}"] = (sdc["ports"], None)
@@ -746,10 +836,10 @@ def check_files(findings, name, views, def_file, corners, modes):
     return {"lef": lef, "libraries": libraries, "sdcs": sdcs, "bits": netlist_bits, "buses": netlist_buses}
 
 
-def judge_top(findings, corner, status, text, log):
+def judge_top(findings, name, status, text, log):
     warnings = count_warnings(text)
     linked = "handoff_check_top: linked" in text
-    findings.check(f"top/{corner}", status == 0 and linked and not warnings,
+    findings.check(name, status == 0 and linked and not warnings,
                    f"exit {status}, {len(warnings)} warnings or errors, {'linked' if linked else 'not linked'}; "
                    f"log in {log}" + (f": {warnings[0].strip()}" if warnings else ""))
 
@@ -763,10 +853,10 @@ def flat_sections(text, where):
     return sections
 
 
-def judge_timing(findings, name, library, func_sdc, flat_text, where, table, share, floor):
-    model = model_figures(liberty_figures(library, liberty_cell(library, "tpcc"), func_sdc["loads"]), func_sdc["derates"])
+def judge_timing(findings, name, library, sdc, flat_text, where, table, share, floor):
+    model = model_figures(liberty_figures(library, liberty_cell(library, "tpcc"), sdc["loads"]))
     measured, left_out = flat_figures(flat_sections(flat_text, where))
-    compare_timing(findings, name, model, measured, left_out, func_sdc["clocks"], table, share, floor)
+    return compare_timing(findings, name, model, measured, left_out, sdc["clocks"], table, share, floor)
 
 
 def sdc_warnings(log):
@@ -794,6 +884,31 @@ def judge_sdc(findings, mode, corner, project_text, alone_text, alone_log, where
 
 
 # Timer runs
+
+def port_group(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def port_order(port):
+    index = re.search(r"\[(\d+)\]$", port)
+    return (port_group(port), int(index[1]) if index else -1)
+
+
+def write_summary(path, name, rows):
+    """The worst difference of each port group and figure, by mode and corner, as a CSV table."""
+    with open(path, "w") as file:
+        file.write("stepping,mode,corner,group,figure,worst_port,edge,model_ns,signoff_ns,difference_ns,path_ns,"
+                   "allowed_ns,side\n")
+        for (mode, corner), found in sorted(rows.items()):
+            worst = {}
+            for key, value, reference, span, difference, allowed, side in found:
+                group = (port_group(key[0]), key[2])
+                if group not in worst or abs(difference) / allowed > abs(worst[group][4]) / worst[group][5]:
+                    worst[group] = (key, value, reference, span, difference, allowed, side)
+            for group, (key, value, reference, span, difference, allowed, side) in sorted(worst.items()):
+                file.write(f"{name.removeprefix('tpcc_').upper()},{mode},{corner},{group[0]},{group[1]},{key[0]},{key[3]},{value:.4f},{reference:.4f},"
+                           f"{difference:+.4f},{span:.4f},{allowed:.4f},{side}\n")
+
 
 def run_timer(timer, script, environment, log):
     command = shlex.split(timer) + [str(ROOT / "flow" / script)]
@@ -829,7 +944,8 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True, help="technology and cell LEF")
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--sdc", required=True, help="the project's SDC")
-    parser.add_argument("--timer", required=True, help="command line of the timer")
+    parser.add_argument("--timer", required=True, help="command line of the timer that wrote the models")
+    parser.add_argument("--signoff-timer", required=True, help="command line of the timer that sign-off runs")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
@@ -840,63 +956,82 @@ def main():
     try:
         # Read the views and compare them with each other and the DEF
         read = check_files(findings, args.name, views, args.def_file, args.corners, args.modes)
+        exceptions = read_exceptions(views / f"{args.name}_exceptions.rst")
 
-        # Read each Liberty view into a top level
+        # Read each timing model into a top level
         wrapper = args.work / "tpcc_top.v"
         write_wrapper(wrapper, read["bits"], read["buses"])
-        for corner in args.corners:
-            log = args.work / f"top_{corner}.log"
+        for mode, corner in read["libraries"]:
+            log = args.work / f"top_{corner}_{mode}.log"
             status = run_timer(args.timer, "handoff_check_top.tcl", {
                 "TPCC_TOP_LEFS": " ".join(args.lefs + [str(views / f"{args.name}.lef")]),
-                "TPCC_TOP_LIBS": f"{cell_libraries[corner]} {views / f'{args.name}_{corner}.lib'}",
+                "TPCC_TOP_LIBS": f"{cell_libraries[corner]} {views / f'{args.name}_{corner}_{mode}.lib'}",
                 "TPCC_TOP_NETLIST": str(wrapper)}, log)
-            judge_top(findings, corner, status, log.read_text(), log)
+            judge_top(findings, f"top/{mode}/{corner}", status, log.read_text(), log)
 
-        # Time the final netlist on the hand-off's parasitics against the
-        # models, and on sign-off's against its timing, one corner a run
-        def flat(corners, spefs, mode, sdc, kind, drivers, tag):
+        # Time the final netlist one corner a run: on the hand-off's parasitics
+        # with the timer that wrote the models, and on sign-off's with sign-off's
+        def flat(timer, corners, spefs, mode, sdc, kind, drivers, tag):
             for spef in spefs.values():
                 if not spef.is_file():
                     raise ViewError(f"the parasitics {spef} are missing")
             log = args.work / f"{tag}.log"
+            scratch = args.work / f"{tag}.scratch"
+            scratch.mkdir(exist_ok=True)
             environment = {
                 "TPCC_CHECK_CORNERS": " ".join(corners), "TPCC_LEFS": " ".join(args.lefs + [args.macro_lef]),
                 "TPCC_NETLIST": str(views / f"{args.name}.v"), "TPCC_CHECK_SDC": str(sdc),
                 "TPCC_CHECK_SDC_KIND": kind, "TPCC_CHECK_MODE": mode, "TPCC_CHECK_DRIVERS": drivers,
-                "TPCC_CHECK_OUT": str(args.work / f"{tag}_%CORNER%.txt")}
+                "TPCC_CHECK_OUT": str(args.work / f"{tag}_%CORNER%.txt"), "TPCC_CHECK_SCRATCH": str(scratch)}
             for corner in corners:
                 environment[f"TPCC_LIBS_{corner}"] = f"{cell_libraries[corner]} {args.macro_library}"
                 environment[f"TPCC_SPEF_{corner}"] = str(spefs[corner])
-            status = run_timer(args.timer, "handoff_check_flat.tcl", environment, log)
+            status = run_timer(timer, "handoff_check_flat.tcl", environment, log)
             outs = {corner: args.work / f"{tag}_{corner}.txt" for corner in corners}
             if status != 0 or not all(out.is_file() for out in outs.values()):
                 raise ViewError(f"the timer stopped with exit {status}; see {log}")
             return outs, log
 
+        # Run the timer for every mode and corner side by side, then judge
         own = {corner: views / f"{args.name}_{corner}.spef" for corner in args.corners}
-        for corner in args.corners:
-            library, func = read["libraries"][corner], read["sdcs"]["func"]
-            outs, _ = flat([corner], own, "func", args.sdc, "project", "none", "model")
-            judge_timing(findings, f"model/{corner}", library, func, outs[corner].read_text(), outs[corner],
-                         args.work / f"model_{corner}.txt", 0.0, MODEL_TOLERANCE_NS)
-            signoff = args.parasitics / f"{corner}.spef"
-            if not signoff.is_file():
-                findings.check(f"timing/{corner}", False,
-                               f"sign-off's parasitics {signoff} are missing, so the model is not compared with sign-off's timing")
+        jobs = {}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2 * len(read["libraries"]) or 1) as pool:
+            for mode, corner in read["libraries"]:
+                jobs[("model", mode, corner)] = pool.submit(
+                    flat, args.timer, [corner], own, mode, args.sdc, "project", "none", f"model_{corner}_{mode}")
+                signoff = args.parasitics / f"{corner}.spef"
+                if signoff.is_file():
+                    jobs[("signoff", mode, corner)] = pool.submit(
+                        flat, args.signoff_timer, [corner], {corner: signoff}, mode, args.sdc, "project", "none",
+                        f"signoff_{corner}_{mode}")
+        rows = {}
+        for mode, corner in read["libraries"]:
+            library, sdc = read["libraries"][(mode, corner)], read["sdcs"][mode]
+            outs, _ = jobs[("model", mode, corner)].result()
+            judge_timing(findings, f"model/{mode}/{corner}", library, sdc, outs[corner].read_text(), outs[corner],
+                         args.work / f"model_table_{corner}_{mode}.txt", 0.0, MODEL_TOLERANCE_NS)
+            if ("signoff", mode, corner) not in jobs:
+                findings.check(f"timing/{mode}/{corner}", False,
+                               f"sign-off's parasitics {args.parasitics / f'{corner}.spef'} are missing, so the model "
+                               f"is not compared with sign-off's timing")
                 continue
             # A sign-off run of an older layout leaves the netlist's new nets without wires
             try:
-                outs, _ = flat([corner], {corner: signoff}, "func", args.sdc, "project", "none", "signoff")
-                judge_timing(findings, f"timing/{corner}", library, func, outs[corner].read_text(), outs[corner],
-                             args.work / f"timing_{corner}.txt", TOLERANCE_SHARE, TOLERANCE_NS)
+                outs, _ = jobs[("signoff", mode, corner)].result()
+                rows[(mode, corner)] = judge_timing(
+                    findings, f"timing/{mode}/{corner}", library, sdc, outs[corner].read_text(), outs[corner],
+                    args.work / f"timing_table_{corner}_{mode}.txt", TOLERANCE_SHARE, TOLERANCE_NS)
+                judge_exceptions(findings, f"exceptions/{mode}/{corner}", mode, corner, exceptions,
+                                 outs[corner].read_text(), outs[corner], TOLERANCE_SHARE, TOLERANCE_NS)
             except ViewError as error:
-                findings.check(f"timing/{corner}", False, str(error))
+                findings.check(f"timing/{mode}/{corner}", False, str(error))
+        write_summary(args.work / "timing_summary.txt", args.name, rows)
 
         # Read each SDC back alone against the project's SDC in its mode, with
         # all corners loaded as when it was written
         for mode in args.modes:
-            project, _ = flat(args.corners, own, mode, args.sdc, "project", "kept", f"sdc_project_{mode}")
-            alone, log = flat(args.corners, own, mode, views / f"{args.name}_{mode}.sdc", "alone", "kept",
+            project, _ = flat(args.timer, args.corners, own, mode, args.sdc, "project", "kept", f"sdc_project_{mode}")
+            alone, log = flat(args.timer, args.corners, own, mode, views / f"{args.name}_{mode}.sdc", "alone", "kept",
                               f"sdc_alone_{mode}")
             for corner in args.corners:
                 judge_sdc(findings, mode, corner, project[corner].read_text(), alone[corner].read_text(),

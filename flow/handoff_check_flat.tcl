@@ -34,7 +34,17 @@ puts "handoff_check_flat: constraints read"
 
 # Count the drivers without wires whose net has a load
 set loaded 0
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+# Read each report back from a file, because the open timer prints reports
+# through its own log, which no Tcl channel captures
+set scratch [file join $::env(TPCC_CHECK_SCRATCH) report.txt]
+proc read_scratch {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+report_parasitic_annotation -report_unannotated > $scratch
+set text [read_scratch $scratch]
 foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
@@ -55,24 +65,27 @@ foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $obje
     if {$direction in {input output} && $port ni $clock_ports} { lappend ports $port $direction }
 }
 
-# Report the worst path through each port, by corner, edge and side
+# Report the worst path through each port against each clock, by corner,
+# edge and side
+set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 foreach corner $corners {
     set file [string map [list %CORNER% $corner] $::env(TPCC_CHECK_OUT)]
     set out [open $file w]
     puts $out "@@ unannotated $loaded"
     foreach {port direction} $ports {
-        foreach edge {rise fall} {
-            foreach side {max min} {
-                if {$direction eq "input"} {
-                    set through [list -${edge}_from [get_ports $port]]
-                } else {
-                    set through [list -${edge}_to [get_ports $port]]
+        foreach clock $clocks {
+            foreach edge {rise fall} {
+                foreach side {max min} {
+                    if {$direction eq "input"} {
+                        set through [list -${edge}_from [get_ports $port] -to [get_clocks $clock]]
+                    } else {
+                        set through [list -from [get_clocks $clock] -${edge}_to [get_ports $port]]
+                    }
+                    report_checks {*}$through -path_delay $side -corner $corner -format full -digits 6 > $scratch
+                    set path [read_scratch $scratch]
+                    puts $out "@@ port $port $direction $edge $side $clock"
+                    puts $out $path
                 }
-                with_output_to_variable path {
-                    report_checks {*}$through -path_delay $side -corner $corner -unconstrained -format full -digits 6
-                }
-                puts $out "@@ port $port $direction $edge $side"
-                puts $out $path
             }
         }
     }

@@ -1,6 +1,10 @@
 # Hand-off parasitics of the final layout at one corner
 
-read_db $::env(TPCC_ODB)
+# Read the final layout from its DEF, as sign-off reads it
+foreach lef $::env(TPCC_LEFS) {
+    read_lef $lef
+}
+read_def $::env(TPCC_DEF)
 
 # Give each cut layer the resistance of the kit's nominal technology LEF. The
 # extraction rules hold none for vias, and the flow's database keeps other values.

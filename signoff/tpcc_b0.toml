@@ -67,14 +67,40 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset directly and holds it released while it shifts"
 
-# Hand-off abstracts, rebuilt by make handoff from the final layout
+# Hand-off views of both steppings, rebuilt by make handoff from the final
+# layouts: the abstracts, the timing models of each corner and mode, and the
+# bounds of the exception ports
+[[rebuilt]]
+committed = "handoff/tpcc_a0.lef"
+built = "build/handoff/A0/tpcc_a0.lef"
+
+[[rebuilt]]
+committed = "handoff/tpcc_a0_*_func.lib"
+built = "build/handoff/A0/tpcc_a0_*_func.lib"
+
+[[rebuilt]]
+committed = "handoff/tpcc_a0_*_shift.lib"
+built = "build/handoff/A0/tpcc_a0_*_shift.lib"
+
+[[rebuilt]]
+committed = "handoff/tpcc_a0_exceptions.rst"
+built = "build/handoff/A0/tpcc_a0_exceptions.rst"
+
 [[rebuilt]]
 committed = "handoff/tpcc_b0.lef"
 built = "build/handoff/B0/tpcc_b0.lef"
 
 [[rebuilt]]
-committed = "handoff/tpcc_b0_*.lib"
-built = "build/handoff/B0/tpcc_b0_*.lib"
+committed = "handoff/tpcc_b0_*_func.lib"
+built = "build/handoff/B0/tpcc_b0_*_func.lib"
+
+[[rebuilt]]
+committed = "handoff/tpcc_b0_*_shift.lib"
+built = "build/handoff/B0/tpcc_b0_*_shift.lib"
+
+[[rebuilt]]
+committed = "handoff/tpcc_b0_exceptions.rst"
+built = "build/handoff/B0/tpcc_b0_exceptions.rst"
 
 [[inserted]]
 hold = { scan_en = 0 }

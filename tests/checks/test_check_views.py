@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 NAME = "tpcc_x0"
 CORNER = "ss_100C_1v60"
 MODE = "func"
+LIB = f"{NAME}_{CORNER}_{MODE}.lib"
 
 
 def load(name):
@@ -127,9 +128,10 @@ END DESIGN
 
 # Setup 0.30 and 0.32, hold 0.15 and 0.17 at zero transitions; clock to
 # output at the load of 0.005 pin and 0.015 set_load pF: late 1.10 and 1.20,
-# early 1.00 and 1.10, before the derates of 1.05 and 0.95
+# early 1.00 and 1.10, with the derates inside. d[1] is under a path delay
+# bound and has no arc.
 LIBERTY = """/* Timing model of tpcc, test views */
-library (tpcc_x0_ss_100C_1v60) {
+library (tpcc_x0_ss_100C_1v60_func) {
   comment : "";
   time_unit : "1ns";
   capacitive_load_unit (1,pF);
@@ -176,7 +178,6 @@ library (tpcc_x0_ss_100C_1v60) {
       pin("d[1]") {
         direction : input;
         capacitance : 0.004;
-        SETUP_HOLD
       }
     }
     pin("q") {
@@ -359,11 +360,20 @@ Path Type: max
 """
 
 # Port figures of the flat timing that the model above must reproduce:
-# setup = through + setup time - capture latency, hold = latency + hold time - through
-FLAT_INPUT = {("rise", "max"): (1.5, 1.5, -0.30), ("fall", "max"): (1.5, 1.5, -0.32),
-              ("rise", "min"): (1.5, 1.6, 0.05), ("fall", "min"): (1.5, 1.6, 0.07)}
-FLAT_OUTPUT = {("rise", "max"): 1.10 * 1.05, ("fall", "max"): 1.20 * 1.05,
-               ("rise", "min"): 1.00 * 0.95, ("fall", "min"): 1.10 * 0.95}
+# setup = through + setup time - capture latency, hold = latency + hold time - through.
+# The paths are short, so that the bound is its floor of 20 ps.
+FLAT_INPUT = {("rise", "max"): (0.5, 0.5, -0.30), ("fall", "max"): (0.5, 0.5, -0.32),
+              ("rise", "min"): (0.5, 0.6, 0.05), ("fall", "min"): (0.5, 0.6, 0.07)}
+FLAT_OUTPUT = {("rise", "max"): 1.10, ("fall", "max"): 1.20, ("rise", "min"): 1.00, ("fall", "min"): 1.10}
+
+# The top's bound on d[1]: 10 ns less the internal 0.5 ns of its path
+EXCEPTIONS = """.. Path delay bounds of tpcc's exception ports, test views
+
+.. csv-table:: Path delay bounds of stepping X0
+   :header: "Mode", "Corner", "Port", "Bound (ns)", "Internal delay (ns)", "Top budget (ns)"
+
+   func, ss_100C_1v60, d[1], 10.000, 0.500, 9.500
+"""
 
 
 def flat_text(input_changes=None, output_changes=None, slack_shift=0.0, unannotated=0):
@@ -396,8 +406,9 @@ handoff_check_top: linked tpcc_top with 1 cells
 
 def write_views(folder, changes):
     files = {
-        f"{NAME}.lef": LEF, "final.def": DEF, f"{NAME}_{CORNER}.lib": LIBERTY.replace("SETUP_HOLD", SETUP_HOLD),
+        f"{NAME}.lef": LEF, "final.def": DEF, LIB: LIBERTY.replace("SETUP_HOLD", SETUP_HOLD),
         f"{NAME}.v": NETLIST, f"{NAME}.pg.v": POWERED_NETLIST, f"{NAME}_{MODE}.sdc": SDC,
+        f"{NAME}_exceptions.rst": EXCEPTIONS,
     }
     for file, (old, new) in changes.items():
         if old not in files[file]:
@@ -408,21 +419,24 @@ def write_views(folder, changes):
         (folder / file).write_text(text)
 
 
-def run(folder, changes=None, flat=None, top=TOP_LOG, alone=None, alone_log=SDC_LOG):
+def run(folder, changes=None, flat=None, top=TOP_LOG, alone=None, alone_log=SDC_LOG, corners=(CORNER,), modes=(MODE,)):
     """Every judgement of the check on one set of views; returns the failed check names."""
     write_views(folder, changes or {})
     findings = views.Findings()
     try:
-        read = views.check_files(findings, NAME, folder, folder / "final.def", [CORNER], [MODE])
-        views.judge_top(findings, CORNER, 0, top, folder / "top.log")
+        read = views.check_files(findings, NAME, folder, folder / "final.def", list(corners), list(modes))
+        views.judge_top(findings, f"top/{MODE}/{CORNER}", 0, top, folder / "top.log")
         timed = flat if flat is not None else flat_text()
-        for check, share, floor in ((f"timing/{CORNER}", views.TOLERANCE_SHARE, views.TOLERANCE_NS),
-                                    (f"model/{CORNER}", 0.0, views.MODEL_TOLERANCE_NS)):
-            views.judge_timing(findings, check, read["libraries"][CORNER], read["sdcs"][MODE], timed,
+        for check, share, floor in ((f"timing/{MODE}/{CORNER}", views.TOLERANCE_SHARE, views.TOLERANCE_NS),
+                                    (f"model/{MODE}/{CORNER}", 0.0, views.MODEL_TOLERANCE_NS)):
+            views.judge_timing(findings, check, read["libraries"][(MODE, CORNER)], read["sdcs"][MODE], timed,
                                folder / "flat.txt", folder / f"{check.replace('/', '_')}.txt", share, floor)
+        table = views.read_exceptions(folder / f"{NAME}_exceptions.rst")
+        views.judge_exceptions(findings, f"exceptions/{MODE}/{CORNER}", MODE, CORNER, table, timed, folder / "flat.txt",
+                               views.TOLERANCE_SHARE, views.TOLERANCE_NS)
         views.judge_sdc(findings, MODE, CORNER, flat_text(), alone if alone is not None else flat_text(),
                         alone_log, folder / "alone.txt")
-    except (views.ViewError, ValueError, KeyError, IndexError) as error:
+    except (OSError, views.ViewError, ValueError, KeyError, IndexError) as error:
         findings.check("run", False, f"{type(error).__name__}: {error}")
     return findings.failed
 
@@ -446,12 +460,12 @@ BAD_INPUTS = [
      {"changes": {f"{NAME}.lef": ("      LAYER met5 ;\n        RECT  5 20 95 21.6", "      LAYER met4 ;\n        RECT  5 20 95 21.6"),
                   "final.def": ("+ LAYER met5 ( -45000 -800 ) ( 45000 800 )\n        + FIXED ( 50000 20800 )",
                                 "+ LAYER met4 ( -45000 -800 ) ( 45000 800 )\n        + FIXED ( 50000 20800 )")}}),
-    ("a Liberty bus one bit wider", f"ports/Liberty {CORNER}",
-     {"changes": {f"{NAME}_{CORNER}.lib": ("bit_width : 2;\n    bit_from : 1;", "bit_width : 3;\n    bit_from : 2;")}}),
-    ("a Liberty output turned into an input", f"ports/Liberty {CORNER}",
-     {"changes": {f"{NAME}_{CORNER}.lib": ("pin(\"q\") {\n      direction : output;", "pin(\"q\") {\n      direction : input;")}}),
-    ("a Liberty view without its ground pin", f"supplies/Liberty {CORNER}",
-     {"changes": {f"{NAME}_{CORNER}.lib": ("pg_pin(\"VSS\") {\n      pg_type : primary_ground;\n    }", "")}}),
+    ("a Liberty bus one bit wider", f"ports/Liberty {CORNER} {MODE}",
+     {"changes": {LIB: ("bit_width : 2;\n    bit_from : 1;", "bit_width : 3;\n    bit_from : 2;")}}),
+    ("a Liberty output turned into an input", f"ports/Liberty {CORNER} {MODE}",
+     {"changes": {LIB: ("pin(\"q\") {\n      direction : output;", "pin(\"q\") {\n      direction : input;")}}),
+    ("a Liberty view without its ground pin", f"supplies/Liberty {CORNER} {MODE}",
+     {"changes": {LIB: ("pg_pin(\"VSS\") {\n      pg_type : primary_ground;\n    }", "")}}),
     ("a netlist bus with another range", "ports/LEF", {"changes": {f"{NAME}.v": (" input [1:0] d;", " input [2:1] d;")}}),
     ("a powered netlist without its supplies", "supplies/powered netlist",
      {"changes": {f"{NAME}.pg.v": (" inout VSS;", "")}}),
@@ -463,31 +477,56 @@ BAD_INPUTS = [
      {"changes": {f"{NAME}_{MODE}.sdc": ("set_output_delay 3.000000", "set_input_delay 3.000000")}}),
     ("an SDC that names a port twice as input and output", f"sdc/{MODE}/alone",
      {"changes": {f"{NAME}_{MODE}.sdc": ("set_max_transition", "set_output_delay 1.0 -clock [get_clocks {clk}] [get_ports {d[0]}]\nset_max_transition")}}),
-    ("a clock-to-output 0.2 ns late in the model", f"timing/{CORNER}",
-     {"changes": {f"{NAME}_{CORNER}.lib": ('cell_rise(delay) {\n          values("1.00,2.00"', 'cell_rise(delay) {\n          values("1.20,2.20"')}}),
-    ("a clock-to-output written with the slow corner's early arc", f"model/{CORNER}",
-     {"changes": {f"{NAME}_{CORNER}.lib": ('values("0.90,1.90", \\\n                 "1.40,2.40")', 'values("1.30,2.30", "1.80,2.80")')}}),
-    ("a setup arc 0.1 ns short", f"model/{CORNER}",
-     {"changes": {f"{NAME}_{CORNER}.lib": ('values("0.30,0.40"', 'values("0.20,0.40"')}}),
-    ("a hold arc 0.1 ns long", f"model/{CORNER}",
-     {"changes": {f"{NAME}_{CORNER}.lib": ('values("0.17,0.12"', 'values("0.27,0.12"')}}),
-    ("a model with the clock driver's 25 ps in its arcs", f"model/{CORNER}",
-     {"changes": {f"{NAME}_{CORNER}.lib": ('cell_rise(delay) {\n          values("1.00,2.00"', 'cell_rise(delay) {\n          values("1.025,2.025"')}}),
-    ("a model without the hold arc of a port", f"timing/{CORNER}",
-     {"changes": {f"{NAME}_{CORNER}.lib": ("timing_type : hold_rising;", "timing_type : removal_rising;")}}),
-    ("flat timing with a clock-to-output 0.1 ns later than the model's", f"timing/{CORNER}",
-     {"flat": flat_text(output_changes={("rise", "max"): 1.10 * 1.05 + 0.1})}),
+    ("a clock-to-output 0.2 ns late in the model", f"timing/{MODE}/{CORNER}",
+     {"changes": {LIB: ('cell_rise(delay) {\n          values("1.00,2.00"', 'cell_rise(delay) {\n          values("1.20,2.20"')}}),
+    ("a clock-to-output written with the slow corner's early arc", f"model/{MODE}/{CORNER}",
+     {"changes": {LIB: ('values("0.90,1.90", \\\n                 "1.40,2.40")', 'values("1.30,2.30", "1.80,2.80")')}}),
+    ("a setup arc 0.1 ns short", f"model/{MODE}/{CORNER}",
+     {"changes": {LIB: ('values("0.30,0.40"', 'values("0.20,0.40"')}}),
+    ("a hold arc 0.1 ns long", f"model/{MODE}/{CORNER}",
+     {"changes": {LIB: ('values("0.17,0.12"', 'values("0.27,0.12"')}}),
+    ("a model with the clock driver's 25 ps in its arcs", f"model/{MODE}/{CORNER}",
+     {"changes": {LIB: ('cell_rise(delay) {\n          values("1.00,2.00"', 'cell_rise(delay) {\n          values("1.025,2.025"')}}),
+    ("a model without the hold arc of a port", f"timing/{MODE}/{CORNER}",
+     {"changes": {LIB: ("timing_type : hold_rising;", "timing_type : removal_rising;")}}),
+    ("flat timing with a clock-to-output 0.1 ns later than the model's", f"timing/{MODE}/{CORNER}",
+     {"flat": flat_text(output_changes={("rise", "max"): 1.10 + 0.1})}),
+    ("a setup arc 30 ps optimistic on one port", f"timing/{MODE}/{CORNER}",
+     {"changes": {LIB: ('values("0.30,0.40"', 'values("0.27,0.40"')}}),
+    ("a late clock-to-output 30 ps early on one port", f"timing/{MODE}/{CORNER}",
+     {"changes": {LIB: ('cell_rise(delay) {\n          values("1.00,2.00", "1.50,2.50")',
+                        'cell_rise(delay) {\n          values("0.97,1.97", "1.47,2.47")')}}),
+    ("a hold arc 30 ps pessimistic on one port", f"timing/{MODE}/{CORNER}",
+     {"changes": {LIB: ('values("0.15,0.10"', 'values("0.18,0.10"')}}),
+    ("flat timing 30 ps slower to an output than the model's late arc", f"timing/{MODE}/{CORNER}",
+     {"flat": flat_text(output_changes={("fall", "max"): 1.20 + 0.03})}),
+    ("an arc on a port under a path delay bound", f"timing/{MODE}/{CORNER}",
+     {"changes": {LIB: ('      pin("d[1]") {\n        direction : input;\n        capacitance : 0.004;\n',
+                        '      pin("d[1]") {\n        direction : input;\n        capacitance : 0.004;\n        '
+                        + SETUP_HOLD + "\n")}}),
+    ("an exception bound that leaves the top 30 ps too much", f"exceptions/{MODE}/{CORNER}",
+     {"changes": {f"{NAME}_exceptions.rst": ("d[1], 10.000, 0.500, 9.500", "d[1], 10.000, 0.470, 9.530")}}),
+    ("an exception bound with a budget that does not add up", f"exceptions/{MODE}/{CORNER}",
+     {"changes": {f"{NAME}_exceptions.rst": ("d[1], 10.000, 0.500, 9.500", "d[1], 10.000, 0.500, 9.600")}}),
+    ("an exception table without the port", f"exceptions/{MODE}/{CORNER}",
+     {"changes": {f"{NAME}_exceptions.rst": ("   func, ss_100C_1v60, d[1], 10.000, 0.500, 9.500\n",
+                                             "   func, ss_100C_1v60, d[0], 10.000, 0.500, 9.500\n")}}),
+    ("an exception table without its header", "run",
+     {"changes": {f"{NAME}_exceptions.rst": (":header:", ":widths:")}}),
+    ("views that lack the models of mode shift", "views/shift/ss_100C_1v60", {"modes": (MODE, "shift")}),
+    ("views that lack the models of the fast corner", f"views/{MODE}/ff_n40C_1v95",
+     {"corners": (CORNER, "ff_n40C_1v95")}),
     ("flat timing without parasitics on a loaded driver", "run", {"flat": flat_text(unannotated=3)}),
-    ("a top level that warns", f"top/{CORNER}",
+    ("a top level that warns", f"top/{MODE}/{CORNER}",
      {"top": "[WARNING STA-9716] pin q of tpcc has no timing group, so no path passes it.\n" + TOP_LOG}),
-    ("a top level that never links", f"top/{CORNER}", {"top": "[INFO ODB-0227] LEF file: tpcc_x0.lef\n"}),
+    ("a top level that never links", f"top/{MODE}/{CORNER}", {"top": "[INFO ODB-0227] LEF file: tpcc_x0.lef\n"}),
     ("an SDC read back with other port slacks", f"sdc/{MODE}/{CORNER}", {"alone": flat_text(slack_shift=0.03)}),
     ("an SDC read back with a warning", f"sdc/{MODE}/{CORNER}",
      {"alone_log": SDC_LOG.replace("handoff_check_flat: constraints read",
                                    "[WARNING STA-0441] set_driving_cell: no library cell buf_4.\nhandoff_check_flat: constraints read")}),
     ("an SDC read back by a timer that stopped", "run", {"alone_log": SDC_LOG.split("handoff_check_flat: constraints")[0]}),
-    ("a Liberty file with a group header lost", "run", {"changes": {f"{NAME}_{CORNER}.lib": ("    pin(\"q\") {", "")}}),
-    ("a Liberty file cut short", "run", {"changes": {f"{NAME}_{CORNER}.lib": ("    }\n  }\n}\n", "    }\n")}}),
+    ("a Liberty file with a group header lost", "run", {"changes": {LIB: ("    pin(\"q\") {", "")}}),
+    ("a Liberty file cut short", "run", {"changes": {LIB: ("    }\n  }\n}\n", "    }\n")}}),
     ("an unreadable path report", "run", {"flat": flat_text().replace("data arrival time", "arrival")}),
 ]
 
