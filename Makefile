@@ -243,20 +243,23 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(ROOT)/flow/gds_pins.py
 	$(PYTHON_KLAYOUT) $(ROOT)/flow/gds_pins.py $@
 
 # Clock tree report over every register and SRAM clock pin, each corner alone
-# CLOCK_SPEF_DIR names a folder with the extracted ss_100C_1v60.spef and
-# ff_n40C_1v95.spef, such as sign-off's parasitics; without it the wires are
-# estimated from placement.
+# CLOCK_SPEF_DIR names a folder with the extracted ss_100C_1v60.spef,
+# tt_025C_1v80.spef and ff_n40C_1v95.spef, such as sign-off's parasitics;
+# without it the wires are estimated from placement.
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF_DIR ?=
+CLOCK_CORNERS ?= slow typical fast
 clocks: $(CLOCK_ODB)
 	@mkdir -p $(CHECKS)
-	for corner in slow fast; do \
+	for corner in $(CLOCK_CORNERS); do \
 	    spef=""; \
 	    if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
-	        spef=$(CLOCK_SPEF_DIR)/$$( [ $$corner = slow ] && echo ss_100C_1v60 || echo ff_n40C_1v95 ).spef; \
+	        case $$corner in slow) name=ss_100C_1v60 ;; typical) name=tt_025C_1v80 ;; *) name=ff_n40C_1v95 ;; esac; \
+	        spef=$(CLOCK_SPEF_DIR)/$$name.spef; \
 	        test -f $$spef || { echo "clocks: no $$spef"; exit 1; }; \
 	    fi; \
 	    $(FLOW_ENV) TPCC_ODB=$< TPCC_SPEF=$$spef TPCC_CHECK_MODE=func TPCC_CLOCK_CORNER=$$corner \
+	        TPCC_TYPICAL_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(VIEWS_LIB)" \
 	        $(ROUTER) $(ROOT)/flow/clock_report.tcl || exit 1; \
 	done
 
@@ -271,11 +274,15 @@ POWER_SOURCES := $(ROOT)/signoff/power_sources$(if $(filter B0,$(STEPPING)),_b0)
 power-sources: $(RESULTS)/6_final.def
 	$(PYTHON) $(ROOT)/flow/power_sources.py --def $< --out $(POWER_SOURCES)
 
-# Both steppings from the sources to GDS, their whole sign-off runs, the
-# project's own checks of each layout and the pin comparison; outside CI
+# Both steppings from the sources to GDS and their hand-off views, then their
+# whole sign-off runs, the project's own checks of each layout and the pin
+# comparison; outside CI. Each configuration compares the views of both
+# steppings with the committed ones, so both are built first.
 # SIGNOFF_ARGS=--record writes each run's main figures to runs/signoff.csv.
 signoff:
 	status=0; \
+	{ $(MAKE) --no-print-directory gds STEPPING=A0 && $(MAKE) --no-print-directory gds STEPPING=B0 && \
+	    $(MAKE) --no-print-directory handoff-all; } || status=1; \
 	$(MAKE) --no-print-directory signoff-stepping STEPPING=A0 || status=1; \
 	$(MAKE) --no-print-directory signoff-stepping STEPPING=B0 || status=1; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \

@@ -10,6 +10,8 @@ set out $::env(TPCC_CHECKS)/clocks_${corner}.txt
 define_corners $corner
 if {$corner eq "slow"} {
     set libs $::env(TPCC_SLOW_LIBS)
+} elseif {$corner eq "typical"} {
+    set libs $::env(TPCC_TYPICAL_LIBS)
 } else {
     set libs $::env(TPCC_FAST_LIBS)
 }
