@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import mpk  # noqa: E402
 
-SOURCES = ["rtl/tpcc_mpk_mul.sv", "rtl/tpcc_mpk_kernel.sv", "rtl/tpcc_mpk.sv"]
+SOURCES = ["tpcc_mpk_mul.sv", "tpcc_mpk_kernel.sv", "tpcc_mpk.sv"]
 HARNESS = "tests/unit/mpk/tb_mpk.sv"
 X_RMS = 360
 
@@ -102,11 +102,11 @@ def run_model(stimulus):
     return expected
 
 
-def build(nterms, workdir):
+def build(nterms, workdir, rtl):
     folder = os.path.join(workdir, f"obj_n{nterms}")
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4",
                f"-GNTERMS={nterms}", "--top-module", "tb_mpk", "-Mdir", folder, "-o", "tb_mpk"]
-    command += [os.path.join(ROOT, path) for path in SOURCES + [HARNESS]]
+    command += [os.path.join(rtl, name) for name in SOURCES] + [os.path.join(ROOT, HARNESS)]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         sys.stdout.write(result.stdout + result.stderr)
@@ -164,15 +164,20 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--workdir", default=os.path.join(ROOT, "build", "unit", "kernel", "mpk"))
     parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder that holds the RTL files")
+    parser.add_argument("--nterms", default="8,6,10", help="values of NTERMS to run, in order")
     args = parser.parse_args(argv)
+    sizes = [int(value) for value in args.nterms.split(",")]
+    if os.path.abspath(args.rtl) != os.path.join(ROOT, "rtl"):
+        print(f"RTL from {args.rtl}", flush=True)
     os.makedirs(args.workdir, exist_ok=True)
     passed = 0
     failed = 0
 
-    for nterms in (8, 6, 10):
+    for nterms in sizes:
         started = time.time()
         print(f"building tpcc_mpk with NTERMS={nterms}", flush=True)
-        binary = build(nterms, args.workdir)
+        binary = build(nterms, args.workdir, os.path.abspath(args.rtl))
 
         stimulus = Stimulus(nterms, args.seed + nterms)
         unit = [(32768, 0)] + [(0, 0)] * (nterms - 1)
