@@ -322,6 +322,11 @@ mutant-proofs: $(VIEWS_LIB)
 mutant-proofs-selftest: $(VIEWS_LIB)
 	$(MUTANTS_RUN) --controls
 
+# Kernel unit test at NTERMS 8 on the power_delay mutant, which must fail, and on the RTL
+.PHONY: kernel-mutant
+kernel-mutant:
+	$(PYTHON) $(ROOT)/tests/mutants/run_caught.py --build $(BUILD)/mutants-tests power_delay
+
 # Pin table of the integration notes, from the stepping's final DEF
 PIN_TABLE = doc/pins_$(shell echo $(STEPPING) | tr A-Z a-z).rst
 pin-table: $(RESULTS)/6_final.def
