@@ -26,6 +26,9 @@ MODEL_TOLERANCE_NS = 0.015
 # gives an output later for the top's setup, or earlier for its hold
 PESSIMISTIC_SIGN = {"setup": 1, "hold": 1, "output_late": 1, "output_early": -1}
 
+# Timer runs side by side, each with the threads that its command line gives
+TIMER_RUNS = 6
+
 # A port slack with the hand-off SDC may differ from that with the project's
 # SDC, both read with the same libraries and wires, by the rounding of the
 # written numbers
@@ -61,6 +64,9 @@ class Findings:
         else:
             self.failed.append(name)
         return ok
+
+    def report(self, name, text):
+        print(f"check_views: report {name}: {text}")
 
 
 # Liberty
@@ -154,8 +160,8 @@ def interpolate(axis, values, point):
     return values[upper - 1] + share * (values[upper] - values[upper - 1])
 
 
-def table_value(library, table, load):
-    """The table's value at zero transitions and the given load."""
+def table_value(library, table, load, transitions=None):
+    """The table's value at the given load and transitions {variable: ns}, zero where not given."""
     rows = [numbers(row) for row in table.attributes.get("values", [[]])[0]]
     if not rows or not rows[0]:
         raise ViewError(f"table {table.kind} has no values")
@@ -177,7 +183,7 @@ def table_value(library, table, load):
             raise ViewError(f"template {template_name} has no index_{number}")
         axes.append(numbers(index[0][0]))
         if variable in TRANSITIONS:
-            point.append(0.0)
+            point.append((transitions or {}).get(variable, 0.0))
         elif variable == "total_output_net_capacitance":
             point.append(load)
         else:
@@ -244,6 +250,41 @@ def liberty_figures(library, cell, loads):
                     key = (port, timing.get("related_pin"), kind, edge)
                     figures.setdefault(key, []).append(table_value(library, table, load))
     return figures
+
+
+def driven_model_figures(library, cell, loads, slews):
+    """{(port, clock, figure, edge): ns} of the model at the slews of the flat paths.
+
+    slews gives {(port, clock, figure, edge): (data slew, clock slew)}; each
+    figure is read at its own path's slews, the late and early
+    clock-to-output at those of the late and early paths.
+    """
+    found = {}
+    for pin in liberty_pins(cell):
+        port = pin.names[0]
+        load = float(pin.get("capacitance", 0.0)) + loads.get(port, 0.0)
+        for timing in pin.all("timing"):
+            kind = TIMING_KINDS.get(timing.get("timing_type", "combinational"))
+            if kind is None:
+                continue
+            clock = timing.get("related_pin")
+            tables = (("rise_constraint", "rise"), ("fall_constraint", "fall")) if kind != "clock_to_output" else \
+                (("cell_rise", "rise"), ("cell_fall", "fall"))
+            figures = (kind,) if kind != "clock_to_output" else ("output_late", "output_early")
+            for table_kind, edge in tables:
+                for figure in figures:
+                    key = (port, clock, figure, edge)
+                    if key not in slews:
+                        continue
+                    data, clock_slew = slews[key]
+                    transitions = {"related_pin_transition": clock_slew, "constrained_pin_transition": data,
+                                   "input_net_transition": clock_slew}
+                    values = [table_value(library, table, load, transitions) for table in timing.all(table_kind)]
+                    if not values:
+                        continue
+                    pick = min if figure == "output_early" else max
+                    found[key] = pick(values + ([found[key]] if key in found else []))
+    return found
 
 
 def model_figures(figures):
@@ -615,6 +656,120 @@ def read_path(text, port, direction):
     return path
 
 
+EXPANDED_ROW = re.compile(r"^\s*((?:-?\d+\.\d+\s+)+)([v^]\s+)?(.*?)\s*$")
+
+
+def expanded_rows(text):
+    """(slew, increment, time, description) of each row of a path report with a slew column."""
+    rows = []
+    for line in text.splitlines():
+        match = EXPANDED_ROW.match(line)
+        if not match or line.strip().startswith(("Slew", "Delay")):
+            continue
+        values = [float(word) for word in match[1].split()]
+        if len(values) == 3:
+            rows.append((values[0], values[1], values[2], match[3]))
+        elif len(values) == 2:
+            rows.append((None, values[0], values[1], match[3]))
+        elif len(values) == 1:
+            rows.append((None, None, values[0], match[3]))
+        else:
+            raise ViewError(f"unreadable row of a path report: {line.strip()}")
+    return rows
+
+
+def driven_path(text, port, direction, clock_ports):
+    """The figures of one path timed with the SDC's drivers, and the slews at the pins.
+
+    Each figure leaves out the driving cells' own delays, which a top replaces
+    with its drivers, so that it can be set beside the model read at the
+    same slews.
+    """
+    if "No paths found" in text or not text.strip():
+        return None
+    base = read_path_kind(text, port)
+    if base is None:
+        return None
+    rows = expanded_rows(text)
+    arrival = [index for index, row in enumerate(rows) if row[3] == "data arrival time"]
+    if not arrival:
+        raise ViewError(f"the path report for {port} has no data arrival time")
+    launch, capture = rows[:arrival[0]], rows[arrival[0] + 1:]
+
+    def clock_pin(section):
+        found = [row for row in section if row[0] is not None and
+                 any(row[3] == f"{name} (in)" for name in clock_ports)]
+        if not found:
+            raise ViewError(f"the path report for {port} does not pass a clock port")
+        return found[0]
+
+    def edge_time(section):
+        edges = [row for row in section if re.match(r"clock \S+ \((rise|fall) edge\)", row[3])]
+        if not edges:
+            raise ViewError(f"the path report for {port} has no clock edge")
+        return edges[0][2], re.match(r"clock (\S+) ", edges[0][3])[1]
+
+    path = {"exception": base["exception"]}
+    if path["exception"]:
+        return path
+    if direction == "input":
+        port_rows = [row for row in launch if row[3] == f"{port} (in)"]
+        if not port_rows or port_rows[0][0] is None:
+            raise ViewError(f"the path report from {port} does not give the port's slew")
+        library = [row for row in capture if row[3] in ("library setup time", "library hold time")]
+        pins = [row for row in capture if row[0] is not None]
+        if not library or not pins:
+            path["unchecked"] = True
+            return path
+        edge, clock = edge_time(capture)
+        driver = clock_pin(capture)
+        latency = pins[-1][2] - edge - driver[1]
+        path.update(clock=clock, through=rows[arrival[0]][2] - port_rows[0][2], library=library[0][1],
+                    latency=latency, data_slew=port_rows[0][0], clock_slew=driver[0])
+    else:
+        edge, clock = edge_time(launch)
+        driver = clock_pin(launch)
+        path.update(clock=clock, delay=rows[arrival[0]][2] - edge - driver[1], clock_slew=driver[0], data_slew=0.0)
+    return path
+
+
+def read_path_kind(text, port):
+    """Whether a path report holds a path, and if it is under an exception."""
+    group = re.search(r"^Path Group:\s*(.*)$", text, re.M)
+    if re.search(r"^Path Type:\s*(\w+)", text, re.M) is None:
+        raise ViewError(f"unreadable path report for {port}")
+    rows = expanded_rows(text)
+    exception = any(row[3] in ("max_delay", "min_delay") for row in rows) or \
+        (group is not None and group[1] in ("path delay", "asynchronous"))
+    return {"exception": exception}
+
+
+def driven_figures(sections, clock_ports):
+    """{(port, clock, figure, edge): (ns, path delay)} and {key: (data slew, clock slew)} of driven paths."""
+    found, slews, left_out = {}, {}, {}
+    for (port, direction, edge, side, _), text in sections.items():
+        path = driven_path(text, port, direction, clock_ports)
+        if path is None:
+            continue
+        if path["exception"]:
+            left_out[port] = "path exception"
+            continue
+        if path.get("unchecked"):
+            left_out[port] = "no clocked check"
+            continue
+        if direction == "input":
+            figure = "setup" if side == "max" else "hold"
+            value = (path["through"] - path["library"] - path["latency"] if side == "max"
+                     else path["latency"] + path["library"] - path["through"])
+            key = (port, path["clock"], figure, edge)
+            found[key] = (value, path["through"] + path["latency"])
+        else:
+            key = (port, path["clock"], "output_late" if side == "max" else "output_early", edge)
+            found[key] = (path["delay"], path["delay"])
+        slews[key] = (path["data_slew"], path["clock_slew"])
+    return found, slews, left_out
+
+
 def flat_figures(sections):
     """{(port, clock, figure, edge): (ns, path delay)} of the flat paths, and the ports left out with the reason."""
     found, left_out = {}, {}
@@ -677,7 +832,7 @@ def port_slacks(sections):
     return found
 
 
-def compare_timing(findings, name, model, flat, left_out, clocks, table, share, floor):
+def compare_timing(findings, name, model, flat, left_out, clocks, table, share, floor, gate=True):
     """Each model figure against the flat one; every figure of either side must have its partner.
 
     A figure outside the bound fails on either side; the table and the message
@@ -717,9 +872,16 @@ def compare_timing(findings, name, model, flat, left_out, clocks, table, share, 
     text = "; ".join(f"worst {side} {row[0][0]} {row[0][2]} {row[0][3]} by {abs(row[4]) * 1000:.1f} ps "
                      f"({abs(row[4]) / abs(row[3]):.2%} of its path, {abs(row[4]) / row[5]:.0%} of the bound)"
                      for side, row in sorted(worst.items())) or "no figure"
-    findings.check(name, bool(rows) and not outside and not unmatched,
-                   "; ".join(outside[:5] + unmatched[:5]) if outside or unmatched else
-                   f"{len(rows)} figures within {bound}: {text}; {len(set(left_out))} ports not compared; table in {table}")
+    if gate:
+        findings.check(name, bool(rows) and not outside and not unmatched,
+                       "; ".join(outside[:5] + unmatched[:5]) if outside or unmatched else
+                       f"{len(rows)} figures within {bound}: {text}; {len(set(left_out))} ports not compared; "
+                       f"table in {table}")
+    else:
+        if not rows or unmatched:
+            raise ViewError(f"{name} has no figure to compare or unmatched figures: {'; '.join(unmatched[:5])}")
+        findings.report(name, f"{len(rows)} figures, {len(outside)} beyond {bound}" +
+                        (f" ({'; '.join(outside[:3])})" if outside else "") + f": {text}; table in {table}")
     return rows
 
 
@@ -853,6 +1015,22 @@ def flat_sections(text, where):
     return sections
 
 
+def judge_driven(findings, name, library, sdc, flat_text, where, table, share, floor):
+    """The model at the slews that sign-off's drivers give, against the driven paths, as a report.
+
+    A driver into a long port wire shields part of its capacitance, which a
+    pin of one lumped capacitance cannot show, so this is measured and
+    reported beside the bound rather than held to it.
+    """
+    sections = flat_sections(flat_text, where)
+    measured, slews, left_out = driven_figures(sections, set(sdc["clocks"].values()))
+    clocks = sdc["clocks"]
+    model_slews = {(port, clocks.get(clock, clock), figure, edge): value
+                   for (port, clock, figure, edge), value in slews.items()}
+    model = driven_model_figures(library, liberty_cell(library, "tpcc"), sdc["loads"], model_slews)
+    return compare_timing(findings, name, model, measured, left_out, clocks, table, share, floor, gate=False)
+
+
 def judge_timing(findings, name, library, sdc, flat_text, where, table, share, floor):
     model = model_figures(liberty_figures(library, liberty_cell(library, "tpcc"), sdc["loads"]))
     measured, left_out = flat_figures(flat_sections(flat_text, where))
@@ -895,14 +1073,14 @@ def port_order(port):
 
 
 def write_summary(path, name, rows):
-    """The worst difference of each port group and figure, by mode and corner, as a CSV table."""
+    """The worst difference of each port group, figure and side, by mode and corner, as a CSV table."""
     with open(path, "w") as file:
         file.write("stepping,mode,corner,group,figure,worst_port,edge,model_ns,signoff_ns,difference_ns,path_ns,"
                    "allowed_ns,side\n")
         for (mode, corner), found in sorted(rows.items()):
             worst = {}
             for key, value, reference, span, difference, allowed, side in found:
-                group = (port_group(key[0]), key[2])
+                group = (port_group(key[0]), key[2], side)
                 if group not in worst or abs(difference) / allowed > abs(worst[group][4]) / worst[group][5]:
                     worst[group] = (key, value, reference, span, difference, allowed, side)
             for group, (key, value, reference, span, difference, allowed, side) in sorted(worst.items()):
@@ -971,7 +1149,7 @@ def main():
 
         # Time the final netlist one corner a run: on the hand-off's parasitics
         # with the timer that wrote the models, and on sign-off's with sign-off's
-        def flat(timer, corners, spefs, mode, sdc, kind, drivers, tag):
+        def flat(timer, corners, spefs, mode, sdc, kind, drivers, tag, report="full"):
             for spef in spefs.values():
                 if not spef.is_file():
                     raise ViewError(f"the parasitics {spef} are missing")
@@ -982,7 +1160,8 @@ def main():
                 "TPCC_CHECK_CORNERS": " ".join(corners), "TPCC_LEFS": " ".join(args.lefs + [args.macro_lef]),
                 "TPCC_NETLIST": str(views / f"{args.name}.v"), "TPCC_CHECK_SDC": str(sdc),
                 "TPCC_CHECK_SDC_KIND": kind, "TPCC_CHECK_MODE": mode, "TPCC_CHECK_DRIVERS": drivers,
-                "TPCC_CHECK_OUT": str(args.work / f"{tag}_%CORNER%.txt"), "TPCC_CHECK_SCRATCH": str(scratch)}
+                "TPCC_CHECK_OUT": str(args.work / f"{tag}_%CORNER%.txt"), "TPCC_CHECK_SCRATCH": str(scratch),
+                "TPCC_CHECK_FORMAT": report}
             for corner in corners:
                 environment[f"TPCC_LIBS_{corner}"] = f"{cell_libraries[corner]} {args.macro_library}"
                 environment[f"TPCC_SPEF_{corner}"] = str(spefs[corner])
@@ -995,7 +1174,7 @@ def main():
         # Run the timer for every mode and corner side by side, then judge
         own = {corner: views / f"{args.name}_{corner}.spef" for corner in args.corners}
         jobs = {}
-        with concurrent.futures.ThreadPoolExecutor(max_workers=2 * len(read["libraries"]) or 1) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=TIMER_RUNS) as pool:
             for mode, corner in read["libraries"]:
                 jobs[("model", mode, corner)] = pool.submit(
                     flat, args.timer, [corner], own, mode, args.sdc, "project", "none", f"model_{corner}_{mode}")
@@ -1004,7 +1183,10 @@ def main():
                     jobs[("signoff", mode, corner)] = pool.submit(
                         flat, args.signoff_timer, [corner], {corner: signoff}, mode, args.sdc, "project", "none",
                         f"signoff_{corner}_{mode}")
-        rows = {}
+                    jobs[("driven", mode, corner)] = pool.submit(
+                        flat, args.signoff_timer, [corner], {corner: signoff}, mode, args.sdc, "project", "kept",
+                        f"driven_{corner}_{mode}", "expanded")
+        rows, driven = {}, {}
         for mode, corner in read["libraries"]:
             library, sdc = read["libraries"][(mode, corner)], read["sdcs"][mode]
             outs, _ = jobs[("model", mode, corner)].result()
@@ -1023,9 +1205,14 @@ def main():
                     args.work / f"timing_table_{corner}_{mode}.txt", TOLERANCE_SHARE, TOLERANCE_NS)
                 judge_exceptions(findings, f"exceptions/{mode}/{corner}", mode, corner, exceptions,
                                  outs[corner].read_text(), outs[corner], TOLERANCE_SHARE, TOLERANCE_NS)
+                outs, _ = jobs[("driven", mode, corner)].result()
+                driven[(mode, corner)] = judge_driven(
+                    findings, f"driven/{mode}/{corner}", library, sdc, outs[corner].read_text(), outs[corner],
+                    args.work / f"driven_table_{corner}_{mode}.txt", TOLERANCE_SHARE, TOLERANCE_NS)
             except ViewError as error:
                 findings.check(f"timing/{mode}/{corner}", False, str(error))
         write_summary(args.work / "timing_summary.txt", args.name, rows)
+        write_summary(args.work / "driven_summary.txt", args.name, driven)
 
         # Read each SDC back alone against the project's SDC in its mode, with
         # all corners loaded as when it was written

@@ -66,8 +66,13 @@ foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $obje
 }
 
 # Report the worst path through each port against each clock, by corner,
-# edge and side
+# edge and side, with the clock paths written out and the slews where asked
 set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+if {[info exists ::env(TPCC_CHECK_FORMAT)] && $::env(TPCC_CHECK_FORMAT) eq "expanded"} {
+    set format [list -format full_clock_expanded -fields {slew}]
+} else {
+    set format [list -format full]
+}
 foreach corner $corners {
     set file [string map [list %CORNER% $corner] $::env(TPCC_CHECK_OUT)]
     set out [open $file w]
@@ -81,7 +86,7 @@ foreach corner $corners {
                     } else {
                         set through [list -from [get_clocks $clock] -${edge}_to [get_ports $port]]
                     }
-                    report_checks {*}$through -path_delay $side -corner $corner -format full -digits 6 > $scratch
+                    report_checks {*}$through -path_delay $side -corner $corner {*}$format -digits 6 > $scratch
                     set path [read_scratch $scratch]
                     puts $out "@@ port $port $direction $edge $side $clock"
                     puts $out $path

@@ -392,6 +392,108 @@ def flat_text(input_changes=None, output_changes=None, slack_shift=0.0, unannota
     return "\n".join(lines) + "\n"
 
 
+# Paths timed with the SDC's drivers, written out with their clock paths and
+# slews: the drivers add 0.1 ns at the clock port and 0.08 ns at d[0]
+DRIVEN_SLEWS = {"data": 0.09, "clock": 0.10}
+
+
+def driven_input_report(port, edge, side, through, latency, library):
+    mark = "^" if edge == "rise" else "v"
+    check = "library setup time" if side == "max" else "library hold time"
+    launch_at = 1.08
+    capture = 10.0 if side == "max" else 0.0
+    arrival = launch_at + through
+    required = capture + 0.1 + latency + library
+    return f"""Startpoint: {port} (input port clocked by clk)
+Endpoint: r0$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+Path Group: clk
+Path Type: {side}
+
+       Slew       Delay        Time   Description
+-----------------------------------------------------------------
+               0.000000    0.000000   clock clk (rise edge)
+               0.000000    0.000000   clock source latency
+   {DRIVEN_SLEWS['clock']:.6f}    0.100000    0.100000 ^ clk (in)
+   0.150000    0.900000    1.000000 ^ r9$_DFF_P_/CLK (dff_1)
+               0.000000    1.000000 {mark} input external delay
+   {DRIVEN_SLEWS['data']:.6f}    0.080000    {launch_at:.6f} {mark} {port} (in)
+   0.200000    {through:.6f}    {arrival:.6f} {mark} u1/X (buf_1)
+                           {arrival:.6f}   data arrival time
+
+               {capture:.6f}   {capture:.6f}   clock clk (rise edge)
+               0.000000   {capture:.6f}   clock source latency
+   {DRIVEN_SLEWS['clock']:.6f}    0.100000   {capture + 0.1:.6f} ^ clk (in)
+   0.150000    {latency:.6f}   {capture + 0.1 + latency:.6f} ^ r0$_DFF_P_/CLK (dff_1)
+               {library:.6f}   {required:.6f}   {check}
+                           {required:.6f}   data required time
+-----------------------------------------------------------------
+                           {required:.6f}   data required time
+                           {-arrival:.6f}   data arrival time
+-----------------------------------------------------------------
+                            5.000000   slack (MET)
+
+"""
+
+
+def driven_output_report(port, edge, side, delay):
+    mark = "^" if edge == "rise" else "v"
+    arrival = delay + 0.1
+    return f"""Startpoint: r1$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+Endpoint: {port} (output port clocked by clk)
+Path Group: clk
+Path Type: {side}
+
+       Slew       Delay        Time   Description
+-----------------------------------------------------------------
+               0.000000    0.000000   clock clk (rise edge)
+               0.000000    0.000000   clock source latency
+   {DRIVEN_SLEWS['clock']:.6f}    0.100000    0.100000 ^ clk (in)
+   0.150000    0.500000    0.600000 ^ r1$_DFF_P_/CLK (dff_1)
+   0.200000    {arrival - 0.6:.6f}    {arrival:.6f} {mark} {port} (out)
+                           {arrival:.6f}   data arrival time
+
+              10.000000   10.000000   clock clk (rise edge)
+              -3.000000    7.000000   output external delay
+                            7.000000   data required time
+-----------------------------------------------------------------
+                            7.000000   data required time
+                           {-arrival:.6f}   data arrival time
+-----------------------------------------------------------------
+                            4.000000   slack (MET)
+
+"""
+
+
+def driven_text(shift=None):
+    """Driven paths that give the model's own figures at the slews above, one of them moved by shift."""
+    library = views.read_liberty(LIBERTY.replace("SETUP_HOLD", SETUP_HOLD))
+    slews = {}
+    for edge in ("rise", "fall"):
+        slews[("d[0]", "clk", "setup", edge)] = slews[("d[0]", "clk", "hold", edge)] = \
+            (DRIVEN_SLEWS["data"], DRIVEN_SLEWS["clock"])
+        for figure in ("output_late", "output_early"):
+            slews[("q", "clk", figure, edge)] = (0.0, DRIVEN_SLEWS["clock"])
+    model = views.driven_model_figures(library, views.liberty_cell(library, "tpcc"), {"clk": 0.015, "d[0]": 0.015,
+                                                                                      "d[1]": 0.015, "q": 0.015}, slews)
+    model = {key: value + (shift[1] if shift and key == shift[0] else 0.0) for key, value in model.items()}
+    lines = ["@@ unannotated 0"]
+    for edge in ("rise", "fall"):
+        for side in ("max", "min"):
+            latency, library_time = 0.5, (-0.30 if side == "max" else 0.05)
+            if side == "max":
+                through = model[("d[0]", "clk", "setup", edge)] + library_time + latency
+            else:
+                through = latency + library_time - model[("d[0]", "clk", "hold", edge)]
+            lines.append(f"@@ port d[0] input {edge} {side} clk")
+            lines.append(driven_input_report("d[0]", edge, side, through, latency, library_time))
+            lines.append(f"@@ port d[1] input {edge} {side} clk")
+            lines.append(EXCEPTION_REPORT if side == "max" else "No paths found.\n")
+            figure = "output_late" if side == "max" else "output_early"
+            lines.append(f"@@ port q output {edge} {side} clk")
+            lines.append(driven_output_report("q", edge, side, model[("q", "clk", figure, edge)]))
+    return "\n".join(lines) + "\n"
+
+
 SDC_LOG = """[WARNING STA-1140] sram.lib: a library named sram_lib was read before.
 handoff_check_flat: reading tpcc_x0_func.sdc
 handoff_check_flat: constraints read
@@ -419,7 +521,8 @@ def write_views(folder, changes):
         (folder / file).write_text(text)
 
 
-def run(folder, changes=None, flat=None, top=TOP_LOG, alone=None, alone_log=SDC_LOG, corners=(CORNER,), modes=(MODE,)):
+def run(folder, changes=None, flat=None, top=TOP_LOG, alone=None, alone_log=SDC_LOG, corners=(CORNER,), modes=(MODE,),
+        driven=None):
     """Every judgement of the check on one set of views; returns the failed check names."""
     write_views(folder, changes or {})
     findings = views.Findings()
@@ -431,6 +534,9 @@ def run(folder, changes=None, flat=None, top=TOP_LOG, alone=None, alone_log=SDC_
                                     (f"model/{MODE}/{CORNER}", 0.0, views.MODEL_TOLERANCE_NS)):
             views.judge_timing(findings, check, read["libraries"][(MODE, CORNER)], read["sdcs"][MODE], timed,
                                folder / "flat.txt", folder / f"{check.replace('/', '_')}.txt", share, floor)
+        views.judge_driven(findings, f"driven/{MODE}/{CORNER}", read["libraries"][(MODE, CORNER)], read["sdcs"][MODE],
+                           driven if driven is not None else driven_text(), folder / "driven.txt",
+                           folder / "driven_table.txt", views.TOLERANCE_SHARE, views.TOLERANCE_NS)
         table = views.read_exceptions(folder / f"{NAME}_exceptions.rst")
         views.judge_exceptions(findings, f"exceptions/{MODE}/{CORNER}", MODE, CORNER, table, timed, folder / "flat.txt",
                                views.TOLERANCE_SHARE, views.TOLERANCE_NS)
@@ -513,6 +619,9 @@ BAD_INPUTS = [
                                              "   func, ss_100C_1v60, d[0], 10.000, 0.500, 9.500\n")}}),
     ("an exception table without its header", "run",
      {"changes": {f"{NAME}_exceptions.rst": (":header:", ":widths:")}}),
+    ("driven paths that lose the clock port's slew", "run",
+     {"driven": driven_text().replace(f"   {DRIVEN_SLEWS['clock']:.6f}    0.100000    0.100000 ^ clk (in)",
+                                      "               0.100000    0.100000 ^ clk (in)")}),
     ("views that lack the models of mode shift", "views/shift/ss_100C_1v60", {"modes": (MODE, "shift")}),
     ("views that lack the models of the fast corner", f"views/{MODE}/ff_n40C_1v95",
      {"corners": (CORNER, "ff_n40C_1v95")}),
@@ -538,6 +647,23 @@ def main():
         print(f"test_check_views: FAIL: the clean views fail {', '.join(failed)}")
         return 1
     print("test_check_views: the clean views pass every check")
+
+    # The driven comparison is a report: its figures must match on the clean
+    # paths and show a moved one beyond the bound
+    library = views.read_liberty((work / "clean" / LIB).read_text())
+    sdc = views.read_sdc((work / "clean" / f"{NAME}_{MODE}.sdc").read_text())
+    for label, text, beyond in (("clean driven paths", driven_text(), 0),
+                                ("a driven late output 30 ps after the model's",
+                                 driven_text(shift=(("q", "clk", "output_late", "fall"), 0.03)), 1)):
+        with contextlib.redirect_stdout(io.StringIO()):
+            rows = views.judge_driven(views.Findings(), "driven", library, sdc, text, work / "driven.txt",
+                                      work / "driven_table.txt", views.TOLERANCE_SHARE, views.TOLERANCE_NS)
+        found = sum(abs(row[4]) > row[5] for row in rows)
+        if len(rows) != 8 or found != beyond:
+            print(f"test_check_views: FAIL: the driven report of {label} gives {found} of {len(rows)} figures beyond "
+                  f"the bound, not {beyond} of 8")
+            return 1
+        print(f"test_check_views: the driven report of {label} gives {found} of {len(rows)} figures beyond the bound")
 
     passed = []
     for index, (name, expected, case) in enumerate(BAD_INPUTS):
