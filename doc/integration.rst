@@ -27,8 +27,11 @@ same supply grid.
 Both steppings are signed off. One ``make signoff`` from a clean checkout
 (run 035) built A0 from the sources and B0 from A0's final layout, and the
 whole sign-off run of each ended ``SIGNOFF PASS`` in modes ``func`` and
-``shift`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Every figure in
-this guide comes from run 035. Where the steppings differ, the tables give
+``shift`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Release 1.0.1
+keeps these layouts and renews the timing models. Its ``make signoff`` (run
+039) rebuilt both layouts equal to run 035's. The figures in this guide come
+from run 035, except those of the timing models, the exception bounds and
+the clock report at tt_025C_1v80, which come from run 039. Where the steppings differ, the tables give
 each its own column. B0 keeps A0's logic, scan chains and SRAM placement but
 has its own cell placement, clock trees and wires, so its timing, clock
 insertion and supply figures are its own. What moved between the two is
@@ -178,7 +181,7 @@ block's clock pin. The port budgets count from that instant. The trees of the
 two steppings were built separately, so take the figures of the stepping that
 you integrate.
 
-.. list-table:: Insertion delay from the clock pin to the registers (run 035)
+.. list-table:: Insertion delay from the clock pin to the registers (runs 035 and 039)
    :header-rows: 1
 
    * - Clock, corner and figure
@@ -203,6 +206,15 @@ you integrate.
    * - ``clk``, tt_025C_1v80, mean at the registers
      - 1.988
      - 1.960
+   * - ``clk``, tt_025C_1v80, late arrival, least to greatest
+     - 1.897 to 2.257, mean 2.088
+     - 1.966 to 2.234, mean 2.058
+   * - ``clk``, tt_025C_1v80, skew
+     - 0.360
+     - 0.267
+   * - ``clk``, tt_025C_1v80, SRAM clock pins, late
+     - 1.966 to 2.139
+     - 1.989 to 2.224
    * - ``clk``, ff_n40C_1v95, mean at the registers
      - 1.323
      - 1.315
@@ -227,6 +239,12 @@ you integrate.
    * - ``ring_clk``, tt_025C_1v80, mean at the registers
      - 0.626
      - 0.620
+   * - ``ring_clk``, tt_025C_1v80, late arrival, least to greatest
+     - 0.644 to 0.671, mean 0.657
+     - 0.644 to 0.657, mean 0.651
+   * - ``ring_clk``, tt_025C_1v80, skew
+     - 0.027
+     - 0.013
    * - ``ring_clk``, ff_n40C_1v95, mean at the registers
      - 0.430
      - 0.426
@@ -238,12 +256,11 @@ you integrate.
      - 0.011
 
 The mean at the registers is sign-off's figure, midway between the early and
-late arrival, and is the reference of the port budgets. At tt_025C_1v80 the
-table gives only this mean, taken from the clock arrival figures of
-sign-off's report, because no clock report is made at that corner. The late
-arrivals come from the clock reports of run 035 on sign-off's extracted
-parasitics, which give every register and SRAM clock pin with the late derate
-of 5% at the slow and fast corners only. ``clk`` reaches 11,454 sinks (11,438
+late arrival, and is the reference of the port budgets. The late arrivals
+come from the clock reports on sign-off's extracted parasitics, which give
+every register and SRAM clock pin with the late derate of 5%, each corner in
+a session of its own: run 035 at ss_100C_1v60 and ff_n40C_1v95, and run 039
+at tt_025C_1v80 (the same layouts). ``clk`` reaches 11,454 sinks (11,438
 register pins and the 16 SRAM clock pins) and ``ring_clk`` 966 in both
 steppings. Sign-off allows the registers of ``clk`` at the ports (125 in mode
 ``func``) at most 0.5 ns from the mean.
@@ -334,10 +351,31 @@ same for both steppings.
 
 Some inputs are not timed against a clock. ``rst_n`` and ``ring_rst_n`` are
 bounded at one ``clk`` period of the mode (13.333 ns in ``func``, 40 ns in
-``shift``) from the pin, without a hold check, because they are released
-through synchronizers. In mode ``func`` the scan inputs are bounded at
-13.333 ns without a hold check, because ``scan_en`` is 0. ``test_mode`` is
-static in both modes and has no budget.
+``shift``) from the pin, ignoring clock latency and without a hold check,
+because they are released through synchronizers. In mode ``func`` the scan
+inputs are bounded at 13.333 ns in the same way, because ``scan_en`` is 0 and
+no flop selects them. ``test_mode`` is static in both modes and has no budget.
+
+The timing models give these ports no arc, because a Liberty arc cannot
+state a path delay bound. Your top must state it, with these constraints for
+each exception port of the mode, where ``u_tpcc`` is the instance::
+
+    set_max_delay BUDGET -ignore_clock_latency -to [get_pins u_tpcc/rst_n]
+    set_false_path -hold -to [get_pins u_tpcc/rst_n]
+
+``BUDGET`` is the top budget of the port at the corner that you time, from
+the tables below. It is the bound less the delay inside the block from the
+pin, through the endpoint's own check, rounded up to the picosecond, so the
+path of your top up to the pin and the block's path together stay within the
+block's bound. If your top reads one SDC at every corner, take the
+ss_100C_1v60 budget, which is the smallest. The bounds are given here and
+nowhere else: the models carry none of them. The view check compares every
+internal delay with sign-off's timer on sign-off's parasitics (within 2% or
+20 ps, run 039).
+
+.. include:: ../handoff/tpcc_a0_exceptions.rst
+
+.. include:: ../handoff/tpcc_b0_exceptions.rst
 
 .. list-table:: Worst slack over all paths (run 035)
    :header-rows: 1
@@ -491,11 +529,12 @@ The views of a stepping are built from its final routed database into
     make handoff-all
 
 ``make handoff-all`` builds both steppings. Each view is rebuilt only when
-the content of its inputs changes. The LEF and the three Liberty views of each
-stepping are also committed in ``handoff/``, so that you can place and time
-the block without building it. In run 035 the committed views of both
-steppings equalled the ones built from the signed-off layouts, and the view
-check passed 31 of 31 items for each stepping.
+the content of its inputs changes. The LEF, the six timing models and the
+table of exception bounds of each stepping are also committed in
+``handoff/``, so that you can place and time the block without building it.
+In run 039 the committed views of both steppings equalled the ones built
+from the signed-off layouts, in the sign-off run of each configuration, and
+the view check passed every item for each stepping.
 
 .. list-table::
    :header-rows: 1
@@ -509,10 +548,14 @@ check passed 31 of 31 items for each stepping.
      - floorplan, placement and routing of the chip. It holds the outline,
        every pin with its layer and shape, the met5 supply straps, and
        obstructions on met1 to met4.
-   * - Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - timing the chip with the block as one cell in mode ``func``, the slow
-       view for setup and the fast one for hold. Each view is written with
-       only its corner loaded, from the extracted wires.
+   * - Timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, in modes
+       ``func`` and ``shift``
+     - timing the chip with the block as one cell, the slow models for setup
+       and the fast ones for hold. Each is written with only its corner
+       loaded, on parasitics equal to sign-off's.
+   * - Exception bounds
+     - the top-level constraints of the ports under a path delay bound (see
+       Port budgets)
    * - Netlist without supply pins
      - simulation and equivalence checks of the chip
    * - Netlist with supply pins
@@ -524,43 +567,28 @@ check passed 31 of 31 items for each stepping.
      - the block's own constraints in flat timing. Each file stands alone and
        reads nothing outside the views.
 
-The timing models are written from the router's extraction, and sign-off
-extracts with its own tool from the same rules, so the models and sign-off
-differ a little at every port. The view check allows 7% of the whole path
-delay behind each port figure (the clock insertion and the data path from or
-to the port), and at least 20 ps. Every port of both steppings stayed within
-it in run 035.
+Every arc of the timing models carries the block's derates: 5% on cells and
+nets, and 10% on the SRAM's own arcs within the setup and hold checks, as in
+the block's constraints. Do not derate the instance. Your top applies its own
+derates to its own cells and wires, its own clock uncertainty, the exception
+bounds above, and drivers and loads no weaker and no heavier than the block
+was signed off with (a ``sky130_fd_sc_hd__buf_4`` on each input, 15 fF on
+each port). The models of mode ``shift`` time the scan ports against their
+chain's clock at 25 MHz and ``scan_en`` against both clocks.
 
-.. list-table:: Largest difference of the timing models from sign-off's timing (view check, run 035)
-   :header-rows: 1
+The view check compares every setup, hold and clock-to-output figure of each
+model with sign-off's timer on sign-off's parasitics, each port against each
+clock, and allows 2% of the whole path delay behind the figure (the clock
+insertion and the data path from or to the port) or 20 ps, whichever is
+larger, on either side. Every figure of both steppings, both modes and all
+three corners stayed within it in run 039.
 
-   * - Corner
-     - A0, largest share of the path
-     - A0, largest difference (ns)
-     - B0, largest share of the path
-     - B0, largest difference (ns)
-   * - ss_100C_1v60
-     - 5.4%
-     - 0.282
-     - 5.4%
-     - 0.380
-   * - tt_025C_1v80
-     - 6.2%
-     - 0.226
-     - 6.6%
-     - 0.230
-   * - ff_n40C_1v95
-     - 6.2%
-     - 0.151
-     - 6.7%
-     - 0.156
+.. include:: ../runs/039_model_agreement.rst
 
-The largest differences are optimistic. The models ask less hold of the
-inputs than sign-off does, by up to 0.247 ns in A0 and 0.255 ns in B0 at
-ss_100C_1v60, and give earlier outputs, by up to 0.282 ns in A0 and 0.380 ns
-in B0 at the same corner. They mostly ask more setup of the inputs than
-sign-off does, but less for a few inputs, by up to 0.05 ns in A0 and 0.11 ns
-in B0.
+The models of release 1.0 were timed on the router's own extraction, which
+gave 4% more capacitance and 3% less resistance than sign-off's from the
+same rules, and left their clock-to-output arcs without derates. They were
+up to 0.35 ns optimistic at ss_100C_1v60 (run 037).
 
 Not signed off, or estimated
 ----------------------------
@@ -568,21 +596,9 @@ Not signed off, or estimated
 These points are open in both steppings and need action when you integrate
 the block:
 
-- The timing models agree with sign-off only within the tolerance above. Keep
-  7% of the path delay as margin at the block's ports when you time the chip
-  with them, most of all on the hold of the inputs and the setup of the
-  outputs.
-- The timing models cover mode ``func`` only. Time the scan shift (mode
-  ``shift``) flat, with the netlist, the SPEF and the ``shift`` SDC of the
-  stepping. The models also leave out the block's path exceptions, so
-  ``rst_n``, ``ring_rst_n`` and ``scan_in`` have arcs against their clock
-  although the block's SDC bounds them at one ``clk`` period without a hold
-  check. The ``scan_out`` pins are 0 in mode ``func`` and have no arc.
-- The setup and hold arcs of the models already carry the block's derates,
-  but the clock-to-output arcs carry none. Your top must apply the block's
-  derates of 5% on cell and net delays to the instance, as it does to your
-  own cells. The guide to the hand-off views (*Hand-off views*, section Using
-  the views) gives the details.
+- The timing models agree with sign-off within the bound above, not
+  exactly. Every figure is read at zero transitions and the SDC's load, and
+  the check does not sweep the slews and loads of the tables.
 - The SRAM has a typical Liberty view only. At ss and ff it is used with a
   derate of 10% instead of views of those corners, so every slack that
   involves an SRAM arc at ss and ff is an estimate. The table below gives
@@ -632,5 +648,3 @@ These are not analysed or not checked by sign-off in either stepping:
   block.
 - The port budgets are checked against the assumed neighbours only. Timing
   across the chip with your own neighbours is yours to run.
-- The clock reports cover the slow and fast corners. At tt only sign-off's
-  mean arrival is given.
