@@ -18,10 +18,6 @@ KEEP_LOGIC_TCL = $(ROOT)/tools/keep_logic.tcl
 # Equivalence
 EQUIV = SYNTH_EXE=$(SYNTH_EXE) PNR_EXE=$(PNR_EXE) EQUIV_EXE=$(EQUIV_EXE) $(ROOT)/tools/equiv.sh
 
-# Equivalence of a changed RTL copy, for tests/mutants
-MUTANT_EQUIV = $(ROOT)/tools/mutant_equiv.sh
-MUTANT_EQUIV_ENV = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE)
-
 # Synthesis
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
     sky130_fd_sc_hd__edfx* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp*
