@@ -60,6 +60,7 @@ FINAL_STAMP := $(STAMPS)/$(VARIANT)/final.stamp
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/fourstate.mk
 include $(ROOT)/tools/scan.mk
+include $(ROOT)/tools/mutants.mk
 include $(ROOT)/flow/handoff.mk
 
 # Equivalence runs of the surviving mutants, and the control that must differ
@@ -76,7 +77,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: layout-inputs-diff all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
     equiv test-checks FORCE
 FORCE:
 
@@ -331,6 +332,19 @@ kernel-mutant:
 PIN_TABLE = doc/pins_$(shell echo $(STEPPING) | tr A-Z a-z).rst
 pin-table: $(RESULTS)/6_final.def
 	$(PYTHON) $(ROOT)/flow/pin_table.py --def $< --out $(ROOT)/$(PIN_TABLE) --stepping $(STEPPING)
+
+# Inputs of the layout flow of both steppings, against a base commit; any
+# difference fails
+LAYOUT_INPUTS := rtl constraints flow/config.mk flow/route.mk flow/late_change.mk flow/hooks flow/floorplan.py \
+    flow/scan_swap.tcl flow/scan_stitch.tcl flow/pdn.tcl flow/eco.tcl flow/eco_sizing.tcl flow/late_change.tcl \
+    flow/place_read_registers.tcl flow/write_def.tcl flow/gds_pins.py flow/macro_views.py flow/stamp.py \
+    tools/synth.tcl tools/tools.mk tools/keep_logic.tcl
+BASE ?=
+layout-inputs-diff:
+	@test -n "$(BASE)" || { echo "layout-inputs-diff: give BASE, a commit"; exit 1; }
+	@cd $(ROOT) && changed=$$(git diff --stat $(BASE) -- $(LAYOUT_INPUTS)); \
+	    if [ -n "$$changed" ]; then echo "$$changed"; echo "layout-inputs-diff: FAIL, layout inputs differ from $(BASE)"; exit 1; fi; \
+	    echo "layout-inputs-diff: $(words $(LAYOUT_INPUTS)) paths equal to $(BASE): $(LAYOUT_INPUTS)"
 
 # Pin locations of B0 against A0, for the strip of B0's floorplan
 PIN_REPORT := $(BUILD)/compare_pins.txt
