@@ -604,7 +604,19 @@ def report_sections(text):
             lines.append(line)
     if key is not None:
         sections[key] = "\n".join(lines)
-    return sections, facts
+
+    # A report of a port without a clock holds the worst path of each path
+    # group, so give each path a section of its own
+    split = {}
+    for key, body in sections.items():
+        parts = re.split(r"(?m)^(?=Startpoint:)", body)
+        paths = [part for part in parts if part.startswith("Startpoint:")]
+        if len(paths) <= 1:
+            split[key] = body
+        else:
+            for number, part in enumerate(paths, 1):
+                split[key[:4] + (f"{key[4]}#{number}",)] = part
+    return split, facts
 
 
 ROW = re.compile(r"^\s*(-?\d+\.\d+)?\s+(-?\d+\.\d+)\s+([v^]\s+)?(.*?)\s*$")
@@ -762,12 +774,28 @@ def driven_figures(sections, clock_ports):
             value = (path["through"] - path["library"] - path["latency"] if side == "max"
                      else path["latency"] + path["library"] - path["through"])
             key = (port, path["clock"], figure, edge)
-            found[key] = (value, path["through"] + path["latency"])
+            before = found.get(key)
+            keep_worst(found, key, value, path["through"] + path["latency"])
         else:
             key = (port, path["clock"], "output_late" if side == "max" else "output_early", edge)
-            found[key] = (path["delay"], path["delay"])
-        slews[key] = (path["data_slew"], path["clock_slew"])
+            before = found.get(key)
+            keep_worst(found, key, path["delay"], path["delay"])
+        if found[key] != before:
+            slews[key] = (path["data_slew"], path["clock_slew"])
     return found, slews, left_out
+
+
+def keep_worst(found, key, value, span):
+    """Keep the figure of a key that asks most of the top, as the model's arcs do.
+
+    A port under input delays of two clocks (scan_en) is reported against a
+    capturing clock more than once, and each report may end on another path.
+    """
+    if key in found:
+        worse = value < found[key][0] if key[2] == "output_early" else value > found[key][0]
+        if not worse:
+            return
+    found[key] = (value, span)
 
 
 def flat_figures(sections):
@@ -787,18 +815,18 @@ def flat_figures(sections):
             through = path["arrival"] - path["port_arrival"]
             span = through + path["capture_latency"]
             if side == "max":
-                found[(port, path["capture_clock"], "setup", edge)] = (
-                    through - path["library_time"] - path["capture_latency"], span)
+                keep_worst(found, (port, path["capture_clock"], "setup", edge),
+                           through - path["library_time"] - path["capture_latency"], span)
             else:
-                found[(port, path["capture_clock"], "hold", edge)] = (
-                    path["capture_latency"] + path["library_time"] - through, span)
+                keep_worst(found, (port, path["capture_clock"], "hold", edge),
+                           path["capture_latency"] + path["library_time"] - through, span)
         else:
             if path["launch_clock"] is None:
                 left_out[port] = "not launched by a clock"
                 continue
             figure = "output_late" if side == "max" else "output_early"
             delay = path["arrival"] - path["launch_edge"]
-            found[(port, path["launch_clock"], figure, edge)] = (delay, delay)
+            keep_worst(found, (port, path["launch_clock"], figure, edge), delay, delay)
     return found, left_out
 
 

@@ -78,10 +78,17 @@ foreach corner $corners {
     set out [open $file w]
     puts $out "@@ unannotated $loaded"
     foreach {port direction} $ports {
-        foreach clock $clocks {
+        # An input's path may also end on a pin that no clock checks, such as
+        # a reset assertion under a path delay bound, so the worst path from
+        # it over every endpoint is reported too, as clock *
+        set against $clocks
+        if {$direction eq "input"} { lappend against * }
+        foreach clock $against {
             foreach edge {rise fall} {
                 foreach side {max min} {
-                    if {$direction eq "input"} {
+                    if {$clock eq "*"} {
+                        set through [list -${edge}_from [get_ports $port]]
+                    } elseif {$direction eq "input"} {
                         set through [list -${edge}_from [get_ports $port] -to [get_clocks $clock]]
                     } else {
                         set through [list -from [get_clocks $clock] -${edge}_to [get_ports $port]]
