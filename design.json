@@ -57,8 +57,7 @@
     "top": "tpcc_tb",
     "files": [
       "tb/tpcc_tb_pkg.sv",
-      "tb/tpcc_tb.sv",
-      "tb/tpcc_rls_div_check.sv"
+      "tb/tpcc_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -18,14 +18,17 @@ ROOT = run_mutants.ROOT
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELL_MODELS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM_MODEL = ROOT / "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
+DIVIDER_CHECK = "tb/tpcc_rls_div_check.sv"
 RUN_SECONDS = 300
 
 
-# Top-level bench, built in Verilator with the options that sign-off's bench check uses
+# Top-level bench with the divider checker, built in Verilator with the options that
+# sign-off's bench check uses. The checker is added here, because sign-off's design check
+# rejects its bind into the design, so design.json does not list it.
 def build_bench(rtl, folder, threads):
     design = json.loads((ROOT / "design.json").read_text())
     sources = [str(rtl / Path(path).name) for path in design["files"]]
-    bench = [str(ROOT / path) for path in design["bench"]["files"]]
+    bench = [str(ROOT / path) for path in dict.fromkeys(design["bench"]["files"] + [DIVIDER_CHECK])]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
                "--output-groups", str(threads), "-j", str(threads), "--top-module", design["bench"]["top"],
