@@ -7,7 +7,8 @@ Tanganyika-PCC verification
 to the RTL. The expected cancelled samples come from the bit-true reference
 model through the vector cases in ``tests/cases``. Every other check follows
 from a rule of those two documents. Each unit is also tested against its own
-model, as its section of the specification describes.
+model, as its section of the specification describes. One more checker, bound
+to the RLS divider, runs outside sign-off's bench (see Mutants).
 
 How to build the bench, its options and the review findings that each run
 covers are given in ``tb/README.rst``. Sign-off runs it with::
@@ -346,29 +347,13 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
 the bench must catch 26 and 14 of them. The last run caught 28 of 30 and
-20 of 20. The two that changed the cycle of the window's start at enable are
+20 of 20 (run 038, with the draw unchanged). The two that changed the cycle of the window's start at enable are
 caught by the ``window`` run, which enables the canceller in mid-stream and
 checks that ``sym_tready`` falls for exactly two cycles from phase 0 of a
-slot. Four mutants survived the earlier bench. Two of them are now caught. The
-other two are argued in the table to change no output, but neither is caught
-or proved, so both stay open.
-
-The equivalence check of a changed copy of the RTL against the RTL gives no
-verdict on either survivor at the ports of ``tpcc`` within its budget of 20
-minutes. It gives none either for a neighbouring bit of each that does change
-an output, so at this size the check cannot tell these mutants from real
-faults. You run it with::
-
-    python3 tests/mutants/run_mutants.py
-    python3 tests/mutants/run_mutants.py --controls
-
-The first command makes a changed copy of ``rtl/`` for each survivor under
-``build/mutants``, compares it with the RTL from a reset of both domains, with
-every input free after the reset, and fails unless the two are proved equal.
-The second runs the control, the ring reset held high (mutant 26 of the
-sign-off draw, caught by the ``ring`` run), which must be found to differ and
-is, in 80 to 100 s. Naming ``power`` or ``quotient_count`` in the first
-command runs the neighbouring bits.
+slot. Four mutants survived the earlier bench. Two of them are now caught by
+the bench. The other two are caught by tests of their own on the RTL, which
+are described below, but sign-off's bench cannot carry either test, so
+sign-off still counts both as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -389,28 +374,108 @@ command runs the neighbouring bits.
        the run that lands a cycle sooner gives the same outputs.
    * - ``tpcc_mpk``, ``product_b``
      - bit 14 of ``power_delay`` inverted
-     - Open: argued, not shown. This operand of the power multiplier is used
+     - Caught by the kernel's unit test at ``NTERMS`` = 8 and 10, a survivor
+       of sign-off's bench at 6. This operand of the power multiplier is used
        in phase 1, where the multiplier forms :math:`g_3 = g_2 g_1`
        (specification, Basis and kernel, Pipeline). Only the order-7 term uses
-       :math:`g_3`, and that term exists only at ``NTERMS`` of 8 or 10,
-       which the bench cannot set. The unit test of the kernel runs both.
-       A product of phase 1 is held only in the edge at which a reset breaks
-       the alternation of the slot phase, and in functional mode the second
-       edge of the synchronized reset replaces it. The equivalence check
-       (``power_delay``) stopped without a verdict after 833 s and 851 s in
-       two runs, as it does for bit 14 of ``power`` in phase 0 (``power``),
-       which changes :math:`g_2`.
+       :math:`g_3`, and that term exists only at ``NTERMS`` of 8 or 10, which
+       the bench cannot set. At 6 it is argued, not shown, to change no
+       output. A product of phase 1 is held only in the edge at which a reset
+       breaks the alternation of the slot phase, and in functional mode the
+       second edge of the synchronized reset replaces it. The equivalence
+       check (``power_delay``) stopped without a verdict after 833 s and
+       851 s in two runs, as it does for bit 14 of ``power`` in phase 0
+       (``power``), which changes :math:`g_2`.
    * - ``tpcc_rls_div``, ``left``
      - bit 4 of the quotient counter inverted where it holds at zero
-     - Open: argued, not shown. Once the 23 quotient bits are done, the
+     - Caught on the RTL by the divider check in 10 of the 12 runs (all but
+       ``ring`` and ``reset``, which start no update), a survivor of
+       sign-off's mutants check. Once the 23 quotient bits are done, the
        counter reloads 16 instead of holding 0, and the quotient shifts on
-       from the second cycle after its last bit. The schedule reads the
-       reciprocal once, with the G micro-instruction right after the wait of
-       22 cycles, in the first cycle after the last bit (specification, RLS
-       engine, Schedule). Every update starts the divider afresh, and nothing
-       else reads it. The equivalence check (``quotient_counter``) stopped
-       without a verdict after 814 s, as it does for bit 4 inverted where the
-       counter counts down (``quotient_count``), which cuts the division short.
+       from the second cycle after its last bit, which breaks the rule that
+       it holds until the next start. No output of ``tpcc`` changes, as
+       argued, not shown. The schedule reads the reciprocal once, with the G
+       micro-instruction right after the wait of 22 cycles, in the first
+       cycle after the last bit (specification, RLS engine, Schedule). Every
+       update starts the divider afresh, and nothing else reads it. The
+       equivalence check (``quotient_counter``) stopped without a verdict
+       after 814 s, as it does for bit 4 inverted where the counter counts
+       down (``quotient_count``), which cuts the division short.
+
+Divider check
+^^^^^^^^^^^^^
+
+The specification (RLS engine, Structure) requires the divider to take
+exactly 23 quotient steps after each start and then to hold the quotient until
+the next start. The checker ``tpcc_rls_div_check`` in ``tb/`` is bound to
+``tpcc_rls_div`` and sees only that module's ports (``clk``, ``start``,
+``divisor`` and ``quotient``). From each start it divides :math:`2^{45}` by
+the divisor itself. At every clock edge it compares the quotient with
+:math:`\lfloor 2^{22+k} / n \rfloor` after :math:`k` steps, and with
+:math:`r` from the 23rd step until the next start. It also requires the top
+bit of the divisor at every start. Nothing is judged before the first start,
+because the divider has no reset. A mismatch fails the run with ``$error``.
+Each run that completes a division prints the first reciprocal it checked.
+
+Sign-off's bench cannot carry the checker, for two reasons:
+
+- The design check counts a bind into the design as reaching inside it
+  (item ``bench/inside``), so the checker is not among the bench files of
+  ``design.json``. With it listed, the bench and mutants checks passed and
+  the design check failed (run 038).
+- The mutants check simulates each mutant in a flat netlist of ``tpcc`` that
+  has no ``tpcc_rls_div`` module, and the gate-level netlists are flat too.
+  The bind then has no target, and the simulator drops the checker without a
+  message. With the checker listed, mutant 9 still survived, and the
+  gate-level runs built and passed (24 of 24 on each stepping) with the
+  checker dropped.
+
+You run the bench with the checker on a changed copy of the RTL, which must
+fail, and on the RTL, which must pass, with::
+
+    python3 tests/mutants/run_caught.py quotient_counter
+
+It builds the bench twice with the options of sign-off's bench check, 11 to
+14 minutes each, and runs every entry of ``bench.plusargs``. The change is
+the ``quotient_counter`` entry of ``tests/mutants/run_mutants.py``, and the
+copy goes to ``build/mutants-tests``.
+
+Kernel at eight terms
+^^^^^^^^^^^^^^^^^^^^^
+
+The kernel's unit test compares every output of ``tpcc_mpk`` with the model
+in every cycle, so at ``NTERMS`` = 8 it sees the order-7 term that the
+``power_delay`` mutant spoils. You run it with::
+
+    make kernel-mutant
+
+This makes a changed copy of ``rtl/`` from the ``power_delay`` entry of
+``tests/mutants/run_mutants.py`` under ``build/mutants-tests``, runs the unit
+test on it at ``NTERMS`` = 8, which must fail, and then on the RTL, which
+must pass. It takes about 11 s. The unit test takes the folder and the sizes
+as ``--rtl`` and ``--nterms``. On the mutant, 6 of its 7 checks fail at 8
+terms, the first in cycle 18 of the linear-weight case, and both cases fail
+at 10 terms. At 6 terms both pass, as the bench does.
+
+Equivalence runs
+^^^^^^^^^^^^^^^^
+
+The equivalence check of a changed copy of the RTL against the RTL gives no
+verdict on either survivor at the ports of ``tpcc`` within its budget of 20
+minutes. It gives none either for a neighbouring bit of each that does change
+an output, so at this size the check cannot tell these mutants from real
+faults. You run it with::
+
+    python3 tests/mutants/run_mutants.py
+    python3 tests/mutants/run_mutants.py --controls
+
+The first command makes a changed copy of ``rtl/`` for each survivor under
+``build/mutants``, compares it with the RTL from a reset of both domains, with
+every input free after the reset, and fails unless the two are proved equal.
+The second runs the control, the ring reset held high (mutant 26 of the
+sign-off draw, caught by the ``ring`` run), which must be found to differ and
+is, in 80 to 100 s. Naming ``power`` or ``quotient_count`` in the first
+command runs the neighbouring bits.
 
 What is not covered
 -------------------
@@ -434,4 +499,7 @@ What is not covered
   late.
 - The bench's own scripts run the RTL only. Gate-level runs of the bench, on
   the synthesized and the final netlists, are made by sign-off's gatesim
-  check (24 of 24 passed in runs 026 and 027).
+  check (24 of 24 passed in runs 026 and 027, and on both steppings in
+  run 038).
+- The divider check and ``make kernel-mutant`` run only by hand, never in
+  sign-off or CI, and the divider check only on the RTL.
