@@ -328,6 +328,11 @@ mutant-proofs-selftest: $(VIEWS_LIB)
 kernel-mutant:
 	$(PYTHON) $(ROOT)/tests/mutants/run_caught.py --build $(BUILD)/mutants-tests power_delay
 
+# RLS unit test with the divider checker on the quotient counter mutant, which must fail, and on the RTL
+.PHONY: divider-mutant
+divider-mutant:
+	$(PYTHON) $(ROOT)/tests/mutants/run_caught.py --build $(BUILD)/mutants-tests quotient_counter_unit
+
 # Pin table of the integration notes, from the stepping's final DEF
 PIN_TABLE = doc/pins_$(shell echo $(STEPPING) | tr A-Z a-z).rst
 pin-table: $(RESULTS)/6_final.def

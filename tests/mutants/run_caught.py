@@ -111,9 +111,34 @@ def run_kernel(rtl, folder, label, threads, nterms="8"):
     return [closing] if failed or process.returncode else []
 
 
+def run_rls(rtl, folder, label, threads):
+    folder.mkdir(parents=True, exist_ok=True)
+    command = [sys.executable, str(ROOT / "tests/unit/rls/run_rls.py"), "--rtl", str(rtl), "--workdir", str(folder)]
+    print(f"  {label}: RLS unit test with the divider checker on {rtl}", flush=True)
+    process = subprocess.Popen(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    closing, checker = "", []
+    with open(folder / "run_rls.log", "w") as log:
+        for line in process.stdout:
+            log.write(line)
+            print(f"  {label}: {line.rstrip()}", flush=True)
+            if re.fullmatch(r"\d+ passed, \d+ failed", line.strip()):
+                closing = line.strip()
+            if "tpcc_rls_div_check" in line and "Assertion failed" in line and not checker:
+                checker.append(line.strip())
+    process.wait()
+
+    # A build failure or a crash is no catch, so judge only a test that ran to its closing line.
+    if not closing:
+        raise RuntimeError(f"the RLS unit test did not run to its end (exit status {process.returncode})")
+    failed = int(closing.split()[2])
+    return checker + [closing] if failed or process.returncode else []
+
+
+# Each test: the change it runs on, its title and its runner
 TESTS = {
-    "quotient_counter": ("top-level bench", run_bench),
-    "power_delay": ("kernel unit test at NTERMS=8", run_kernel),
+    "quotient_counter": ("quotient_counter", "top-level bench", run_bench),
+    "quotient_counter_unit": ("quotient_counter", "RLS unit test, which runs in CI", run_rls),
+    "power_delay": ("power_delay", "kernel unit test at NTERMS=8", run_kernel),
 }
 
 
@@ -131,14 +156,14 @@ def main(argv=None):
     names = args.names or list(TESTS)
     failed = []
     for name in names:
-        title, test = TESTS[name]
+        change, title, test = TESTS[name]
         folder = Path(args.build).resolve() / name
         folder.mkdir(parents=True, exist_ok=True)
-        print(f"caught: {name}: {run_mutants.CHANGES[name]['text']}, by the {title}", flush=True)
+        print(f"caught: {name}: {run_mutants.CHANGES[change]['text']}, by the {title}", flush=True)
         started = time.time()
 
         # Run the test on a changed copy of the RTL, which must fail
-        run_mutants.make_copy(name, folder / "mutant")
+        run_mutants.make_copy(change, folder / "mutant")
         print(f"  change: {(folder / 'mutant' / 'change.diff').read_text().strip()}", flush=True)
         mutant_failures = test(folder / "mutant" / "rtl", folder / "mutant" / "test", "mutant", args.threads)
         caught = bool(mutant_failures)

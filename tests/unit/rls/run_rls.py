@@ -13,6 +13,10 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 SOURCES = ["rtl/tpcc_clkgate.sv", "rtl/tpcc_rls_mul.sv", "rtl/tpcc_rls_mac.sv", "rtl/tpcc_rls_div.sv",
            "rtl/tpcc_rls_row.sv", "rtl/tpcc_rls_word.sv", "rtl/tpcc_rls.sv"]
 HARNESS = "tests/unit/rls/tb_rls.sv"
+
+# The divider checker of the testbench, bound to tpcc_rls_div: 23 quotient
+# steps after each start, then the quotient held
+CHECKERS = ["tb/tpcc_rls_div_check.sv"]
 CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd", "verilog")
 RD_LAG = 4
 W2R_SLOTS = 11
@@ -202,12 +206,13 @@ class Bench:
         self.events = {"updates": 0, "guards": 0, "loads": 0}
 
 
-def build(nterms, workdir):
+def build(nterms, workdir, rtl):
     folder = os.path.join(workdir, f"obj_n{nterms}")
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal", "-Wno-TIMESCALEMOD",
                "-DFUNCTIONAL", "-DUNIT_DELAY=", f"-GNTERMS={nterms}", f"-GRD_LAG={RD_LAG}",
                f"-GW2R_SLOTS={W2R_SLOTS}", "--top-module", "tb_rls", "-Mdir", folder, "-o", "tb_rls"]
-    command += [os.path.join(ROOT, path) for path in SOURCES + [HARNESS]]
+    command += [os.path.join(rtl, os.path.basename(path)) for path in SOURCES]
+    command += [os.path.join(ROOT, path) for path in CHECKERS + [HARNESS]]
     command += ["-v", os.path.join(CELLS, "primitives.v"), "-v", os.path.join(CELLS, "sky130_fd_sc_hd.v")]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
@@ -268,6 +273,7 @@ def main(argv=None):
     parser.add_argument("--model-dir", default=os.path.join(ROOT, "model"))
     parser.add_argument("--seed", type=int, default=5)
     parser.add_argument("--nterms", type=int, nargs="*", default=[8, 6, 10])
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the RTL files to test")
     args = parser.parse_args(argv)
     os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
     load_models(args.model_dir)
@@ -278,7 +284,7 @@ def main(argv=None):
     for nterms in args.nterms:
         started = time.time()
         print(f"building tpcc_rls with NTERMS={nterms}", flush=True)
-        binary = build(nterms, args.workdir)
+        binary = build(nterms, args.workdir, args.rtl)
         bench = Bench(nterms, args.seed + nterms)
         print(f"  running the model, minimum interval {bench.model.min_interval} samples", flush=True)
         plan(bench, nterms, quick=nterms != 8)
