@@ -440,6 +440,11 @@ It builds the bench twice with the options of sign-off's bench check, 11 to
 the ``quotient_counter`` entry of ``tests/mutants/run_mutants.py``, and the
 copy goes to ``build/mutants-tests``.
 
+The unit test of the RLS engine (``tests/unit/rls/run_rls.py``) is built with
+the checker too, so the unit tests of ``make ci`` hold the divider to its
+schedule on every change. ``make divider-mutant`` runs that unit test on the
+changed copy, which must fail, and on the RTL, in under a minute (run 038).
+
 Kernel at eight terms
 ^^^^^^^^^^^^^^^^^^^^^
 
@@ -501,5 +506,8 @@ What is not covered
   the synthesized and the final netlists, are made by sign-off's gatesim
   check (24 of 24 passed in runs 026 and 027, and on both steppings in
   run 038).
-- The divider check and ``make kernel-mutant`` run only by hand, never in
-  sign-off or CI, and the divider check only on the RTL.
+- Sign-off never runs the divider check or the kernel at eight terms. CI runs
+  the divider check inside the RLS unit test, on the RTL only. The runs on
+  the changed copies (``make divider-mutant``, ``make kernel-mutant``, and
+  ``tests/mutants/run_caught.py quotient_counter`` for the whole bench) run
+  only by hand.

@@ -119,6 +119,21 @@ After the checker was taken out, ``--only design,bench`` passed at commit
 Both mutants stay survivors of sign-off's mutants check, and the bench that
 sign-off runs carries neither test. Whether a mutant reaches a port of
 ``tpcc`` at ``NTERMS`` = 6 is still argued, not shown. The equivalence runs
-were not tried again. The divider check runs only by hand and only on the
-RTL, so the gate-level runs say nothing about it. Coverage was not measured
-again, because the final bench files equal run 035's.
+were not tried again. Coverage was not measured again, because the final
+bench files equal run 035's.
+
+Afterwards the divider checker was also built into the RLS engine's unit
+test, whose build the project controls (commit ``e4fdc6b``). There it binds
+to ``tb_rls.dut.u_div``, so the unit tests of ``make ci`` hold the divider to
+its 23 steps and held quotient on every change: 20 passed, 0 failed on the
+RTL in 24 s. ``make divider-mutant`` runs the same unit test on the changed
+copy, which must fail, and on the RTL (50 s)::
+
+    caught: quotient_counter_unit: mutant caught ([3325000] %Error: tpcc_rls_div_check.sv:31:
+      Assertion failed in tb_rls.dut.u_div.u_div_check: 3325 ns: tpcc_rls_div: quotient 6373ce moved
+      after the 23rd step of n = a4be00, expected 31b9e7 held, 6 passed, 17 failed)
+    caught: quotient_counter_unit: clean RTL passes
+    caught: PASS: quotient_counter_unit
+
+The check still runs only on the RTL, so the gate-level runs say nothing
+about it.
