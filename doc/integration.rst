@@ -597,8 +597,15 @@ These points are open in both steppings and need action when you integrate
 the block:
 
 - The timing models agree with sign-off within the bound above, not
-  exactly. Every figure is read at zero transitions and the SDC's load, and
-  the check does not sweep the slews and loads of the tables.
+  exactly. Every figure is held to the bound at zero transitions and the
+  SDC's load. With sign-off's own ``sky130_fd_sc_hd__buf_4`` drivers, a few
+  inputs with long wires inside the block differ by more, because a pin of
+  one lumped capacitance cannot show how a driver into a long wire behaves:
+  A0 ``rx_tdata[6]`` (0.149 pF at the pin) by up to 64 ps optimistic on hold
+  at tt_025C_1v80, and B0 ``scan_in[2]`` (0.151 pF) by up to 151 ps
+  optimistic on hold in mode ``shift`` at ss_100C_1v60 (run 037). Drive these
+  pins strongly, keep that margin on their hold, or time them flat with the
+  netlist and SPEF.
 - The SRAM has a typical Liberty view only. At ss and ff it is used with a
   derate of 10% instead of views of those corners, so every slack that
   involves an SRAM arc at ss and ff is an estimate. The table below gives

@@ -311,3 +311,19 @@ router's own violations.
      -
      - 0 router, 0 DRC markers
      - 0.815 A0, 0.809 B0
+   * - 037 timing models against sign-off, on the layouts of 1.0
+     - models of both modes on sign-off's parasitics: every figure within 2% or 20 ps, worst optimistic 3.6 ps (1.0 models: 120 of 165 group figures beyond)
+     - unchanged
+     -
+     - unchanged
+     -
+     -
+     -
+   * - 038 tests for the two surviving mutants (``--only design,bench,mutants``, ``gatesim`` on both steppings)
+     - design FAIL with the divider checker listed (bind rejected), PASS without it; bench PASS; mutants 28 of 30 and 20 of 20, mutants 1 and 9 still survive; gatesim 24 of 24 on A0 and B0; divider mutant caught by the RLS unit test, kernel mutant at NTERMS 8
+     -
+     -
+     -
+     -
+     -
+     -
