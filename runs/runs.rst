@@ -327,3 +327,11 @@ router's own violations.
      -
      -
      -
+   * - 039 both steppings from a clean checkout, release 1.0.1 (``make signoff``)
+     - SIGNOFF PASS tpcc (30 checks) and tpcc_b0 (31 checks), record 18 of 18 against run 035, rebuilt 16 of 16; view check 58 of 58 each; layouts equal to run 035's
+     - +0.327 A0, +0.161 B0, func ss
+     - 0.0
+     - +0.137 both, func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.815 A0, 0.809 B0
