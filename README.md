@@ -30,9 +30,45 @@ pin-location comparison. Release 1.0 is commit `60e3763`: on run 035's layouts,
 30 passed`, `SIGNOFF PASS tpcc_b0: 31 passed`, run 036), with the record of
 run 035 compared and nothing open.
 
-The figures below come from run 035 at commit `8406a49`; later commits
-change only documents, run records, tests and report targets, none of the
-flow's inputs. Runs are recorded in `runs/`, with short excerpts of the
+**Release 1.0.1** keeps the layouts of 1.0 and renews the timing models and
+the tests. One `make signoff` from a clean checkout of commit `93e288a`
+(run 039) rebuilt both layouts equal to run 035's and ended
+`SIGNOFF PASS tpcc: 30 passed` and `SIGNOFF PASS tpcc_b0: 31 passed`, with
+`record` 18 of 18 against run 035's figures and the committed views rebuilt
+equal; `make layout-inputs-diff BASE=60e3763` passes. The release runs are
+run 040 (see below). What changed:
+
+- Views: twelve timing models (three corners, modes `func` and `shift`) per
+  stepping, timed on parasitics equal to sign-off's, with the block's derates
+  in every arc; the ports under a path delay exception (`rst_n`,
+  `ring_rst_n`, and `scan_in` in `func`) have no arc and reach the top as
+  bounds in the integration notes (`handoff/tpcc_<s>_exceptions.rst`).
+  The cause of 1.0's difference was the router's extraction (run 037).
+- Tests: the view check holds every model figure to 2% of its path or
+  20 ps against sign-off's timer on sign-off's parasitics, per clock; the
+  RLS unit test carries a checker of the divider's 23 quotient steps and
+  held quotient; `make kernel-mutant` and `make divider-mutant` show the two
+  surviving mutants caught (run 038).
+- Documents: the hand-off guide, the integration notes (derates, exception
+  bounds, clock report at tt), the RLS engine section of the specification,
+  verification, and runs 037 to 040.
+
+Worst difference of the models from sign-off (view check, run 039, at the
+check's ideal drive; every figure of both modes within the bound):
+
+| Corner | A0 worst optimistic | A0 worst pessimistic | B0 worst optimistic | B0 worst pessimistic |
+|---|---|---|---|---|
+| ss_100C_1v60 | 3.6 ps (`scan_out[1]` early, shift) | 8.2 ps (`ring_in_data[4]` hold) | 1.8 ps (`ring_out_data[3]` early) | 34.3 ps (`rx_tvalid` hold, 0.71%) |
+| tt_025C_1v80 | 1.6 ps (`can_tdata[13]` early) | 6.1 ps (`ring_in_data[4]` hold) | 1.9 ps (`can_tdata[5]` late) | 19.0 ps (`rx_tvalid` hold) |
+| ff_n40C_1v95 | 1.0 ps (`scan_out[1]` early, shift) | 4.4 ps (`ring_in_data[4]` hold) | 1.9 ps (`scan_out[7]` late, shift) | 10.6 ps (`rx_tvalid` hold) |
+
+The release 1.0 models lay up to 0.35 ns from sign-off (run 037). The full
+tables are in `runs/039_model_agreement.rst` and `runs/039_model_groups.rst`.
+
+The figures below come from run 035 at commit `8406a49`, which run 039
+reproduced on the same layouts; the hand-off rows come from run 039. Later
+commits change only documents, run records, tests and report targets, none
+of the flow's inputs. Runs are recorded in `runs/`, with short excerpts of the
 sign-off reports, the five worst paths among them, in `runs/signoff/`.
 
 **RTL freeze.** The RTL is frozen as of commit `9c7aab6`, unchanged since
@@ -62,7 +98,7 @@ instead derived at aspect 1.5, with the array as the least B0 width (run 008).
 | Throughput, sustained workload | at least 37.5 Msample/s | 37.501 Msample/s | the same RTL | sign-off `bench`, run 035 | met |
 | Testbench on the RTL | 12 runs at most, under 40 s, all pass | 12 runs, 16 items, all pass | the same | run 035 | met |
 | Coverage | 90% of lines and branches | 98.5% of lines, 97.8% of branches | the same | run 035 | met, in CI |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 20 of 20 | the same | run 035 | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 20 of 20; the two survivors caught outside sign-off (divider by the RLS unit test, kernel at `NTERMS` 8) | the same | runs 039, 038 | met, survivors open |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | 24 of 24 | run 035 | met |
 | Cells | sign-off's bound of 114,000 logic cells | 62,552 logic cells; 73,635 placed | 62,552 logic cells; 73,339 placed | run 035 | met |
 | Die area | A0 at most 4,076,000 um2, B0 at most its outline | 4,075,989 um2 | 3,903,304 um2 | sign-off `goals`, run 035 | met |
@@ -81,7 +117,9 @@ instead derived at aspect 1.5, with the array as the least B0 width (run 008).
 | Static IR drop, fed at both ends of every met5 strap | at most 3% | 0.355% (6.39 mV) at 139.02 mW (SRAM power est.) | 0.312% (5.62 mV) at 136.16 mW (SRAM power est.) | run 035 | met |
 | Scan shift through every chain, routed netlist | every bit | 12,476 bits, no error | 12,476 bits, no error | `make scan-shift`, run 035 | met |
 | Four-state, control outputs after reset | never X | none in either reset order | the same RTL | `make four-state`, run 035 | met |
-| Hand-off views | built, consistent, committed abstracts rebuilt | 31 of 31 checks; abstracts rebuilt equal | 31 of 31 checks; abstracts rebuilt equal | `make handoff`, `make check-views`, run 035 | met |
+| Hand-off views | built, consistent, committed views rebuilt | 58 of 58 checks; views rebuilt equal | 58 of 58 checks; views rebuilt equal | `make handoff`, `make check-views`, run 039 | met |
+| Timing models against sign-off | every figure within 2% of the path or 20 ps, never optimistic beyond | 896 figures a corner, worst optimistic 3.6 ps | worst optimistic 1.9 ps, worst pessimistic 34.3 ps | view check `timing`, run 039 | met |
+| Clock report at tt_025C_1v80 | per register and SRAM pin | `clk` 1.897 to 2.257 ns, skew 0.360 | `clk` 1.966 to 2.234 ns, skew 0.267 | `make clocks`, run 039 | met |
 | Cancellation depth (model) | aim of 25 dB | 21.6 dB | the same | `model/run_link.py --fit` | below the aim |
 
 Closed: the specification, interface document and review table; the bit-true
@@ -90,29 +128,34 @@ coverage and mutants; the constraints for both modes; synthesis; the
 floorplan; placement, scan stitching, clock trees, routing, the ECO stage and
 the GDS of both steppings; B0 as a late change on A0's database with its
 logic kept; the whole sign-off of both steppings; the pin-location
-comparison; the hand-off views with their consistency check; the integration
-notes and the note on what moved between the steppings.
+comparison; the hand-off views with timing models of both modes that agree
+with sign-off, and their consistency check; the integration notes and the
+note on what moved between the steppings.
 
-Open: the model's cancellation depth is below its 25 dB aim. Two mutants survive the bench (kernel power bit 14 at `NTERMS` 6,
-RLS divider counter bit 4). That neither can change an output is argued in
-`doc/verification.rst` but not shown: no test catches them, and their
-equivalence runs against the RTL at the ports of `tpcc`
-(`tests/mutants/run_mutants.py`) end without a verdict after about 14
-minutes, as do runs on neighbouring bits that do reach an output. Both
-items stand as the project's own rows in `signoff/pending`, which the
-sign-off checks do not judge; they were added after the release runs. Both
-layouts close only through the ECO stage after routing (`flow/eco.tcl`,
-runs 024, 027 and 033): its repairs judge new wires by an estimate, then
-size drivers and split long nets on its own extraction, which reads slews up
-to 13% under sign-off's, so it aims well under the limits. The global route
-reports 32,706 (A0) and 17,390 (B0) tracks of overflow, which detailed
-routing clears; most of it is the share of met1 and met2 that the global
-router's layer adjustments hold back (run 028). The hand-off timing models
-agree with sign-off's port timing within 7% of the path delay, not exactly,
-and are optimistic by up to 0.38 ns on input hold and output setup at ss
-(`handoff/README.rst`). Thin margins: the clock slew of A0 (147 ps against
-150 ps at tt) and the worst tap distance of both (13.8 um against 15 um).
-Every figure marked (est.) rests on the SRAM's typical-only view.
+Open, as `signoff/pending` lists: the model's cancellation depth is below
+its 25 dB aim (`model-depth`). Two mutants still survive sign-off's bench.
+The RLS divider's quotient counter mutant (`divider-mutant`) is caught by a
+checker of the divider's 23 steps, which the RLS unit test in CI carries;
+sign-off's bench cannot carry it, because its design check rejects a bind
+into the design and its mutant netlists are flat, so that row is a `tool:`
+row (run 038). The kernel's `power_delay` mutant (`kernel-mutant-nterms6`)
+feeds only the order-7 term, so it is caught by the kernel unit test at
+`NTERMS` 8 but not at the `NTERMS` 6 that the bench runs; its equivalence
+runs there end without a verdict. The timing models agree with sign-off
+within the bound at the check's drive, but with sign-off's own input drivers
+a few inputs with long wires inside the block differ by more, up to 151 ps
+optimistic on hold (B0 `scan_in[2]`, mode `shift`, run 037), which no
+lumped-pin model avoids (`model-driven-ports`); buffering those inputs at
+their pins would be a layout change. Both layouts close only through the ECO
+stage after routing (`flow/eco.tcl`, runs 024, 027 and 033): its repairs
+judge new wires by an estimate, then size drivers and split long nets on its
+own extraction, which reads slews up to 13% under sign-off's, so it aims well
+under the limits. The global route reports 32,706 (A0) and 17,390 (B0)
+tracks of overflow, which detailed routing clears; most of it is the share of
+met1 and met2 that the global router's layer adjustments hold back (run
+028). Thin margins: the clock slew of A0 (147 ps against 150 ps at tt) and
+the worst tap distance of both (13.8 um against 15 um). Every figure marked
+(est.) rests on the SRAM's typical-only view.
 
 ## What you need
 
@@ -141,16 +184,17 @@ the four-state bench with its self-test, the equivalence check of the globally
 placed netlist against the RTL, and `signoff run --early` on the globally
 placed DEF. `.ci/run` calls it.
 
-`make signoff` runs outside CI. For A0 and then for B0 it builds every stage
-to the GDS, checks the committed met5 feed points against the layout, runs
-the floorplan check, the four-state bench and the scan shift check on the
-routed netlist, builds the hand-off views, runs the whole sign-off
-(`signoff/tpcc.toml`, `signoff/tpcc_b0.toml`), the clock report on
-sign-off's extracted parasitics and the view consistency check. Last it
-compares B0's pins with A0's. A0 is built from the sources (synthesis,
-floorplan, placement, clock trees, routing, the ECO stage, final database);
-B0 starts from A0's final database. About 62 minutes on 8 cores, the
-sign-off runs most of it. `SIGNOFF_ARGS=--record` writes each run's main
+`make signoff` runs outside CI. It builds both steppings to the GDS and
+their hand-off views first, because each configuration compares the views
+of both. Then for A0 and for B0 it checks the committed met5 feed points
+against the layout, runs the floorplan check, the four-state bench and the
+scan shift check on the routed netlist, the whole sign-off
+(`signoff/tpcc.toml`, `signoff/tpcc_b0.toml`), the clock report at all three
+corners on sign-off's extracted parasitics and the view consistency check.
+Last it compares B0's pins with A0's. A0 is built from the sources
+(synthesis, floorplan, placement, clock trees, routing, the ECO stage, final
+database); B0 starts from A0's final database. About 80 minutes on 8 cores
+(run 039), the sign-off runs and view checks most of it. `SIGNOFF_ARGS=--record` writes each run's main
 figures to `runs/signoff.csv`, against which a later run's `record` check
 compares. `make signoff-stepping STEPPING=B0` runs one stepping.
 
@@ -159,7 +203,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make timing`, `make clocks`, `make picture`, `make routed-picture`,
 `make early`, `make fpcheck`, `make handoff` (`make handoff-all` for both
 steppings), `make check-views`, `make compare-pins`, `make congestion`,
-`make pin-table`, `make steppings-table RUN=N`, and `make mutant-proofs` with
+`make pin-table`, `make steppings-table RUN=N`, `make model-tables RUN=N`,
+`make layout-inputs-diff BASE=commit`, `make kernel-mutant`,
+`make divider-mutant`, and `make mutant-proofs` with
 `make mutant-proofs-selftest`; add `STEPPING=B0` for the
 other stepping, or `TRIAL=name` to build a trial in a folder of its own. Each
 stage runs again only when the content of its inputs changes.
