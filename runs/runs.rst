@@ -335,3 +335,11 @@ router's own violations.
      -
      - 0 router, 0 DRC markers
      - 0.815 A0, 0.809 B0
+   * - 040 release 1.0.1 (``--release`` on both)
+     - SIGNOFF PASS tpcc (30 checks) and tpcc_b0 (31 checks), record 18 of 18, rebuilt 16 of 16
+     - +0.327 A0, +0.161 B0, func ss
+     - 0.0
+     - +0.137 both, func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.815 A0, 0.809 B0

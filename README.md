@@ -35,8 +35,11 @@ the tests. One `make signoff` from a clean checkout of commit `93e288a`
 (run 039) rebuilt both layouts equal to run 035's and ended
 `SIGNOFF PASS tpcc: 30 passed` and `SIGNOFF PASS tpcc_b0: 31 passed`, with
 `record` 18 of 18 against run 035's figures and the committed views rebuilt
-equal; `make layout-inputs-diff BASE=60e3763` passes. The release runs are
-run 040 (see below). What changed:
+equal; `make layout-inputs-diff BASE=60e3763` passes. Release 1.0.1 is
+commit `eade2db`: on run 039's layouts, `signoff run --release` passed for
+both configurations (`SIGNOFF PASS tpcc: 30 passed`, `SIGNOFF PASS tpcc_b0:
+31 passed`, run 040), with `record` 18 of 18 and `rebuilt` 16 of 16 each,
+and only the project's own rows in `signoff/pending`. What changed:
 
 - Views: twelve timing models (three corners, modes `func` and `shift`) per
   stepping, timed on parasitics equal to sign-off's, with the block's derates
