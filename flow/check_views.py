@@ -65,9 +65,6 @@ class Findings:
             self.failed.append(name)
         return ok
 
-    def report(self, name, text):
-        print(f"check_views: report {name}: {text}")
-
 
 # Liberty
 
@@ -860,7 +857,7 @@ def port_slacks(sections):
     return found
 
 
-def compare_timing(findings, name, model, flat, left_out, clocks, table, share, floor, gate=True):
+def compare_timing(findings, name, model, flat, left_out, clocks, table, share, floor):
     """Each model figure against the flat one; every figure of either side must have its partner.
 
     A figure outside the bound fails on either side; the table and the message
@@ -900,16 +897,14 @@ def compare_timing(findings, name, model, flat, left_out, clocks, table, share, 
     text = "; ".join(f"worst {side} {row[0][0]} {row[0][2]} {row[0][3]} by {abs(row[4]) * 1000:.1f} ps "
                      f"({abs(row[4]) / abs(row[3]):.2%} of its path, {abs(row[4]) / row[5]:.0%} of the bound)"
                      for side, row in sorted(worst.items())) or "no figure"
-    if gate:
-        findings.check(name, bool(rows) and not outside and not unmatched,
-                       "; ".join(outside[:5] + unmatched[:5]) if outside or unmatched else
-                       f"{len(rows)} figures within {bound}: {text}; {len(set(left_out))} ports not compared; "
-                       f"table in {table}")
+    if outside or unmatched:
+        message = "; ".join(outside[:5] + unmatched[:5])
+        if outside:
+            message = f"{len(outside)} of {len(rows)} figures beyond {bound}: {message}; {text}; table in {table}"
     else:
-        if not rows or unmatched:
-            raise ViewError(f"{name} has no figure to compare or unmatched figures: {'; '.join(unmatched[:5])}")
-        findings.report(name, f"{len(rows)} figures, {len(outside)} beyond {bound}" +
-                        (f" ({'; '.join(outside[:3])})" if outside else "") + f": {text}; table in {table}")
+        message = (f"{len(rows)} figures within {bound}: {text}; {len(set(left_out))} ports not compared; "
+                   f"table in {table}")
+    findings.check(name, bool(rows) and not outside and not unmatched, message)
     return rows
 
 
@@ -1044,19 +1039,35 @@ def flat_sections(text, where):
 
 
 def judge_driven(findings, name, library, sdc, flat_text, where, table, share, floor):
-    """The model at the slews that sign-off's drivers give, against the driven paths, as a report.
+    """The model at the slews that sign-off's drivers give, against the driven paths, held to the bound.
 
     A driver into a long port wire shields part of its capacitance, which a
-    pin of one lumped capacitance cannot show, so this is measured and
-    reported beside the bound rather than held to it.
+    pin of one lumped capacitance cannot show, so such a port fails here
+    although it passes at the check's ideal drive.
     """
-    sections = flat_sections(flat_text, where)
-    measured, slews, left_out = driven_figures(sections, set(sdc["clocks"].values()))
-    clocks = sdc["clocks"]
-    model_slews = {(port, clocks.get(clock, clock), figure, edge): value
-                   for (port, clock, figure, edge), value in slews.items()}
-    model = driven_model_figures(library, liberty_cell(library, "tpcc"), sdc["loads"], model_slews)
-    return compare_timing(findings, name, model, measured, left_out, clocks, table, share, floor, gate=False)
+    try:
+        sections = flat_sections(flat_text, where)
+        measured, slews, left_out = driven_figures(sections, set(sdc["clocks"].values()))
+        clocks = sdc["clocks"]
+        model_slews = {(port, clocks.get(clock, clock), figure, edge): value
+                       for (port, clock, figure, edge), value in slews.items()}
+        cell = liberty_cell(library, "tpcc")
+        # Keep every arc of the model, so that an arc without a driven path is found unmatched
+        model = model_figures(liberty_figures(library, cell, sdc["loads"]))
+        model.update(driven_model_figures(library, cell, sdc["loads"], model_slews))
+    except ViewError as error:
+        findings.check(name, False, str(error))
+        return None
+    return compare_timing(findings, name, model, measured, left_out, clocks, table, share, floor)
+
+
+def judge_driven_cover(findings, modes, corners, driven):
+    """Every mode and corner must have had its driven comparison."""
+    for mode in modes:
+        for corner in corners:
+            if (mode, corner) not in driven:
+                findings.check(f"driven/{mode}/{corner}", False,
+                               "no driven comparison was made for this mode and corner")
 
 
 def judge_timing(findings, name, library, sdc, flat_text, where, table, share, floor):
@@ -1152,6 +1163,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="the project's SDC")
     parser.add_argument("--timer", required=True, help="command line of the timer that wrote the models")
     parser.add_argument("--signoff-timer", required=True, help="command line of the timer that sign-off runs")
+    parser.add_argument("--timer-runs", type=int, default=TIMER_RUNS, help="timer runs side by side")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
@@ -1202,7 +1214,7 @@ def main():
         # Run the timer for every mode and corner side by side, then judge
         own = {corner: views / f"{args.name}_{corner}.spef" for corner in args.corners}
         jobs = {}
-        with concurrent.futures.ThreadPoolExecutor(max_workers=TIMER_RUNS) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.timer_runs) as pool:
             for mode, corner in read["libraries"]:
                 jobs[("model", mode, corner)] = pool.submit(
                     flat, args.timer, [corner], own, mode, args.sdc, "project", "none", f"model_{corner}_{mode}")
@@ -1233,12 +1245,20 @@ def main():
                     args.work / f"timing_table_{corner}_{mode}.txt", TOLERANCE_SHARE, TOLERANCE_NS)
                 judge_exceptions(findings, f"exceptions/{mode}/{corner}", mode, corner, exceptions,
                                  outs[corner].read_text(), outs[corner], TOLERANCE_SHARE, TOLERANCE_NS)
-                outs, _ = jobs[("driven", mode, corner)].result()
-                driven[(mode, corner)] = judge_driven(
-                    findings, f"driven/{mode}/{corner}", library, sdc, outs[corner].read_text(), outs[corner],
-                    args.work / f"driven_table_{corner}_{mode}.txt", TOLERANCE_SHARE, TOLERANCE_NS)
             except ViewError as error:
                 findings.check(f"timing/{mode}/{corner}", False, str(error))
+            try:
+                outs, _ = jobs[("driven", mode, corner)].result()
+            except ViewError as error:
+                findings.check(f"driven/{mode}/{corner}", False, str(error))
+                continue
+            found = judge_driven(
+                findings, f"driven/{mode}/{corner}", library, sdc, outs[corner].read_text(), outs[corner],
+                args.work / f"driven_table_{corner}_{mode}.txt", TOLERANCE_SHARE, TOLERANCE_NS)
+            if found is not None:
+                driven[(mode, corner)] = found
+        judge_driven_cover(findings, args.modes, args.corners,
+                           set(driven) | {key[1:] for key in jobs if key[0] == "driven"})
         write_summary(args.work / "timing_summary.txt", args.name, rows)
         write_summary(args.work / "driven_summary.txt", args.name, driven)
 

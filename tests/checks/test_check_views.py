@@ -521,9 +521,26 @@ def write_views(folder, changes):
         (folder / file).write_text(text)
 
 
+def without_section(text, header):
+    """The timer's report less one port section."""
+    kept, skipping = [], False
+    for line in text.splitlines():
+        if line.startswith("@@ "):
+            skipping = line == header
+        if not skipping:
+            kept.append(line)
+    if len(kept) == len(text.splitlines()):
+        raise AssertionError(f"test fault: no section {header}")
+    return "\n".join(kept) + "\n"
+
+
 def run(folder, changes=None, flat=None, top=TOP_LOG, alone=None, alone_log=SDC_LOG, corners=(CORNER,), modes=(MODE,),
-        driven=None):
-    """Every judgement of the check on one set of views; returns the failed check names."""
+        driven=None, driven_cover=((MODE,), (CORNER,))):
+    """Every judgement of the check on one set of views; returns the failed check names.
+
+    driven_cover gives the modes and corners that the driven comparison must
+    cover; only mode func at the slow corner is compared.
+    """
     write_views(folder, changes or {})
     findings = views.Findings()
     try:
@@ -534,9 +551,11 @@ def run(folder, changes=None, flat=None, top=TOP_LOG, alone=None, alone_log=SDC_
                                     (f"model/{MODE}/{CORNER}", 0.0, views.MODEL_TOLERANCE_NS)):
             views.judge_timing(findings, check, read["libraries"][(MODE, CORNER)], read["sdcs"][MODE], timed,
                                folder / "flat.txt", folder / f"{check.replace('/', '_')}.txt", share, floor)
-        views.judge_driven(findings, f"driven/{MODE}/{CORNER}", read["libraries"][(MODE, CORNER)], read["sdcs"][MODE],
-                           driven if driven is not None else driven_text(), folder / "driven.txt",
-                           folder / "driven_table.txt", views.TOLERANCE_SHARE, views.TOLERANCE_NS)
+        views.judge_driven(findings, f"driven/{MODE}/{CORNER}", read["libraries"][(MODE, CORNER)],
+                           read["sdcs"][MODE], driven if driven is not None else driven_text(),
+                           folder / "driven.txt", folder / "driven_table.txt", views.TOLERANCE_SHARE,
+                           views.TOLERANCE_NS)
+        views.judge_driven_cover(findings, *driven_cover, {(MODE, CORNER)})
         table = views.read_exceptions(folder / f"{NAME}_exceptions.rst")
         views.judge_exceptions(findings, f"exceptions/{MODE}/{CORNER}", MODE, CORNER, table, timed, folder / "flat.txt",
                                views.TOLERANCE_SHARE, views.TOLERANCE_NS)
@@ -619,9 +638,26 @@ BAD_INPUTS = [
                                              "   func, ss_100C_1v60, d[0], 10.000, 0.500, 9.500\n")}}),
     ("an exception table without its header", "run",
      {"changes": {f"{NAME}_exceptions.rst": (":header:", ":widths:")}}),
-    ("driven paths that lose the clock port's slew", "run",
+    ("driven paths that lose the clock port's slew", f"driven/{MODE}/{CORNER}",
      {"driven": driven_text().replace(f"   {DRIVEN_SLEWS['clock']:.6f}    0.100000    0.100000 ^ clk (in)",
                                       "               0.100000    0.100000 ^ clk (in)")}),
+    ("a driven hold figure 30 ps optimistic", f"driven/{MODE}/{CORNER}",
+     {"driven": driven_text(shift=(("d[0]", "clk", "hold", "rise"), 0.03))}),
+    ("a driven setup figure 30 ps optimistic", f"driven/{MODE}/{CORNER}",
+     {"driven": driven_text(shift=(("d[0]", "clk", "setup", "fall"), 0.03))}),
+    ("a driven late output 30 ps after the model's", f"driven/{MODE}/{CORNER}",
+     {"driven": driven_text(shift=(("q", "clk", "output_late", "fall"), 0.03))}),
+    ("a driven early output 30 ps before the model's", f"driven/{MODE}/{CORNER}",
+     {"driven": driven_text(shift=(("q", "clk", "output_early", "rise"), -0.03))}),
+    ("a driven report without the section of a port", f"driven/{MODE}/{CORNER}",
+     {"driven": without_section(driven_text(), "@@ port q output fall max clk")}),
+    ("a driven report without any port section", f"driven/{MODE}/{CORNER}", {"driven": "@@ unannotated 0\n"}),
+    ("a driven report without parasitics on a loaded driver", f"driven/{MODE}/{CORNER}",
+     {"driven": driven_text().replace("@@ unannotated 0", "@@ unannotated 2")}),
+    ("no driven comparison at the fast corner", "driven/func/ff_n40C_1v95",
+     {"driven_cover": ((MODE,), (CORNER, "ff_n40C_1v95"))}),
+    ("no driven comparison in mode shift", "driven/shift/ss_100C_1v60",
+     {"driven_cover": ((MODE, "shift"), (CORNER,))}),
     ("views that lack the models of mode shift", "views/shift/ss_100C_1v60", {"modes": (MODE, "shift")}),
     ("views that lack the models of the fast corner", f"views/{MODE}/ff_n40C_1v95",
      {"corners": (CORNER, "ff_n40C_1v95")}),
@@ -648,22 +684,18 @@ def main():
         return 1
     print("test_check_views: the clean views pass every check")
 
-    # The driven comparison is a report: its figures must match on the clean
-    # paths and show a moved one beyond the bound
+    # The clean driven paths give every figure of the model exactly
     library = views.read_liberty((work / "clean" / LIB).read_text())
     sdc = views.read_sdc((work / "clean" / f"{NAME}_{MODE}.sdc").read_text())
-    for label, text, beyond in (("clean driven paths", driven_text(), 0),
-                                ("a driven late output 30 ps after the model's",
-                                 driven_text(shift=(("q", "clk", "output_late", "fall"), 0.03)), 1)):
-        with contextlib.redirect_stdout(io.StringIO()):
-            rows = views.judge_driven(views.Findings(), "driven", library, sdc, text, work / "driven.txt",
-                                      work / "driven_table.txt", views.TOLERANCE_SHARE, views.TOLERANCE_NS)
-        found = sum(abs(row[4]) > row[5] for row in rows)
-        if len(rows) != 8 or found != beyond:
-            print(f"test_check_views: FAIL: the driven report of {label} gives {found} of {len(rows)} figures beyond "
-                  f"the bound, not {beyond} of 8")
-            return 1
-        print(f"test_check_views: the driven report of {label} gives {found} of {len(rows)} figures beyond the bound")
+    findings = views.Findings()
+    with contextlib.redirect_stdout(io.StringIO()):
+        rows = views.judge_driven(findings, "driven", library, sdc, driven_text(), work / "driven.txt",
+                                  work / "driven_table.txt", views.TOLERANCE_SHARE, views.TOLERANCE_NS)
+    worst = max(abs(row[4]) for row in rows)
+    if len(rows) != 8 or findings.failed or worst > 1e-6:
+        print(f"test_check_views: FAIL: the clean driven paths give {len(rows)} figures, not 8, worst {worst * 1000:.3f} ps")
+        return 1
+    print(f"test_check_views: the clean driven paths give 8 figures, worst {worst * 1000:.3f} ps from the model")
 
     passed = []
     for index, (name, expected, case) in enumerate(BAD_INPUTS):
