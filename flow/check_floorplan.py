@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+import numpy as np
+
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 PIN_SIDES = [("rx_", "west"), ("sym_", "north"), ("can_", "east")]
@@ -20,8 +22,24 @@ UTILIZATION_GROWTH = 0.10
 SRAM_READ_PIN = "dout1"
 CHAINS = 8
 NOT_CELLS = ("tapvpwrvgnd", "fill", "decap")
+NOT_LOGIC = NOT_CELLS + ("diode",)
 BUFFER = r"__(?!bufinv)(clkbuf|buf|bufbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$"
 INVERTER = r"__(clkinv|inv|bufinv)\w*_\d+$"
+CLOCK_PORTS = ("clk", "ring_clk")
+PORT_CELL = r"^sky130_fd_sc_hd__buf_\d+$"
+PORT_CELL_REACH = 50.0
+SPARE_MIX = {kind: f"sky130_fd_sc_hd__{kind}_2" for kind in (
+    "inv", "buf", "nand2", "nor2", "and2", "or2", "a21oi", "o21ai", "mux2", "xor2", "dfrtp", "dfstp")}
+SPARE_TIE = "sky130_fd_sc_hd__conb_1"
+SPARE_HIGH_PINS = ("RESET_B", "SET_B")
+SPARE_SHARE = (0.008, 0.015)
+SPARE_REACH = 200.0
+CLUSTER_RADIUS = 40.0
+SPARE_FLOP = r"__df[rs]tp_\d+$"
+DEF_ORIENTS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x), "W": lambda x, y: (-y, x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x), "FW": lambda x, y: (-y, -x),
+}
 
 
 def read_lef(paths):
@@ -79,25 +97,38 @@ def read_def(path):
     pins = {}
     for entry in section(text, "PINS").split(";"):
         name = re.search(r"-\s+(\S+)", entry)
-        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        layer = re.search(r"LAYER (\S+)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", entry)
+        layer = re.search(r"LAYER (\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
         if not name or name.group(1) in ("VDD", "VSS") or not place:
             continue
+        x, y = float(place.group(1)) / units, float(place.group(2)) / units
+        centre = (x, y)
+        if layer and place.group(3) in DEF_ORIENTS:
+            box = [float(value) / units for value in layer.groups()[1:]]
+            offset = DEF_ORIENTS[place.group(3)]((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            centre = (x + offset[0], y + offset[1])
         pins[unescape(name.group(1))] = {
-            "x": float(place.group(1)) / units, "y": float(place.group(2)) / units,
-            "layer": layer.group(1) if layer else None,
+            "x": x, "y": y, "centre": centre, "layer": layer.group(1) if layer else None,
+            "direction": direction.group(1) if direction else None,
         }
     nets = {}
+    routing = {}
     for entry in section(text, "NETS").split(";\n"):
         name = re.search(r"-\s+(\S+)", entry)
         if not name:
             continue
-        nets[unescape(name.group(1))] = [(unescape(inst), pin) for inst, pin in
-                                         re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", entry)]
+        # Take the connections from ahead of the first option, because routing
+        # points have the same form as connections
+        head, plus, tail = entry.partition(" + ")
+        net = unescape(name.group(1))
+        nets[net] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s+(\S+)\s+(\S+)\s+\)", head)]
+        if any(inst == "PIN" for inst, _ in nets[net]):
+            routing[net] = plus + tail
     blockages = [[float(value) / units for value in box] for box in re.findall(
         r"- PLACEMENT \+ SOFT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES"))]
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
-            "blockages": blockages}
+            "blockages": blockages, "routing": routing, "units": units}
 
 
 def read_config(path):
@@ -107,6 +138,104 @@ def read_config(path):
         if match:
             settings[match.group(1)] = match.group(2).strip()
     return settings
+
+
+def cell_centre(component, cell):
+    width, height = cell["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"] + width / 2, component["y"] + height / 2
+
+
+def placed(component):
+    return component["status"] != "UNPLACED"
+
+
+def index_nets(layout):
+    pin_nets = {}
+    port_nets = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            pin_nets[(inst, pin)] = net
+            if inst == "PIN":
+                port_nets[pin] = net
+    layout["pin_nets"] = pin_nets
+    layout["port_nets"] = port_nets
+
+
+def pin_direction(layout, cells, inst, pin):
+    master = layout["components"].get(inst, {}).get("master")
+    return cells.get(master, {}).get("pins", {}).get(pin, {}).get("direction")
+
+
+def report(failures, topic, summary, details):
+    # List one finding in full, or count several and show the first
+    if len(details) == 1:
+        failures.append(f"{topic}: {details[0]}")
+    elif details:
+        failures.append(f"{topic}: {len(details)} {summary}, such as {details[0]}")
+
+
+def routed_length(text, units):
+    # Sum the wire segments of a net's regular wiring. Vias, patches and
+    # virtual joints add no length.
+    tokens = re.findall(r"[()]|[^\s()]+", text)
+    length = 0
+    wiring = False
+    current = None
+    index = 0
+
+    def point(start):
+        if tokens[start] != "(":
+            raise ValueError(f"expected a point at '{tokens[start]}'")
+        end = tokens.index(")", start)
+        values = tokens[start + 1:end]
+        if len(values) not in (2, 3) or not all(re.fullmatch(r"-?\d+|\*", value) for value in values[:2]):
+            raise ValueError(f"bad point ( {' '.join(values)} )")
+        return values, end + 1
+
+    try:
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "+":
+                keyword = tokens[index + 1]
+                if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                    wiring, current = True, None
+                    index += 3
+                elif wiring and keyword in ("SHAPE", "MASK"):
+                    index += 3
+                else:
+                    wiring = False
+                    index += 2
+            elif not wiring:
+                index += 1
+            elif token == "NEW":
+                current = None
+                index += 2
+            elif token in ("TAPER",):
+                index += 1
+            elif token in ("TAPERRULE", "STYLE", "MASK"):
+                index += 2
+            elif token == "(":
+                values, index = point(index)
+                x = current[0] if values[0] == "*" else int(values[0])
+                y = current[1] if values[1] == "*" else int(values[1])
+                if current is not None:
+                    length += abs(x - current[0]) + abs(y - current[1])
+                current = (x, y)
+            elif token == "RECT":
+                index = tokens.index(")", index) + 1
+            elif token == "VIRTUAL":
+                values, index = point(index + 1)
+                current = (current[0] if values[0] == "*" else int(values[0]),
+                           current[1] if values[1] == "*" else int(values[1]))
+            elif current is not None and re.fullmatch(r"[A-Za-z_][\w.\[\]$]*", token):
+                index += 2 if index + 1 < len(tokens) and tokens[index + 1] in DEF_ORIENTS else 1
+            else:
+                raise ValueError(f"unexpected '{token}'")
+    except (ValueError, IndexError, TypeError) as error:
+        return None, str(error) or "the wiring ends early"
+    return length / units, None
 
 
 def macro_box(component, cell):
@@ -200,7 +329,8 @@ def check_macros(layout, plan, cells, core, failures):
 
 def check_utilization(layout, plan, cells, core, macro_boxes, failures):
     area = 0.0
-    for component in layout["components"].values():
+    spare_area = 0.0
+    for name, component in layout["components"].items():
         cell = cells.get(component["master"])
         if cell is None:
             failures.append(f"utilization: no LEF for {component['master']}")
@@ -208,10 +338,14 @@ def check_utilization(layout, plan, cells, core, macro_boxes, failures):
         if cell["class"] == "BLOCK" or any(word in component["master"] for word in NOT_CELLS):
             continue
         area += cell["size"][0] * cell["size"][1]
+        if name.startswith("spare_"):
+            spare_area += cell["size"][0] * cell["size"][1]
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macro_boxes.values())
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
     utilization = area / free
-    print(f"check_floorplan: utilization {utilization:.3f} placed, {plan['utilization']:.3f} planned")
+    print(f"check_floorplan: utilization {utilization:.3f} placed with the spare cells counted, "
+          f"{plan['utilization']:.3f} planned")
+    print(f"check_floorplan: spare cells {spare_area:.1f} um2, {spare_area / free:.4f} of the free area")
     if not plan["utilization"] - 0.005 <= utilization <= plan["utilization"] + UTILIZATION_GROWTH:
         failures.append(f"utilization: {utilization:.3f} is outside {plan['utilization']:.3f} "
                         f"to {plan['utilization'] + UTILIZATION_GROWTH:.3f}")
@@ -267,6 +401,219 @@ def check_layers(settings, failures):
         failures.append(f"layers: clocks start on {clock_low}")
 
 
+def port_cell_name(port):
+    return "port_" + port.replace("[", "_").replace("]", "")
+
+
+def check_ports(layout, cells, failures):
+    components = layout["components"]
+    wiring = []
+    names = []
+    masters = []
+    statuses = []
+    distances = []
+    found = set()
+    for port, pin in sorted(layout["pins"].items()):
+        if port in CLOCK_PORTS:
+            continue
+        net = layout["port_nets"].get(port)
+        others = [connection for connection in layout["nets"].get(net, []) if connection != ("PIN", port)]
+        listed = ", ".join(f"{inst} {pin_name}" for inst, pin_name in others[:3]) or "nothing"
+
+        # Find the port cell by connectivity
+        if pin["direction"] == "INPUT":
+            if len(others) != 1 or pin_direction(layout, cells, *others[0]) != "INPUT":
+                wiring.append(f"input {port} drives {len(others)} pins ({listed}), not the input of one port cell")
+                continue
+        elif pin["direction"] == "OUTPUT":
+            if len(others) != 1 or pin_direction(layout, cells, *others[0]) != "OUTPUT":
+                wiring.append(f"the net of output {port} holds {len(others)} pins ({listed}), "
+                              "not only the output of its port cell")
+                continue
+        else:
+            wiring.append(f"{port} has direction {pin['direction']}, neither input nor output")
+            continue
+        cell = others[0][0]
+        found.add(cell)
+        component = components[cell]
+
+        # Hold the cell to its name, kind, status and distance
+        if cell != port_cell_name(port):
+            names.append(f"{cell} on {port} (wanted {port_cell_name(port)})")
+        if not re.search(PORT_CELL, component["master"]):
+            masters.append(f"{cell} on {port} is {component['master']}")
+        if component["status"] != "FIXED":
+            statuses.append(f"{cell} on {port} is {component['status']}")
+        if placed(component) and component["master"] in cells:
+            centre = cell_centre(component, cells[component["master"]])
+            distance = ((centre[0] - pin["centre"][0]) ** 2 + (centre[1] - pin["centre"][1]) ** 2) ** 0.5
+            distances.append((distance, port, cell))
+    stray = sorted(name for name in components if name.startswith("port_") and name not in found)
+    report(failures, "ports", "ports are not wired to one port cell each", wiring)
+    report(failures, "ports", "port cells have the wrong name", [f"port cell {text}" for text in names])
+    report(failures, "ports", "port cells are not buffers", [f"port cell {text}" for text in masters])
+    report(failures, "ports", "port cells are not FIXED", [f"port cell {text}, not FIXED" for text in statuses])
+    report(failures, "ports", "cells named as port cells sit on no port",
+           [f"{name} is named as a port cell but is not one" for name in stray])
+    distances.sort(reverse=True)
+    far = [f"port cell {cell} lies {distance:.1f} um from its pin {port}, beyond {PORT_CELL_REACH:.0f} um"
+           for distance, port, cell in distances if distance > PORT_CELL_REACH]
+    report(failures, "ports", f"port cells lie beyond {PORT_CELL_REACH:.0f} um of their pins", far)
+    if distances:
+        print(f"check_floorplan: {len(distances)} port cells found by their wiring, the farthest "
+              f"{distances[0][0]:.1f} um from its pin ({distances[0][1]})")
+    else:
+        failures.append("ports: no port cell found")
+
+    # Report the first cells of each clock port
+    for port in CLOCK_PORTS:
+        pin = layout["pins"].get(port)
+        net = layout["port_nets"].get(port)
+        if pin is None or net is None:
+            print(f"check_floorplan: clock port {port} is not placed or has no net")
+            continue
+        spans = []
+        for inst, _ in layout["nets"][net]:
+            component = components.get(inst)
+            if component and placed(component) and component["master"] in cells:
+                centre = cell_centre(component, cells[component["master"]])
+                spans.append(((centre[0] - pin["centre"][0]) ** 2 + (centre[1] - pin["centre"][1]) ** 2) ** 0.5)
+        text = layout["routing"].get(net, "")
+        if not re.search(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\b", text):
+            wire = "no routing in the DEF"
+        else:
+            length, problem = routed_length(text, layout["units"])
+            wire = f"routed length {length:.1f} um" if problem is None else f"routed length not parsed ({problem})"
+        if spans:
+            print(f"check_floorplan: {port} feeds {len(spans)} first cells, {min(spans):.1f} to {max(spans):.1f} um "
+                  f"from its pin, {wire}")
+        else:
+            print(f"check_floorplan: {port} feeds no placed cell, {wire}")
+
+
+def check_spares(layout, cells, failures):
+    components = layout["components"]
+    pin_nets = layout["pin_nets"]
+    clusters = {}
+    odd = []
+    for name, component in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        if not match or (match.group(2) not in SPARE_MIX and match.group(2) != "tie"):
+            odd.append(f"{name} belongs to no cluster kind")
+            continue
+        clusters.setdefault(match.group(1), {})[match.group(2)] = name
+    report(failures, "spares", "spare cells have names outside the cluster scheme", odd)
+
+    # Check the mix of each cluster
+    mix = []
+    for index, members in sorted(clusters.items()):
+        missing = [kind for kind in list(SPARE_MIX) + ["tie"] if kind not in members]
+        if missing:
+            mix.append(f"cluster {index} lacks {', '.join(missing)}")
+        for kind, name in sorted(members.items()):
+            wanted = SPARE_TIE if kind == "tie" else SPARE_MIX[kind]
+            if components[name]["master"] != wanted:
+                mix.append(f"{name} is {components[name]['master']}, not {wanted}")
+    report(failures, "spares", "cluster members are missing or of the wrong cell", mix)
+
+    # Check the ties and the open outputs
+    ties = []
+    outputs = []
+    for index, members in sorted(clusters.items()):
+        tie = members.get("tie")
+        for side, tie_pin in (("lo", "LO"), ("hi", "HI")):
+            net = f"spare_{index}_{side}"
+            drivers = [(inst, pin) for inst, pin in layout["nets"].get(net, [])
+                       if inst == "PIN" or pin_direction(layout, cells, inst, pin) == "OUTPUT"]
+            if tie is not None and drivers != [(tie, tie_pin)]:
+                listed = ", ".join(f"{inst} {pin}" for inst, pin in drivers) or "nothing"
+                ties.append(f"net {net} is driven by {listed}, not {tie} {tie_pin}")
+        for kind, name in sorted(members.items()):
+            if kind == "tie":
+                continue
+            for pin, info in sorted(cells.get(components[name]["master"], {}).get("pins", {}).items()):
+                net = pin_nets.get((name, pin))
+                if info["direction"] == "INPUT":
+                    wanted = f"spare_{index}_{'hi' if pin in SPARE_HIGH_PINS else 'lo'}"
+                    if net is None:
+                        ties.append(f"{name} {pin} is not connected, not tied to {wanted}")
+                    elif net != wanted:
+                        ties.append(f"{name} {pin} is tied to net {net}, not {wanted}")
+                elif info["direction"] == "OUTPUT" and net is not None:
+                    loads = [f"{inst} {other}" for inst, other in layout["nets"][net] if (inst, other) != (name, pin)]
+                    if loads:
+                        outputs.append(f"{name} {pin} drives net {net} ({', '.join(loads[:3])}), not left open")
+    report(failures, "spares", "spare inputs are not tied through their cluster's tie cell", ties)
+    report(failures, "spares", "spare outputs are not open", outputs)
+
+    # Count the spare logic cells against the logic cells
+    logic = [name for name, component in components.items() if not name.startswith("spare_")
+             and cells.get(component["master"], {}).get("class") != "BLOCK"
+             and not any(word in component["master"] for word in NOT_LOGIC)]
+    spare_logic = sum(1 for members in clusters.values() for kind in members if kind != "tie")
+    share = spare_logic / len(logic) if logic else 0.0
+    print(f"check_floorplan: {len(clusters)} spare clusters, {spare_logic} spare logic cells and "
+          f"{sum(1 for members in clusters.values() if 'tie' in members)} tie cells, "
+          f"{100 * share:.2f}% of {len(logic)} logic cells")
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        failures.append(f"spares: spare cells are {100 * share:.2f}% of the logic cells, outside "
+                        f"{100 * SPARE_SHARE[0]:.1f}% to {100 * SPARE_SHARE[1]:.1f}%")
+
+    # Find each cluster's centre and spread
+    centres = []
+    spread = []
+    unplaced = []
+    for index, members in sorted(clusters.items()):
+        points = []
+        for name in members.values():
+            component = components[name]
+            if not placed(component) or component["master"] not in cells:
+                unplaced.append(name)
+                continue
+            points.append((name, cell_centre(component, cells[component["master"]])))
+        if not points:
+            continue
+        centre = tuple(sum(point[axis] for _, point in points) / len(points) for axis in (0, 1))
+        centres.append(centre)
+        for name, point in points:
+            distance = ((point[0] - centre[0]) ** 2 + (point[1] - centre[1]) ** 2) ** 0.5
+            if distance > CLUSTER_RADIUS:
+                spread.append((distance, f"{name} lies {distance:.1f} um from the centre of cluster {index}, "
+                                         f"beyond {CLUSTER_RADIUS:.0f} um"))
+    report(failures, "spares", "spare cells are not placed", unplaced)
+    report(failures, "spares", f"spare cells lie beyond {CLUSTER_RADIUS:.0f} um of their cluster centre",
+           [text for _, text in sorted(spread, reverse=True)])
+    if not centres:
+        failures.append("spares: no spare cluster is placed")
+        return
+
+    # Hold every logic cell to its nearest cluster
+    names = []
+    points = []
+    for name in logic:
+        component = components[name]
+        if placed(component) and component["master"] in cells:
+            names.append(name)
+            points.append(cell_centre(component, cells[component["master"]]))
+    if len(names) < len(logic):
+        failures.append(f"spares: {len(logic) - len(names)} logic cells are not placed")
+    if not names:
+        return
+    points = np.array(points)
+    nearest = np.full(len(points), np.inf)
+    for centre in centres:
+        nearest = np.minimum(nearest, np.hypot(points[:, 0] - centre[0], points[:, 1] - centre[1]))
+    order = np.argsort(-nearest)
+    worst = int(order[0])
+    print(f"check_floorplan: the farthest logic cell from a spare cluster is {names[worst]}, "
+          f"{nearest[worst]:.1f} um")
+    report(failures, "spares", f"logic cells lie beyond {SPARE_REACH:.0f} um of every spare cluster",
+           [f"logic cell {names[index]} lies {nearest[index]:.1f} um from the nearest spare cluster, "
+            f"beyond {SPARE_REACH:.0f} um" for index in order if nearest[index] > SPARE_REACH])
+
+
 def trace(net_name, layout, cells, drivers, through):
     # Walk back to a port or the first cell that is not in the through list,
     # counting the inverters on the way
@@ -312,11 +659,10 @@ def reaches_port(layout, pin_nets, net, port):
 
 
 def check_scan(layout, cells, failures):
-    pin_nets = {}
+    pin_nets = layout["pin_nets"]
     drivers = {}
     for net, connections in layout["nets"].items():
         for inst, pin in connections:
-            pin_nets[(inst, pin)] = net
             if inst == "PIN":
                 if layout["pins"].get(pin) is not None and not pin.startswith(("scan_out", "rx_tready",
                                                                              "sym_tready", "can_", "ring_out")):
@@ -325,19 +671,27 @@ def check_scan(layout, cells, failures):
             master = layout["components"].get(inst, {}).get("master")
             if master and cells.get(master, {}).get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
                 drivers[net] = (inst, pin)
-    layout["pin_nets"] = pin_nets
     clock_through = [(BUFFER, "A"), (INVERTER, "A"), (r"__s?dlclkp", "CLK")]
     data_through = [(BUFFER, "A"), (INVERTER, "A")]
     flops = {name for name, component in layout["components"].items()
              if re.search(r"__se?df", component["master"])}
-    plain = [name for name, component in layout["components"].items()
-             if re.search(r"__e?df[a-z]+_\d", component["master"])]
+    # Spare flops are left unconnected for a later metal-only change, so they
+    # belong to no chain, and a change that uses one must stitch it or accept it
+    # untested.
+    spare_flops = {name for name, component in layout["components"].items()
+                   if name.startswith("spare_") and re.search(SPARE_FLOP, component["master"])}
+    plain = sorted(name for name, component in layout["components"].items()
+                   if re.search(r"__e?df[a-z]+_\d", component["master"]) and name not in spare_flops)
     if plain:
         failures.append(f"scan: {len(plain)} flops have no scan twin, such as {plain[0]}")
+    print(f"check_floorplan: {len(flops)} scan flops, {len(spare_flops)} spare flops left out of the chains")
+    if not flops:
+        failures.append("scan: the layout has no scan flops")
+        return
     stitched = any(trace(pin_nets.get((flop, "SCD")), layout, cells, drivers, data_through)[1] != flop
-                   for flop in list(flops)[:50])
+                   for flop in sorted(flops)[:50])
     if not stitched:
-        print("check_floorplan: scan chains are not stitched yet")
+        failures.append(f"scan: the chains are not stitched, so {len(flops)} scan flops are in no chain")
         return
     domain = {}
     for flop in flops:
@@ -403,6 +757,9 @@ def check(def_path, plan, settings, cells, reference_path=None):
     check_utilization(layout, plan, cells, core, boxes, failures)
     check_pins(layout, plan, failures, reference)
     check_layers(settings, failures)
+    index_nets(layout)
+    check_ports(layout, cells, failures)
+    check_spares(layout, cells, failures)
     check_scan(layout, cells, failures)
     return failures
 
