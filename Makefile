@@ -106,7 +106,9 @@ ifeq ($(STEPPING),B0)
 # Stepping B0, a late change on A0's final database
 # The logic, scan chains included, comes from A0; the clock tree, fill, taps,
 # wires and power grid are redone at the narrower outline.
-START_RESULTS := $(FLOW_DIR)/results/sky130hd/tpcc/A0
+# A0_TRIAL names a trial of A0 to start from
+A0_TRIAL ?=
+START_RESULTS := $(FLOW_DIR)/results/sky130hd/tpcc/A0$(A0_TRIAL)
 START_ODB := $(START_RESULTS)/6_final.odb
 include $(ROOT)/flow/late_change.mk
 ORFS += $(LATE_CHANGE_SETTINGS)
@@ -115,13 +117,14 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 .PHONY: start-database
 start-database:
-	$(MAKE) --no-print-directory final STEPPING=A0 TRIAL=
+	$(MAKE) --no-print-directory final STEPPING=A0 TRIAL=$(A0_TRIAL)
 
 $(START_ODB): start-database
 
 $(FLOORPLAN_STAMP): FORCE $(START_ODB) $(NETLIST) $(VIEWS_LEF)
 	$(STAMP) $@ $(START_ODB) $(NETLIST) $(VIEWS_LIB) $(VIEWS_LEF) $(SDC) $(ROOT)/flow/floorplan.py \
 	    $(ROOT)/flow/config.mk $(ROOT)/flow/late_change.tcl $(ROOT)/flow/hooks/post_tapcell.tcl $(ROOT)/flow/pdn.tcl \
+	    $(ROOT)/flow/port_cells.tcl \
 	    $(KEEP_LOGIC_TCL) $(ROOT)/flow/late_change.mk \
 	    "=$(STEPPING) $(FLOORPLAN_ARGS)"
 
@@ -138,7 +141,9 @@ $(RESULTS)/2_floorplan.odb: $(FLOORPLAN_STAMP)
 global_place: $(RESULTS)/3_3_place_gp.odb
 
 $(GLOBAL_PLACE_STAMP): FORCE $(FLOORPLAN_STAMP)
-	$(STAMP) $@ $(FLOORPLAN_STAMP) $(ROOT)/flow/hooks/late_global_place.tcl $(ROOT)/flow/place_read_registers.tcl
+	$(STAMP) $@ $(FLOORPLAN_STAMP) $(ROOT)/flow/hooks/late_global_place.tcl $(ROOT)/flow/place_read_registers.tcl \
+	    $(ROOT)/flow/hooks/pre_global_place.tcl $(ROOT)/flow/port_cells.tcl $(ROOT)/flow/spare_cells.tcl \
+	    $(ROOT)/flow/spare_sites.py
 
 $(RESULTS)/3_3_place_gp.odb: $(GLOBAL_PLACE_STAMP) $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
@@ -162,7 +167,8 @@ global_place: $(RESULTS)/3_3_place_gp.odb
 
 $(GLOBAL_PLACE_STAMP): FORCE $(FLOORPLAN_STAMP)
 	$(STAMP) $@ $(FLOORPLAN_STAMP) $(ROOT)/flow/hooks/post_global_place.tcl $(ROOT)/flow/place_read_registers.tcl \
-	    $(ROOT)/flow/scan_stitch.tcl
+	    $(ROOT)/flow/scan_stitch.tcl $(ROOT)/flow/hooks/pre_global_place.tcl $(ROOT)/flow/port_cells.tcl \
+	    $(ROOT)/flow/spare_cells.tcl $(ROOT)/flow/spare_sites.py
 
 $(RESULTS)/3_3_place_gp.odb: $(GLOBAL_PLACE_STAMP) $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -214,7 +220,7 @@ $(RESULTS)/5_3_fillcell.odb: $(ROUTE_STAMP) $(RESULTS)/5_1_grt.odb
 eco: $(RESULTS)/5_route.odb
 
 $(ECO_STAMP): FORCE $(ROUTE_STAMP)
-	$(STAMP) $@ $(ROUTE_STAMP) $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_sizing.tcl $(SDC)
+	$(STAMP) $@ $(ROUTE_STAMP) $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_sizing.tcl $(ROOT)/flow/handoff_spef.tcl $(SDC)
 
 $(RESULTS)/5_route.odb: $(ECO_STAMP) $(RESULTS)/5_3_fillcell.odb
 	rm -f $@
@@ -445,7 +451,7 @@ early: $(RESULTS)/3_place.def
 fpcheck: $(RESULTS)/3_place.def
 	$(PYTHON) $(ROOT)/flow/check_floorplan.py --def $< --plan $(FLOORPLAN)/floorplan.json \
 	    --config $(ROOT)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF) \
-	    $(if $(filter B0,$(STEPPING)),--reference-def $(FLOW_DIR)/results/sky130hd/tpcc/A0/3_place.def)
+	    $(if $(filter B0,$(STEPPING)),--reference-def $(FLOW_DIR)/results/sky130hd/tpcc/A0$(A0_TRIAL)/3_place.def)
 
 # Equivalence of the last CI netlist with the RTL
 equiv: $(RESULTS)/3_3_place_gp.odb

@@ -36,7 +36,16 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
+# The flow's port buffering is left out: flow/port_cells.tcl puts one cell on
+# every port at its pin before global placement.
 export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/pre_global_place.tcl
+# Routability-driven placement swells cells until the routes it foresees fill
+# 90% of the tracks, not all of them: with every track given to the global
+# router, the first route still overflowed by 201 tracks in the channels
+# between the SRAM rows (runs/041).
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/cell_padding.tcl
 

@@ -59,6 +59,18 @@ foreach inst [$block getInsts] {
 }
 note "$removed fill, tap and diode cells taken out"
 
+# Lift the port cells off their sites
+# They are fixed at A0's pins; flow/port_cells.tcl sets them again at B0's
+# once the rows and taps of the new outline exist.
+set lifted 0
+foreach inst [$block getInsts] {
+    if {[string match port_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus UNPLACED
+        incr lifted
+    }
+}
+note "$lifted port cells lifted"
+
 # Take out the clock trees
 # Every buffer and inverter reached from a clock port, and below each clock
 # gate, belongs to a tree. Its sinks go back onto the tree's root net, which
@@ -205,6 +217,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set added 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[string match port_* [$inst getName]] || [string match spare_* [$inst getName]]} continue
         array unset votes
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -240,6 +253,7 @@ note "$joined cells joined to a neighbour's region, $free left outside every reg
 # Taps and power grid for the new outline
 source $::env(TAPCELL_TCL)
 source $::env(POST_TAPCELL_TCL)
+source $::env(TPCC_ROOT)/flow/port_cells.tcl
 source $::env(PDN_TCL)
 pdngen
 

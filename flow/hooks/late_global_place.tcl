@@ -21,3 +21,6 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# A0's spare cells, moved over B0's placement
+source $::env(TPCC_ROOT)/flow/spare_cells.tcl

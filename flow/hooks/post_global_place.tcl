@@ -26,3 +26,6 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# Spare cells over the placed logic
+source $::env(TPCC_ROOT)/flow/spare_cells.tcl

@@ -1,0 +1,3 @@
+# Before global placement
+
+source $::env(TPCC_ROOT)/flow/port_cells.tcl
