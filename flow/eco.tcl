@@ -14,8 +14,13 @@
 # long routed wires. A trial that repaired on extracted wires placed buffers
 # whose own wires, estimated, were routed longer, and broke setup in mode
 # func (runs/024). So a second round (flow/eco_sizing.tcl) extracts the
-# routed wires and only swaps the drivers of the pins and nets still over
-# their limits for stronger cells of the same function (runs/027).
+# routed wires as sign-off does and only swaps the drivers of the pins and
+# nets still over their limits for stronger cells of the same function
+# (runs/027), and a third splits the nets that sizing cannot mend.
+# Every round aims 5% under the slew and load limits. The later rounds read
+# sign-off's own extraction, so the margin covers only what moves after the
+# reading (legalization and rerouting of the new cells' nets), and the first
+# round's misses on long wires are left to them.
 #
 # Runs inside the flow's environment (RESULTS_DIR, REPORTS_DIR, PLATFORM_DIR
 # and the libraries), reads 5_3_fillcell.odb and writes 5_route.odb.
@@ -228,7 +233,7 @@ foreach bterm [$block getBTerms] {
 note "ports buffered: $added"
 
 # Slew, load and hold
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 5 -cap_margin 5
 timing_line "after repair_design"
 repair_timing -hold -hold_margin 0.1 -verbose
 timing_line "after hold repair"

@@ -1,22 +1,42 @@
 # ECO sizing round on extracted wires
 #
-# Sourced by flow/eco.tcl after its route. The routed wires are extracted with
-# the kit's OpenRCX rules (the slowest for the slow corner, the fastest for the
-# fast one), and each driver of a pin over its slew limit, or of a net over
-# its load limit, is swapped for a stronger cell of the same function. No net
-# is added, so nothing is left to an estimate; the swapped cells are legalized
-# with every other cell held, and their nets are routed again.
+# Sourced by flow/eco.tcl after its route. The routed wires are extracted by
+# the extractor that sign-off runs, with the same rules (the slowest for the
+# slow corner, the fastest for the fast one) and cut resistances, from a DEF
+# of the stage's own database, and each driver of a pin over its slew limit,
+# or of a net over its load limit, is swapped for a stronger cell of the same
+# function. No net is added, so nothing is left to an estimate; the swapped
+# cells are legalized with every other cell held, and their nets are routed
+# again.
 
+# The router's own extraction of the same layout gave 4% more capacitance and
+# 3% less resistance than sign-off's, and slews up to 13% under sign-off's on
+# long wires (runs/037, runs/042), so the stage reads sign-off's extraction.
 proc eco_extract {tag} {
     set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+    set def $::env(RESULTS_DIR)/5_4_eco_${tag}.def
+    write_def $def
+    set jobs {}
     foreach {corner rules} {slow max fast min} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-        write_spef $::env(RESULTS_DIR)/5_4_eco_${tag}_$corner.spef
+        set spef $::env(RESULTS_DIR)/5_4_eco_${tag}_$corner.spef
+        lappend jobs "TPCC_RCX_RULES=$rules_dir/rules.openrcx.sky130A.$rules.calibre TPCC_SPEF_OUT=$spef\
+            $::env(TPCC_EXTRACTOR) $::env(TPCC_ROOT)/flow/handoff_spef.tcl > $::env(RESULTS_DIR)/5_4_eco_${tag}_$corner.log 2>&1 &"
     }
+    set ::env(TPCC_DEF) $def
+    set ::env(TPCC_LEFS) "$::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)"
+    set ::env(TPCC_CUT_LEF) $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+    exec sh -c "[join $jobs "\n"]\nwait"
     foreach corner {slow fast} {
+        set log $::env(RESULTS_DIR)/5_4_eco_${tag}_$corner.log
+        set stream [open $log]
+        set text [read $stream]
+        close $stream
+        if {![regexp {handoff_spef: wrote} $text]} {
+            error "eco: extraction at corner $corner failed, see $log"
+        }
         read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_${tag}_$corner.spef
     }
+    file delete $def
 }
 
 # Drivers of the pins and nets over their limits, by instance name
@@ -57,10 +77,11 @@ proc eco_stronger {master_name} {
     return $best
 }
 
-# The sizing aims 10% under the SDC's slew limit of 1.5 ns, because this
-# extraction and sign-off's differ by a few percent (a pin at 1.513 ns was
-# missed at 1.5).
-set eco_slew_target 1.35
+# The sizing aims 5% under the SDC's slew limit of 1.5 ns. The extraction is
+# sign-off's, and the router's timer read within 9 ps of sign-off's on the
+# same parasitics (runs/037); the 5% covers the legalization of the new cells
+# and the rerouting of their nets after the reading.
+set eco_slew_target 1.425
 
 proc eco_sizing_round {} {
     global block eco_slew_target
@@ -87,9 +108,8 @@ proc eco_sizing_round {} {
 # its strongest, such as a detour the router took through a crowded channel.
 # Each such net gets a buffer halfway between its driver and the loads over
 # the limit, which the buffer then drives; both halves are routed again.
-# The split aims 13% under the limit of 1.5 ns: on one long scan enable net
-# this extraction gave 1.44 ns where sign-off's gave 1.64 ns, timed alike.
-set eco_split_slew 1.30
+# The split aims 5% under the limit of 1.5 ns, for the same reason.
+set eco_split_slew 1.425
 set eco_split_buffer sky130_fd_sc_hd__buf_8
 
 proc eco_pin_location {pin} {
