@@ -7,8 +7,11 @@ SIM_EXE ?= poppy
 
 # Layout flow
 # The layout flow runs on the router, which takes OpenROAD's command line.
-# The router stops a detailed routing call after 45 minutes.
-FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) TPCC_ROUTE_LIMIT_ARGS="-droute_time_limit 2700"
+# The router stops a detailed routing call after 45 minutes. The ECO stage
+# extracts the routed wires with the extractor that sign-off runs
+# (HANDOFF_EXTRACTOR, tools/handoff.mk).
+FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) TPCC_ROUTE_LIMIT_ARGS="-droute_time_limit 2700" \
+    TPCC_EXTRACTOR="$(HANDOFF_EXTRACTOR)"
 ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # Late change
