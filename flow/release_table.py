@@ -136,7 +136,7 @@ def compare_row(label, unit, decimals, direction, percent, before, after, signed
     else:
         change_text = with_unit(number(change, decimals, signed=True), unit)
         if percent and before:
-            change_text += f" ({(after - before) / abs(before) * 100:+.1f}%)"
+            change_text += f" ({(after - before) / abs(before) * 100:+.2f}%)"
     worse = change > 0 if direction == HIGHER else change < 0
     return [label, with_unit(number(before, decimals, signed_values), unit),
             with_unit(number(after, decimals, signed_values), unit), change_text, "worse" if worse else ""]
