@@ -44,7 +44,7 @@ export PRE_GLOBAL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/pre_global_place.tcl
 # Routability-driven placement swells cells until the routes it foresees fill
 # 90% of the tracks, not all of them: with every track given to the global
 # router, the first route still overflowed by 201 tracks in the channels
-# between the SRAM rows (runs/041).
+# between the SRAM rows (runs/043).
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/cell_padding.tcl

@@ -84,7 +84,7 @@ if {[llength $clusters] == 0} {
         foreach {kind cell} $spare_mix {
             set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$cell] ${prefix}_$kind]
             foreach mterm [[$inst getMaster] getMTerms] {
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
                 if {[$mterm getName] in $high_pins} {
                     [$inst findITerm [$mterm getName]] connect $high
                 } else {
