@@ -167,22 +167,54 @@ proc route_changes {tag} {
     return $left
 }
 
-set before_cells [cell_snapshot]
-set before_nets [net_snapshot]
-
-# Nets of the router's last violations
-set drc_nets {}
-set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
-if {[file exists $drc_file]} {
+# Nets named in a violation report of the router
+proc violation_nets {drc_file} {
+    global block
+    set nets {}
+    if {![file exists $drc_file]} {
+        return $nets
+    }
     set stream [open $drc_file]
     set text [read $stream]
     close $stream
     foreach {- name} [regexp -all -inline {net:([^ \n]+)} $text] {
-        if {[$block findNet $name] ne "NULL" && $name ni $drc_nets} {
-            lappend drc_nets $name
+        if {[$block findNet $name] ne "NULL" && $name ni $nets} {
+            lappend nets $name
         }
     }
+    return $nets
 }
+
+# Route what changed, then route the nets of any violations left again
+# A detailed route of a few changed nets can end with shorts where the
+# channels are full (24 after one call, runs/043). Each further call starts
+# from the nets of those violations, with their wires taken out.
+proc route_until_clean {tag} {
+    set left [route_changes $tag]
+    for {set round 1} {$left > 0 && $round <= 3} {incr round} {
+        set nets [violation_nets $::env(REPORTS_DIR)/5_4_${tag}_drc.rpt]
+        global_route -start_incremental -allow_congestion
+        set cleared 0
+        foreach name $nets {
+            set wire [[[ord::get_db_block] findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        note "$tag: $left router violations on [llength $nets] nets, $cleared wires taken out, round $round"
+        set tag ${tag}_$round
+        set left [route_changes $tag]
+    }
+    return $left
+}
+
+set before_cells [cell_snapshot]
+set before_nets [net_snapshot]
+
+# Nets of the router's last violations
+set drc_nets [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 note "router violations before the ECO name [llength $drc_nets] nets"
 
 remove_fillers
@@ -242,7 +274,7 @@ settle_changes $before_cells $before_nets $drc_nets "repairs"
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 timing_line "after global route"
-set left [route_changes eco]
+set left [route_until_clean eco]
 note "router violations after the repairs: $left"
 
 # Second round: sizing on extracted wires
@@ -254,7 +286,7 @@ set swapped [eco_sizing_round]
 if {[llength $swapped] > 0} {
     settle_changes $before_cells $before_nets {} "sizing"
     global_route -end_incremental -allow_congestion
-    set left [route_changes eco_sizing]
+    set left [route_until_clean eco_sizing]
     note "router violations after the sizing: $left"
     eco_extract final
     timing_line "extracted after"
@@ -272,7 +304,7 @@ global_route -start_incremental -allow_congestion
 if {[eco_split_round] > 0} {
     settle_changes $before_cells $before_nets {} "split"
     global_route -end_incremental -allow_congestion
-    set left [route_changes eco_split]
+    set left [route_until_clean eco_split]
     note "router violations after the split: $left"
     eco_extract split
     timing_line "extracted after the split"
