@@ -77,7 +77,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: layout-inputs-diff all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck \
+.PHONY: layout-inputs-diff all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck fpcheck-final lef-pins release-table \
     equiv test-checks FORCE
 FORCE:
 
@@ -349,6 +349,7 @@ pin-table: $(RESULTS)/6_final.def
 LAYOUT_INPUTS := rtl constraints flow/config.mk flow/route.mk flow/late_change.mk flow/hooks flow/floorplan.py \
     flow/scan_swap.tcl flow/scan_stitch.tcl flow/pdn.tcl flow/eco.tcl flow/eco_sizing.tcl flow/late_change.tcl \
     flow/place_read_registers.tcl flow/write_def.tcl flow/gds_pins.py flow/macro_views.py flow/stamp.py \
+    flow/port_cells.tcl flow/spare_cells.tcl flow/spare_sites.py flow/handoff_spef.tcl \
     tools/synth.tcl tools/tools.mk tools/keep_logic.tcl
 BASE ?=
 layout-inputs-diff:
@@ -365,12 +366,35 @@ compare-pins:
 	    --strip-um $$($(PYTHON) -c "import json; print(json.load(open('$(FLOW_DIR)/floorplan/B0/floorplan.json'))['strip_um'])") \
 	    --report $(PIN_REPORT)
 
+# Pins of both steppings' rebuilt abstracts against a base release's committed ones (BASE=commit)
+lef-pins:
+	@test -n "$(BASE)" || { echo "lef-pins: give BASE, a commit"; exit 1; }
+	status=0; for stepping in A0 B0; do \
+	    name=tpcc_$$(echo $$stepping | tr A-Z a-z).lef; \
+	    $(PYTHON) $(ROOT)/flow/compare_lef_pins.py --base-commit $(BASE) --path handoff/$$name \
+	        --built $(BUILD)/handoff/$$stepping/$$name || status=1; \
+	done; exit $$status
+
+# Sign-off figures and clock trees of the stepping's run RUN against an earlier release
+# BEFORE is that release's report.json, BEFORE_CLOCKS its clock reports (slow, typical, fast)
+BEFORE_LABEL ?= before
+BEFORE_CLOCKS ?=
+RELEASE_TABLE ?= $(ROOT)/runs/$(RUN)_release_$(shell echo $(STEPPING) | tr A-Z a-z).rst
+release-table:
+	@test -n "$(BEFORE)" -a -n "$(RUN)" || { echo "release-table: give BEFORE, a report.json, and RUN"; exit 1; }
+	$(PYTHON) $(ROOT)/flow/release_table.py --before $(BEFORE) --after $(SIGNOFF_OUT)/report.json \
+	    --before-label "$(BEFORE_LABEL)" --after-label "run $(RUN)" \
+	    $(foreach file,$(BEFORE_CLOCKS),--clocks-before $(file)) \
+	    $(if $(BEFORE_CLOCKS),$(foreach corner,$(CLOCK_CORNERS),--clocks-after $(CHECKS)/clocks_$(corner).txt)) \
+	    --out $(RELEASE_TABLE)
+
 # One stepping to GDS, with its whole sign-off run
 signoff-stepping: $(RESULTS)/6_final.gds
 	$(PYTHON) $(ROOT)/flow/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/power_sources_$(VARIANT).toml
 	cmp $(BUILD)/power_sources_$(VARIANT).toml $(POWER_SOURCES) || \
 	    (echo "signoff: the committed feed points differ from the layout; run make power-sources"; exit 1)
 	$(MAKE) fpcheck
+	$(MAKE) fpcheck-final
 	$(MAKE) four-state
 	$(MAKE) scan-shift
 	$(MAKE) handoff
@@ -453,6 +477,12 @@ fpcheck: $(RESULTS)/3_place.def
 	    --config $(ROOT)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF) \
 	    $(if $(filter B0,$(STEPPING)),--reference-def $(FLOW_DIR)/results/sky130hd/tpcc/A0$(A0_TRIAL)/3_place.def)
 
+# Floorplan, scan, port cell and spare targets of the final layout
+fpcheck-final: $(RESULTS)/6_final.def
+	$(PYTHON) $(ROOT)/flow/check_floorplan.py --def $< --plan $(FLOORPLAN)/floorplan.json \
+	    --config $(ROOT)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF) \
+	    $(if $(filter B0,$(STEPPING)),--reference-def $(FLOW_DIR)/results/sky130hd/tpcc/A0$(A0_TRIAL)/6_final.def)
+
 # Equivalence of the last CI netlist with the RTL
 equiv: $(RESULTS)/3_3_place_gp.odb
 	EQUIV_PARAMETERS="NTERMS=$(NTERMS)" $(EQUIV) $(FLOW_DIR)/equiv/$(VARIANT) $< $(SYNTH_DIR)/stages "$(SLOW_LIB) $(VIEWS_LIB)" $(RTL)
@@ -464,5 +494,7 @@ test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_pin_table.py
 	$(PYTHON) $(ROOT)/tests/checks/test_signoff_excerpt.py
 	$(PYTHON) $(ROOT)/tests/checks/test_congestion_report.py
+	$(PYTHON) $(ROOT)/tests/checks/test_compare_lef_pins.py
+	$(PYTHON) $(ROOT)/tests/checks/test_release_table.py
 	$(PYTHON) $(ROOT)/tests/checks/test_check_views.py
 	$(PYTHON) $(ROOT)/tests/checks/test_stepping_table.py
