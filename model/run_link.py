@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--fit", action="store_true", help="also print the least-squares floor of the basis")
     parser.add_argument("--dll-from", type=int, default=0, help="set CTRL.DLL_EN only at this sample")
     parser.add_argument("--rls-from", type=int, default=0, help="set CTRL.RLS_EN only at this sample")
+    parser.add_argument("--nterms", type=int, default=6, choices=(6, 8, 10),
+                        help="basis terms, 6 as in tpcc")
     args = parser.parse_args()
 
     settings = dict(link.SETTINGS)
@@ -123,7 +125,8 @@ def main():
     if "lag" not in options:
         config.lag = 2 * settings["delay"] + link.ALIGNMENT + args.offset
 
-    print(f"link: {config.samples} samples of {config.modulation}, lag {config.lag:.2f} samples")
+    print(f"link: {config.samples} samples of {config.modulation}, lag {config.lag:.2f} samples, "
+          f"NTERMS {args.nterms}")
     print("settings: " + ", ".join(f"{key} {value}" for key, value in settings.items()))
     started = time.time()
     basis = [] if args.fit else None
@@ -132,7 +135,7 @@ def main():
         late["dll_en"] = args.dll_from
     if args.rls_from:
         late["rls_en"] = args.rls_from
-    stream, top, cancelled, _ = simulate(config, settings, basis=basis, late=late)
+    stream, top, cancelled, _ = simulate(config, settings, nterms=args.nterms, basis=basis, late=late)
     print(f"simulated in {time.time() - started:.0f} s, clipped samples {stream.clipped()}")
     report(stream, top, cancelled, args.tail)
     if args.fit:
