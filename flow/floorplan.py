@@ -263,17 +263,6 @@ def build(args):
         "west_channel_south": rect(west_channel[0], south_band_top, west_channel[2], south_band_top + channel),
     }
 
-    # Soft blockages at the channel crossings
-    # The row channels' buses turn into the column channels there, beside four
-    # macro corners, and the global route overflowed and the ECO's detailed
-    # route was left with shorts in these squares when they also held cells
-    # (runs/043). Each square reaches one gcell (6.9 um) into the channels.
-    reach = 6.9
-    for column_name, column in (("west", west_channel), ("east", east_channel)):
-        for row_name, row in (("north", north_channel), ("south", south_channel)):
-            blockages[f"{column_name}_{row_name}_crossing"] = rect(
-                column[0] - reach, row[1] - reach, column[2] + reach, row[3] + reach)
-
     # Unit regions, sized at the B0 outline
     regions = {}
     densities = {}
