@@ -88,7 +88,8 @@ Run every command from the repository root. None needs more than NumPy.
 KEY=VALUE`` (the fields of ``LinkConfig``). ``--offset`` moves the link's
 delay away from the aligned value, in samples, ``--dll-from`` and
 ``--rls-from`` set ``CTRL.DLL_EN`` or ``CTRL.RLS_EN`` only at the given
-sample, and ``--fit`` also prints the least-squares floor described below.
+sample, ``--nterms`` sets the number of basis terms (6 by default, as in
+``tpcc``), and ``--fit`` also prints the least-squares floor described below.
 
 Link settings
 -------------
@@ -155,7 +156,7 @@ case says otherwise.
      - ``KP`` = 5, ``KI`` = 18
    * - ``RLS_INTERVAL``
      - the minimum
-     - one update every 102 samples at ``NTERMS`` = 8
+     - one update every 77 samples at ``NTERMS`` = 6
    * - ``RLS_LAMBDA``
      - 11
      - forgetting factor 1 - 2\ :sup:`-11`
@@ -168,7 +169,7 @@ case says otherwise.
 
 The carrier loop is narrow on purpose. The distant carrier enters the phase
 through the loop bandwidth, and with the reset value of ``CAR_GAIN`` (``KP`` =
-6, ``KI`` = 12) the depth of the default run drops from 18.4 dB to 16.1 dB.
+6, ``KI`` = 12) the depth of the default run drops from 21.6 dB to 18.2 dB.
 ``RLS_PINIT`` = 4 keeps the first updates from giving the high-order terms
 large weights, which otherwise show up as errors of up to 2,000 LSB at the
 peaks of the reference. The drift cases, where the delay moves by 2e-4 sample
@@ -179,8 +180,10 @@ Cancellation depth
 
 The depth is the own-carrier power in the composite over the power of what the
 canceller leaves of it, which is the cancelled output less the distant carrier
-and the noise. Every run below has 200,000 samples and is measured over the
-last 50,000.
+and the noise. Every run below has 200,000 samples at ``NTERMS`` = 6, the
+value of ``tpcc``, and is measured over the last 50,000. The figures come from
+``model/run_link.py`` at commit ``4e15331``. The model has not changed since
+commit ``2bc155f``.
 
 .. list-table::
    :header-rows: 1
@@ -190,45 +193,61 @@ last 50,000.
      - Depth
      - Least-squares floor
    * - Every loop on, link 0.3 sample late
-     - ``--fit``
-     - 18.4 dB
-     - 19.3 dB
+     - none, or ``--fit``
+     - 21.6 dB
+     - 23.2 dB
    * - Every loop on, link 0.3 sample early
      - ``--fit --offset -0.3``
-     - 15.6 dB
-     - 18.9 dB
+     - 26.2 dB
+     - 31.4 dB
    * - Every loop on, link on time
      - ``--fit --offset 0``
-     - 15.8 dB
-     - 17.2 dB
+     - 25.5 dB
+     - 30.1 dB
+   * - DLL switched on at sample 20,000, link 0.3 sample late
+     - ``--fit --dll-from 20000``
+     - 21.4 dB
+     - 22.8 dB
    * - DLL switched on at sample 20,000, link on time
      - ``--fit --offset 0 --dll-from 20000``
-     - 24.6 dB
-     - 28.0 dB
+     - 26.6 dB
+     - 34.6 dB
    * - DLL off, link on time
      - ``--fit --offset 0 --set dll_en=0``
-     - 26.7 dB
-     - 39.3 dB
+     - 27.0 dB
+     - 37.1 dB
    * - RLS alone, link on time, no carrier offset
      - ``--fit --offset 0 --set dll_en=0 car_en=0 car_freq_error=0 --link frequency=0``
-     - 30.7 dB
-     - 39.3 dB
+     - 31.2 dB
+     - 37.1 dB
+   * - Reset value of ``CAR_GAIN``, link 0.3 sample late
+     - ``--fit --set car_kp=6 car_ki=12``
+     - 18.2 dB
+     - 24.2 dB
 
-The least-squares floor fits one set of weights to the basis vectors that the
-kernel saw over the same samples, so it shows what the reference allowed.
+``--fit`` only adds the floor, so the default run and ``--fit`` give the same
+depth. The least-squares floor fits one set of weights to the basis vectors
+that the kernel saw over the same samples, so it shows what the reference
+allowed.
 
-With every loop on, the depth stays near 16 to 18 dB and misses the 25 dB that
-the block aims for. The DLL sets that limit. The memory tap of the kernel can
-model part of a timing error, so once the RLS engine has fitted the kernel to
-a reference that is off by a few tenths of a sample, the residual holds little
-timing error and the DLL has almost no restoring force. While the weights are
-still far off after the enable, the DLL wanders by up to half a sample, and
-the RLS engine then fits the kernel to wherever it stopped. The floor shows
-the cost, 17 to 19 dB with the reference where the DLL left it against 39 dB
-with the reference on time. The detector itself is not biased: with the
-weights of a converged run frozen, the DLL holds the link's timing within 0.05
-sample. Switching the DLL on late helps only when the link is already on time,
-because the DLL then has nothing to pull.
+Earlier editions of this table were measured at ``NTERMS`` = 8, which
+``--nterms 8`` selects. The same options then give 18.4 dB (floor 19.3 dB)
+for the default run, and 15.6, 15.8, 24.6, 26.7 and 30.7 dB for the next rows
+in the order above, without the late DLL on the late link. Those figures do
+not apply to ``tpcc``.
+
+With every loop on, the depth reaches the 25 dB that the block aims for when
+the link is on time or 0.3 sample early. With the link 0.3 sample late, the
+default run, it stops at 21.6 dB. The DLL sets that limit. In the default run
+it takes up only about 0.15 of the 0.3 sample (``DLL_POS`` 0xFFFFD8B9 at the
+end), against 0.24 of 0.3 with the link early. The memory tap of the kernel
+can model part of a timing error, so once the RLS engine has fitted the kernel
+to a reference that is off by a fraction of a sample, the residual holds
+little timing error and the DLL has almost no restoring force. The floor shows
+the cost, 23.2 dB with the reference where the DLL left it against 30 to 31 dB
+with the link on time or early. Switching the DLL on at sample 20,000 helps
+only when the link is already on time (26.6 against 25.5 dB), because the DLL
+then has nothing to pull. With the link late it gives 21.4 dB.
 
 The cubic interpolator also limits a link that falls between sample instants.
 At two samples a symbol it leaves the reference 28.5 dB below its own power at
@@ -236,18 +255,19 @@ half a sample, 30 dB at 0.3 and 36 dB at 0.1 of a sample (the model checks
 print these figures). The memory tap takes up part of that error.
 
 Without the DLL, the RLS engine is the limit. It captures one sample in every
-``RLS_INTERVAL``, about 2,000 samples in the whole run, and each captured
+``RLS_INTERVAL``, about 2,600 samples in the whole run, and each captured
 residual carries the distant carrier and the noise. Its weights keep an
 estimation error of about ``NTERMS`` over the number of captures within the
 forgetting memory, times the power of the distant carrier, which gives the
-30.7 dB of the last row. The carrier loop's phase jitter costs 4 dB more. The
-shaper's span of 16 symbols against the link's 32 and the 12-bit rounding set
-the floor of 39 dB.
+31.2 dB of the RLS-alone row. The carrier loop's phase jitter costs 4 dB more.
+The floor of 37.1 dB is set by the basis: the shaper's span of 16 symbols
+against the link's 32, the 12-bit rounding and the terms left out at six
+terms (the floor is 39.3 dB at eight).
 
 The depth does not depend on the link's phase at enable, because the shaper
 turns its timing detector by the quarter turn nearest to the phase of the
 linear weight. Without the quarter turn the DLL ran away whenever that phase
 was more than about 1 rad from zero.
 
-Short runs reach less. After 30,000 samples (the ``workload`` case) the depth
-is 10 to 17 dB, depending on where the DLL settles.
+Short runs reach less. A run of 30,000 samples (``--fit --samples 30000``)
+gives 20.0 dB over its last 7,500 samples.
