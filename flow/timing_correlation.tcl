@@ -20,13 +20,18 @@ read_spef $::env(TPCC_SPEF)
 set ::clock_tree_built 1
 puts "timing_correlation: mode $::env(SIGNOFF_MODE), reading $::env(TPCC_SDC)"
 source $::env(TPCC_SDC)
+
+# Time on propagated clocks, with on-chip variation and the recovery, removal
+# and clock gating checks
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+
+# Read the parasitics again
 read_spef $::env(TPCC_SPEF)
 
-# Count the nets without parasitics
+# Count the drivers without parasitics
 set scratch $::env(TPCC_CORRELATION_OUT).scratch
 report_parasitic_annotation > $scratch
 set handle [open $scratch]
@@ -50,7 +55,10 @@ close $handle
 foreach name $names {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-        error "timing_correlation: no pin $name"
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        error "timing_correlation: no pin or port $name"
     }
     set slews {}
     foreach property {slew_max_rise slew_max_fall} {
