@@ -8,3 +8,8 @@ read_sdc $::env(TPCC_SDC)
 # Repair against the new budgets
 repair_timing_helper
 detailed_placement
+
+# Lift the tree's slew aim again
+# The clock path limit of pre_cts.tcl is only the tree builder's aim; later
+# stages hold clock pins to the SDC's own limit.
+set_max_transition 1.5 -clock_path [all_clocks]
