@@ -351,9 +351,10 @@ the bench must catch 26 and 14 of them. The last run caught 28 of 30 and
 caught by the ``window`` run, which enables the canceller in mid-stream and
 checks that ``sym_tready`` falls for exactly two cycles from phase 0 of a
 slot. Four mutants survived the earlier bench. Two of them are now caught by
-the bench. The other two are caught by tests of their own on the RTL, which
-are described below, but sign-off's bench cannot carry either test, so
-sign-off still counts both as survivors.
+the bench. The other two still survive sign-off's mutants check. The divider
+mutant is proved to change no port of ``tpcc`` (see Divider proof), and the
+kernel mutant is caught by the kernel's unit test at ``NTERMS`` = 8. Sign-off
+counts both as survivors, because its mutants check proves neither.
 
 .. list-table::
    :header-rows: 1
@@ -388,16 +389,14 @@ sign-off still counts both as survivors.
        (``power``), which changes :math:`g_2`.
    * - ``tpcc_rls_div``, ``left``
      - bit 4 of the quotient counter inverted where it holds at zero
-     - Caught on the RTL by the divider check in 10 of the 12 runs (all but
-       ``ring`` and ``reset``, which start no update), a survivor of
+     - Proved to change no port of ``tpcc`` (see Divider proof), a survivor of
        sign-off's mutants check. Once the 23 quotient bits are done, the
        counter reloads 16 instead of holding 0, and the quotient shifts on
-       from the second cycle after its last bit, which breaks the rule that
-       it holds until the next start. No output of ``tpcc`` changes, as
-       argued, not shown. The schedule reads the reciprocal once, with the G
-       micro-instruction right after the wait of 22 cycles, in the first
-       cycle after the last bit (specification, RLS engine, Schedule). Every
-       update starts the divider afresh, and nothing else reads it. The
+       from the second cycle after its last bit, which breaks the rule that it
+       holds until the next start. The divider check catches that on the RTL
+       in 10 of the 12 runs (all but ``ring`` and ``reset``, which start no
+       update). The engine reads the quotient only in the G micro-instruction,
+       in the first cycle after the last bit, before the change acts. The
        equivalence check (``quotient_counter``) stopped without a verdict
        after 814 s, as it does for bit 4 inverted where the counter counts
        down (``quotient_count``), which cuts the division short.
@@ -445,6 +444,81 @@ the checker too, so the unit tests of ``make ci`` hold the divider to its
 schedule on every change. ``make divider-mutant`` runs that unit test on the
 changed copy, which must fail, and on the RTL, in under a minute (run 038).
 
+Divider proof
+^^^^^^^^^^^^^
+
+The ``quotient_counter`` mutant gives the RLS engine the same reciprocal at
+every read, so no port of ``tpcc`` can change. The proof rests on three facts:
+
+1. ``tpcc_rls_div`` has one instance, ``u_rls.u_div``, and nothing else in
+   ``tpcc`` reads it.
+2. ``tpcc_rls`` reads the quotient (``recip``) at exactly one place, the
+   operand of the multiply-accumulate in the G micro-instruction. The script
+   checks this in the text of ``tpcc_rls.sv`` before each proof.
+3. In every cycle of the G micro-instruction, the changed divider's quotient
+   equals the engine's own, after any reset and under any inputs. This is the
+   formal part.
+
+From the same reset and inputs, the changed and the original ``tpcc`` then
+hold the same value in every register outside the divider, cycle by cycle,
+so every output is equal. The divider has no reset, and its power-up state is
+left free in both dividers.
+
+The model of the formal part is ``tpcc_rls`` at ``NTERMS`` = 6 with the
+changed divider, under a module name of its own, beside the engine's divider
+on the same start and divisor. The guard of the datapath (``guard``) and the
+divisor register are cut to free inputs, so the proof holds for any divisor
+and any guard outcome. The kit's clock gates are black boxes with free
+outputs. Every input of ``tpcc_rls`` is free, and the reset is asserted in the
+first cycle. What remains is the sequencer, the capture logic and the two
+dividers, 18 registers. A monitor register, ``clean``, is set by each start
+and cleared at the first edge at which the engine's divider holds at zero.
+The three assertions below are proved together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Statement
+   * - ``pair_equal``
+     - While ``clean`` is set, both dividers hold the same counter, remainder,
+       divisor and quotient.
+   * - ``read_clean``
+     - In the G micro-instruction, ``clean`` is set.
+   * - ``read_equal``
+     - In the G micro-instruction, both quotients are equal.
+
+ABC's property-directed reachability (``pdr``), run by SymbiYosys, proves
+them in two modes. Mode ``cycle`` takes the resets at clock edges, and mode
+``async`` leaves the clock and the resets free, which models the asynchronous
+reset exactly. The equivalence checker gave no verdict on this mutant at the
+ports of ``tpcc`` (see Equivalence runs), so the open model checker stands in
+for it here. You run the proof, and the near mutant ``quotient_count``, which
+must be found to differ, with::
+
+    python3 tests/mutants/divider_proof.py
+    python3 tests/mutants/divider_proof.py --controls
+
+The first takes about 4 minutes, most of it in mode ``async``. The bad-input
+test ``tests/checks/test_divider_proof.py`` (about 50 s) runs mode ``cycle``
+on five inputs. The near mutant must fail ``pair_equal``, an engine whose G
+micro-instruction reads one cycle later must fail, an engine that reads
+``recip`` a second time must be refused, and a run stopped before its verdict
+must fail. The mutant on the RTL must be proved.
+
+In simulation the mutant leaves every port equal too. The side-by-side runs
+build the bench of ``design.json`` on the RTL and on changed copies, with a
+log of every output port of ``tpcc`` bound in, and compare the logs::
+
+    python3 tests/mutants/port_compare.py
+
+They run the 12 entries of ``bench.plusargs`` and eight more seeds each of
+``rls`` and ``workload``, 28 runs on each copy. The three builds take about
+13 minutes together on four threads. The ``quotient_counter`` copy must leave
+every log equal, and the ``quotient_count`` copy, whose reciprocal is wrong,
+must change one. In run 041 the first left all 28 equal over 8,306 divisions,
+and the second changed ``can_tdata`` in the 26 runs that start an update.
+
 Kernel at eight terms
 ^^^^^^^^^^^^^^^^^^^^^
 
@@ -480,7 +554,8 @@ every input free after the reset, and fails unless the two are proved equal.
 The second runs the control, the ring reset held high (mutant 26 of the
 sign-off draw, caught by the ``ring`` run), which must be found to differ and
 is, in 80 to 100 s. Naming ``power`` or ``quotient_count`` in the first
-command runs the neighbouring bits.
+command runs the neighbouring bits. The divider mutant has its verdict from
+the divider proof instead, and ``make mutant-proofs`` still fails on it.
 
 What is not covered
 -------------------
@@ -506,8 +581,12 @@ What is not covered
   the synthesized and the final netlists, are made by sign-off's gatesim
   check (24 of 24 passed in runs 026 and 027, and on both steppings in
   run 038).
-- Sign-off never runs the divider check or the kernel at eight terms. CI runs
-  the divider check inside the RLS unit test, on the RTL only. The runs on
-  the changed copies (``make divider-mutant``, ``make kernel-mutant``, and
-  ``tests/mutants/run_caught.py quotient_counter`` for the whole bench) run
-  only by hand.
+- Sign-off never runs the divider check, the divider proof or the kernel at
+  eight terms. CI runs the divider check inside the RLS unit test, on the RTL
+  only. The runs on the changed copies (``make divider-mutant``,
+  ``make kernel-mutant``, ``tests/mutants/run_caught.py quotient_counter`` for
+  the whole bench, the divider proof and the side-by-side runs) run only by
+  hand.
+- The divider proof covers the RTL at ``NTERMS`` = 6, the value of ``tpcc``.
+  The scan chains exist only in the netlists, which sign-off's equivalence
+  check ties to the RTL.
