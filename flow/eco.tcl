@@ -185,14 +185,50 @@ proc violation_nets {drc_file} {
     return $nets
 }
 
+# Signal nets of the cells within a distance of each violation
+proc violation_neighbours {drc_file reach} {
+    global block
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set margin [expr {round($reach * $dbu)}]
+    set boxes {}
+    set stream [open $drc_file]
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $stream]] {
+        lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+            [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+    }
+    close $stream
+    set nets {}
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+                if {[$net getName] ni $nets} { lappend nets [$net getName] }
+            }
+            break
+        }
+    }
+    return $nets
+}
+
 # Route what changed, then route the nets of any violations left again
 # A detailed route of a few changed nets can end with shorts where the
-# channels are full (24 after one call, runs/043). Each further call starts
-# from the nets of those violations, with their wires taken out.
+# channels are full (24 after one call, runs/043), most of them where the
+# channel between the first two macro rows meets the west column channel.
+# Each further call starts from the nets of those violations and of every
+# cell within 10 um of them, with their wires taken out, so that the router
+# has room to lay them again together.
 proc route_until_clean {tag} {
     set left [route_changes $tag]
     for {set round 1} {$left > 0 && $round <= 3} {incr round} {
-        set nets [violation_nets $::env(REPORTS_DIR)/5_4_${tag}_drc.rpt]
+        set drc_file $::env(REPORTS_DIR)/5_4_${tag}_drc.rpt
+        set nets [violation_nets $drc_file]
+        foreach name [violation_neighbours $drc_file 10.0] {
+            if {$name ni $nets} { lappend nets $name }
+        }
         global_route -start_incremental -allow_congestion
         set cleared 0
         foreach name $nets {
