@@ -339,6 +339,17 @@ kernel-mutant:
 divider-mutant:
 	$(PYTHON) $(ROOT)/tests/mutants/run_caught.py --build $(BUILD)/mutants-tests quotient_counter_unit
 
+# Proof that the divider mutant gives the RLS engine the same reciprocal, and its near mutant that must differ
+.PHONY: divider-proof divider-proof-selftest divider-ports
+divider-proof:
+	$(PYTHON) $(ROOT)/tests/mutants/divider_proof.py --build $(BUILD)/divider-proof
+divider-proof-selftest:
+	$(PYTHON) $(ROOT)/tests/mutants/divider_proof.py --build $(BUILD)/divider-proof --controls
+
+# Bench on the RTL and the divider mutants side by side, every output port compared
+divider-ports:
+	$(PYTHON) $(ROOT)/tests/mutants/port_compare.py --build $(BUILD)/port-compare --threads $(THREADS)
+
 # Pin table of the integration notes, from the stepping's final DEF
 PIN_TABLE = doc/pins_$(shell echo $(STEPPING) | tr A-Z a-z).rst
 pin-table: $(RESULTS)/6_final.def
@@ -496,5 +507,7 @@ test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_congestion_report.py
 	$(PYTHON) $(ROOT)/tests/checks/test_compare_lef_pins.py
 	$(PYTHON) $(ROOT)/tests/checks/test_release_table.py
+	$(PYTHON) $(ROOT)/tests/checks/test_divider_proof.py
+	$(PYTHON) $(ROOT)/tests/checks/test_port_compare.py
 	$(PYTHON) $(ROOT)/tests/checks/test_check_views.py
 	$(PYTHON) $(ROOT)/tests/checks/test_stepping_table.py
