@@ -399,6 +399,38 @@ release-table:
 	    $(if $(BEFORE_CLOCKS),$(foreach corner,$(CLOCK_CORNERS),--clocks-after $(CHECKS)/clocks_$(corner).txt)) \
 	    --out $(RELEASE_TABLE)
 
+# Parasitics and timing of the flow's extraction against sign-off's (run 042)
+CORRELATION := $(BUILD)/correlation/$(VARIANT)
+CORRELATION_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CORRELATION_MODES := func shift
+CORRELATION_SIGNOFF ?= $(SIGNOFF_OUT)
+CORRELATION_LIB_ss_100C_1v60 := $(SLOW_LIB)
+CORRELATION_LIB_ff_n40C_1v95 := $(FAST_LIB)
+CORRELATION_SPEF_ss_100C_1v60 ?= $(BUILD)/handoff/$(VARIANT)/tpcc_$(shell echo $(STEPPING) | tr A-Z a-z)_ss_100C_1v60.spef
+CORRELATION_SPEF_ff_n40C_1v95 ?= $(BUILD)/handoff/$(VARIANT)/tpcc_$(shell echo $(STEPPING) | tr A-Z a-z)_ff_n40C_1v95.spef
+CORRELATION_RUNS := $(foreach mode,$(CORRELATION_MODES),$(foreach corner,$(CORRELATION_CORNERS),$(mode):$(corner)))
+
+.PHONY: parasitics-correlation
+parasitics-correlation:
+	@mkdir -p $(CORRELATION)
+	$(PYTHON) $(ROOT)/flow/parasitics_correlation.py pins --signoff $(CORRELATION_SIGNOFF) \
+	    $(foreach run,$(CORRELATION_RUNS),--run $(run)) --out $(CORRELATION)/pins.txt
+	@set -e; for run in $(CORRELATION_RUNS); do \
+	    mode=$${run%%:*}; corner=$${run##*:}; \
+	    case $$corner in ss_100C_1v60) lib="$(CORRELATION_LIB_ss_100C_1v60)"; spef=$(CORRELATION_SPEF_ss_100C_1v60) ;; \
+	        *) lib="$(CORRELATION_LIB_ff_n40C_1v95)"; spef=$(CORRELATION_SPEF_ff_n40C_1v95) ;; esac; \
+	    echo "parasitics-correlation: timing $$mode at $$corner on $$spef"; \
+	    $(FLOW_ENV) SIGNOFF_MODE=$$mode TPCC_ODB=$(RESULTS)/6_final.odb TPCC_LIBS="$$lib $(VIEWS_LIB)" TPCC_SPEF=$$spef \
+	        TPCC_SDC=$(SDC) TPCC_SLEW_PINS=$(CORRELATION)/pins.txt TPCC_CORRELATION_OUT=$(CORRELATION)/$${mode}_$$corner.tsv \
+	        $(ROUTER) $(ROOT)/flow/timing_correlation.tcl > $(CORRELATION)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(CORRELATION)/$${mode}_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) $(ROOT)/flow/parasitics_correlation.py compare --label $(STEPPING) --def $(RESULTS)/6_final.def \
+	    $(foreach corner,$(CORRELATION_CORNERS),--spef $(corner)=$(CORRELATION_SPEF_$(corner)):$(CORRELATION_SIGNOFF)/parasitics/$(corner).spef) \
+	    --signoff $(CORRELATION_SIGNOFF) \
+	    $(foreach run,$(CORRELATION_RUNS),--timing $(run)=$(CORRELATION)/$(subst :,_,$(run)).tsv) \
+	    --out $(CORRELATION)/correlation.rst
+
 # One stepping to GDS, with its whole sign-off run
 signoff-stepping: $(RESULTS)/6_final.gds
 	$(PYTHON) $(ROOT)/flow/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/power_sources_$(VARIANT).toml
@@ -412,6 +444,7 @@ signoff-stepping: $(RESULTS)/6_final.gds
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	    $(MAKE) clocks CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	    $(MAKE) check-views || status=1; \
+	    $(MAKE) parasitics-correlation || status=1; \
 	    exit $$status
 
 # Timing of the placed design in both modes
@@ -509,5 +542,6 @@ test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_release_table.py
 	$(PYTHON) $(ROOT)/tests/checks/test_divider_proof.py
 	$(PYTHON) $(ROOT)/tests/checks/test_port_compare.py
+	$(PYTHON) $(ROOT)/tests/checks/test_parasitics_correlation.py
 	$(PYTHON) $(ROOT)/tests/checks/test_check_views.py
 	$(PYTHON) $(ROOT)/tests/checks/test_stepping_table.py
