@@ -535,7 +535,18 @@ def check_spares(layout, cells, failures):
                 continue
             for pin, info in sorted(cells.get(components[name]["master"], {}).get("pins", {}).items()):
                 net = pin_nets.get((name, pin))
-                if info["direction"] == "INPUT":
+                if info["direction"] == "INPUT" and pin == "CLK":
+                    # A spare flop's clock pin joins the clock tree, because a
+                    # register whose clock is tied is unclocked to the timer
+                    # and fails sign-off's constrained check
+                    drivers = [(inst, other) for inst, other in layout["nets"].get(net, [])
+                               if inst == "PIN" or pin_direction(layout, cells, inst, other) == "OUTPUT"]
+                    on_tree = net is not None and len(drivers) == 1 and (
+                        drivers[0] in (("PIN", "clk"), ("PIN", "ring_clk")) or
+                        re.search(r"__(clk)?(buf|inv)", components.get(drivers[0][0], {}).get("master", "")))
+                    if not on_tree:
+                        ties.append(f"{name} CLK is on net {net}, not on a clock net")
+                elif info["direction"] == "INPUT":
                     wanted = f"spare_{index}_{'hi' if pin in SPARE_HIGH_PINS else 'lo'}"
                     if net is None:
                         ties.append(f"{name} {pin} is not connected, not tied to {wanted}")
@@ -675,9 +686,9 @@ def check_scan(layout, cells, failures):
     data_through = [(BUFFER, "A"), (INVERTER, "A")]
     flops = {name for name, component in layout["components"].items()
              if re.search(r"__se?df", component["master"])}
-    # Spare flops are left unconnected for a later metal-only change, so they
-    # belong to no chain, and a change that uses one must stitch it or accept it
-    # untested.
+    # Spare flops hold no function until a later metal-only change uses one,
+    # so they belong to no chain, and such a change must stitch the flop or
+    # accept it untested by scan.
     spare_flops = {name for name, component in layout["components"].items()
                    if name.startswith("spare_") and re.search(SPARE_FLOP, component["master"])}
     plain = sorted(name for name, component in layout["components"].items()

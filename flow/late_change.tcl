@@ -89,6 +89,13 @@ proc output_net {inst} {
     }
     return NULL
 }
+# Free the spare flops, whose clock pins go back to the root with the other
+# sinks; post_cts.tcl keeps them again after B0's tree
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+    }
+}
 set roots {}
 foreach name {clk ring_clk} {
     lappend roots [[$block findBTerm $name] getNet]

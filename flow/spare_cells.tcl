@@ -3,10 +3,13 @@
 # Clusters of one fixed mix of gates and flops are spread over the placed
 # logic, so that a later metal-only change finds a spare within 200 um of any
 # cell. Every input is tied through the cluster's own tie cell and every output
-# is left open. The cells and their tie nets are kept from sizing, buffering
-# and removal, and all share the prefix spare_. A0 creates them after global
-# placement; B0 arrives with A0's clusters and only moves them over its own
-# placement.
+# is left open, except the flops' clock pins, which join clk: a register with
+# a tied clock is unclocked to the timer and fails sign-off's constrained
+# check. The cells and their tie nets are kept from sizing, buffering and
+# removal, the flops from the end of the clock tree on (post_cts.tcl), since
+# the tree builder must wire their clock pins. All share the prefix spare_.
+# A0 creates them after global placement; B0 arrives with A0's clusters and
+# only moves them over its own placement.
 
 set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -73,6 +76,7 @@ proc spare_net {block name} {
     return $net
 }
 set db [ord::get_db]
+set clock [[$block findBTerm clk] getNet]
 if {[llength $clusters] == 0} {
     for {set index 0} {$index < $wanted} {incr index} {
         set prefix [format "spare_%02d" $index]
@@ -85,13 +89,18 @@ if {[llength $clusters] == 0} {
             set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$cell] ${prefix}_$kind]
             foreach mterm [[$inst getMaster] getMTerms] {
                 if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
-                if {[$mterm getName] in $high_pins} {
-                    [$inst findITerm [$mterm getName]] connect $high
+                set name [$mterm getName]
+                if {$name eq "CLK"} {
+                    [$inst findITerm $name] connect $clock
+                } elseif {$name in $high_pins} {
+                    [$inst findITerm $name] connect $high
                 } else {
-                    [$inst findITerm [$mterm getName]] connect $low
+                    [$inst findITerm $name] connect $low
                 }
             }
-            $inst setDoNotTouch 1
+            if {![[$inst getMaster] isSequential]} {
+                $inst setDoNotTouch 1
+            }
         }
         $tie setDoNotTouch 1
         $low setDoNotTouch 1
@@ -137,8 +146,11 @@ foreach index $clusters {
             set x $x0
             incr y $row_height
         }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        $inst setDoNotTouch $kept
         incr x $width
     }
 }

@@ -13,3 +13,10 @@ detailed_placement
 # The clock path limit of pre_cts.tcl is only the tree builder's aim; later
 # stages hold clock pins to the SDC's own limit.
 set_max_transition 1.5 -clock_path [all_clocks]
+
+# Keep the spare flops as built now that the tree has wired their clock pins
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}

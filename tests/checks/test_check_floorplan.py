@@ -146,7 +146,9 @@ def add_spares(components, nets, core, cells, share):
         nets[f"{prefix}_hi"] = [(f"{prefix}_tie", "HI")]
         for name, master in members[:-1]:
             for pin, info in cells[master]["pins"].items():
-                if info["direction"] == "INPUT":
+                if info["direction"] == "INPUT" and pin == "CLK":
+                    nets["clk"].append((name, pin))
+                elif info["direction"] == "INPUT":
                     side = "hi" if pin in ("RESET_B", "SET_B") else "lo"
                     nets[f"{prefix}_{side}"].append((name, pin))
 
@@ -375,6 +377,9 @@ def main():
              "the net of output can_tvalid holds 2 pins"),
             ("port cell not FIXED", {"edit": unfix_port_cell}, {}, "port_rst_n on rst_n is PLACED, not FIXED"),
             ("cluster without its xor2", {"edit": drop_xor2}, {}, "cluster 03 lacks xor2"),
+            ("spare flop clock tied low",
+             {"edit": rewire("clk", ("spare_03_dfstp", "CLK"), "spare_03_lo")}, {},
+             "spare_03_dfstp CLK is on net spare_03_lo, not on a clock net"),
             ("spare input left unconnected", {"edit": rewire("spare_03_lo", ("spare_03_nand2", "B"))}, {},
              "spare_03_nand2 B is not connected"),
             ("spare input on a function net",
