@@ -343,3 +343,27 @@ router's own violations.
      -
      - 0 router, 0 DRC markers
      - 0.815 A0, 0.809 B0
+   * - 041 proof of the divider mutant (``tests/mutants/divider_proof.py``, ``tests/mutants/port_compare.py``)
+     - mutant 9 proved to change no port of tpcc (14 s with resets at clock edges, 231 s with clock and resets free); 28 bench runs side by side, every port equal over 8,306 divisions, near mutant differs in 26; sign-off not run
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 042 parasitics correlation with sign-off, on the layouts of 1.0.1
+     - the router's extraction: 244 of 288 (A0) and 222 of 288 (B0) figures beyond their bounds; sign-off's extractor in the flow: all within, timers 1.6 ps and 4.8 ps apart
+     - +0.123 A0, -0.112 B0, func ss, the router's extraction; +0.326 A0, +0.160 B0, sign-off's
+     -
+     -
+     -
+     -
+     -
+   * - 043 port cells, spares, clock slew and global route (A0 trials r11 to r18)
+     - four attempts at the global route's overflow, best 21 tracks where detailed routing starts (attempt 2); ECO routing left shorts at a channel crossing, now routed again with their neighbours
+     -
+     -
+     -
+     - 21 (attempt 2)
+     -
+     -
