@@ -179,7 +179,8 @@ endif
 place: $(RESULTS)/3_place.def
 
 $(PLACE_STAMP): FORCE $(GLOBAL_PLACE_STAMP)
-	$(STAMP) $@ $(GLOBAL_PLACE_STAMP) $(ROOT)/flow/hooks/cell_padding.tcl $(ROOT)/flow/write_def.tcl
+	$(STAMP) $@ $(GLOBAL_PLACE_STAMP) $(ROOT)/flow/hooks/cell_padding.tcl $(ROOT)/flow/write_def.tcl \
+	    $(ROOT)/flow/hooks/post_detail_place.tcl
 
 $(RESULTS)/3_place.odb: $(PLACE_STAMP) $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing

@@ -48,6 +48,7 @@ export PRE_GLOBAL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/pre_global_place.tcl
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/cell_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(TPCC_ROOT)/flow/hooks/post_detail_place.tcl
 
 # Clock tree, routing and finishing
 include $(TPCC_ROOT)/flow/route.mk

@@ -71,6 +71,16 @@ foreach inst [$block getInsts] {
 }
 note "$lifted port cells lifted"
 
+# Lift the spare cells too, which A0 fixed after its detailed placement;
+# flow/spare_cells.tcl sets them over B0's placement
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch $kept
+}
+
 # Take out the clock trees
 # Every buffer and inverter reached from a clock port, and below each clock
 # gate, belongs to a tree. Its sinks go back onto the tree's root net, which

@@ -18,9 +18,10 @@ set spare_mix {
     a21oi a21oi_2 o21ai o21ai_2 mux2 mux2_2 xor2 xor2_2 dfrtp dfrtp_2 dfstp dfstp_2
 }
 set spare_share 0.01
-# The clusters are sited 20 um inside the 200 um rule, because legalization
-# and the later repairs move cells and clusters a little.
-set spare_reach 180.0
+# The clusters are sited 30 um inside the 200 um rule, because legalization
+# and the later repairs move cells: at 180 um a final layout had logic cells
+# up to 214 um from a cluster (runs/043).
+set spare_reach 170.0
 set high_pins {RESET_B SET_B}
 
 # Logic cells and the clusters already in the database
