@@ -240,6 +240,12 @@ def trace(netlist, chain_count):
     scan_flops = [inst for inst in netlist.instances.values() if SCAN_FLOP.search(inst.cell)]
     plain_flops = [inst for inst in netlist.instances.values()
                    if PLAIN_FLOP.search(inst.cell) and not CLOCK_GATE.search(inst.cell)]
+    # Spare flops hold no function until a metal-only change uses one, so
+    # they are on no chain; every other plain flop is an error
+    spare_flops = [inst for inst in plain_flops if inst.label.startswith("spare_")]
+    plain_flops = [inst for inst in plain_flops if not inst.label.startswith("spare_")]
+    if spare_flops:
+        print(f"scan_chains: {len(spare_flops)} spare flops left out of the chains")
     for inst in plain_flops[:10]:
         errors.append(f"{inst.label} ({inst.master}) is not a scan flop")
     if len(plain_flops) > 10:
