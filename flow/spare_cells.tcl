@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
     if {[regexp {^spare_(\d+)_tie$} $name -> index]} {
-        lappend clusters $index
+        lappend clusters [scan $index %d]
         continue
     }
     if {[string match spare_* $name] || [$master isBlock] ||
@@ -106,7 +106,7 @@ if {[llength $clusters] == 0} {
         $tie setDoNotTouch 1
         $low setDoNotTouch 1
         $high setDoNotTouch 1
-        lappend clusters $index
+        lappend clusters [scan $index %d]
     }
     global_connect
     puts "spare_cells: created $wanted clusters of [expr {[llength $spare_mix] / 2}] cells and a tie cell"
