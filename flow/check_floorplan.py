@@ -601,15 +601,27 @@ def check_spares(layout, cells, failures):
         return
 
     # Hold every logic cell to its nearest cluster
+    # Global placement leaves a few cells on the macros, which legalization
+    # moves off them later and where no cluster can stand, so such cells are
+    # counted and left out; on a legal layout there are none.
+    macros = [macro_box(component, cells[component["master"]]) for component in components.values()
+              if cells.get(component["master"], {}).get("class") == "BLOCK" and placed(component)]
     names = []
     points = []
+    on_macros = 0
     for name in logic:
         component = components[name]
         if placed(component) and component["master"] in cells:
+            x, y = cell_centre(component, cells[component["master"]])
+            if any(box[0] < x < box[2] and box[1] < y < box[3] for box in macros):
+                on_macros += 1
+                continue
             names.append(name)
-            points.append(cell_centre(component, cells[component["master"]]))
-    if len(names) < len(logic):
-        failures.append(f"spares: {len(logic) - len(names)} logic cells are not placed")
+            points.append((x, y))
+    if on_macros:
+        print(f"check_floorplan: {on_macros} logic cells stand on a macro, left out of the spare reach")
+    if len(names) + on_macros < len(logic):
+        failures.append(f"spares: {len(logic) - len(names) - on_macros} logic cells are not placed")
     if not names:
         return
     points = np.array(points)

@@ -100,7 +100,7 @@ proc output_net {inst} {
     return NULL
 }
 # Free the spare flops, whose clock pins go back to the root with the other
-# sinks; post_cts.tcl keeps them again after B0's tree
+# sinks, and keep them again once they are there
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
         $inst setDoNotTouch 0
@@ -163,6 +163,11 @@ foreach net [lsort -unique $tree_nets] {
     }
 }
 note "[llength [lsort -unique $tree_cells]] clock tree cells taken out, $moved_sinks sinks joined to their roots"
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Take out wires, guides, the power grid and the supply pins
 set wired 0

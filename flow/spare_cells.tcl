@@ -6,8 +6,8 @@
 # is left open, except the flops' clock pins, which join clk: a register with
 # a tied clock is unclocked to the timer and fails sign-off's constrained
 # check. The cells and their tie nets are kept from sizing, buffering and
-# removal, the flops from the end of the clock tree on (post_cts.tcl), since
-# the tree builder must wire their clock pins. All share the prefix spare_.
+# removal, the flops all but while the tree builder wires their clock pins
+# (pre_cts.tcl, post_cts.tcl). All share the prefix spare_.
 # A0 creates them after global placement; B0 arrives with A0's clusters and
 # only moves them over its own placement.
 
@@ -54,6 +54,18 @@ puts "spare_cells: [llength $logic_cells] logic cells, [llength $clusters] clust
 set work_dir $::env(RESULTS_DIR)
 set cells_file $work_dir/spare_cells_logic.txt
 set sites_file $work_dir/spare_cells_sites.txt
+# A cluster cannot stand on a macro, where global placement left some cells
+# that legalization moves off it later
+set blocked_file $work_dir/spare_cells_macros.txt
+set blocked [open $blocked_file w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $blocked [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+close $blocked
 set stream [open $cells_file w]
 foreach inst $logic_cells {
     set box [$inst getBBox]
@@ -62,7 +74,7 @@ foreach inst $logic_cells {
 }
 close $stream
 puts [exec python3 $::env(TPCC_ROOT)/flow/spare_sites.py --cells $cells_file --count $wanted \
-    --reach $spare_reach --out $sites_file {*}$cover_only]
+    --reach $spare_reach --blocked $blocked_file --out $sites_file {*}$cover_only]
 set stream [open $sites_file]
 set sites [split [string trim [read $stream]] "\n"]
 close $stream
@@ -99,9 +111,7 @@ if {[llength $clusters] == 0} {
                     [$inst findITerm $name] connect $low
                 }
             }
-            if {![[$inst getMaster] isSequential]} {
-                $inst setDoNotTouch 1
-            }
+            $inst setDoNotTouch 1
         }
         $tie setDoNotTouch 1
         $low setDoNotTouch 1
@@ -112,11 +122,99 @@ if {[llength $clusters] == 0} {
     puts "spare_cells: created $wanted clusters of [expr {[llength $spare_mix] / 2}] cells and a tie cell"
 }
 
-# Set each cluster's cells in short rows around its centre
-# The legalizer puts them on free sites nearby. In B0 each cluster goes to the
-# nearest centre that is still free.
-set row_height [expr {round(2.72 * $dbu)}]
-set row_width [expr {round(24.0 * $dbu)}]
+# Occupied spans of each row, by the row's lower edge: fixed cells, macros and
+# hard blockages
+set row_spans [dict create]
+proc spare_block {spans x0 y0 x1 y1 pitch} {
+    for {set y [expr {$y0 - $y0 % $pitch}]} {$y < $y1} {incr y $pitch} {
+        dict lappend spans $y [list $x0 $x1]
+    }
+    return $spans
+}
+set row_pitch [[lindex [$block getRows] 0] getSite]
+set row_pitch [$row_pitch getHeight]
+set spare_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend spare_rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    set tap [string match *tapvpwrvgnd* [[$inst getMaster] getName]]
+    if {!$tap && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    set row_spans [spare_block $row_spans [$box xMin] [$box yMin] [$box xMax] [$box yMax] $row_pitch]
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set row_spans [spare_block $row_spans [$box xMin] [$box yMin] [$box xMax] [$box yMax] $row_pitch]
+}
+
+# Put a cell on the free site nearest a point and fix it there
+# Rows are tried in order of their distance from the point, sites outwards
+# from it, with one free site kept on each side.
+proc spare_place {inst px py} {
+    upvar 1 spare_rows rows row_spans row_spans dbu dbu
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set reach [expr {round(100.0 * $dbu)}]
+    set best ""
+    set best_distance ""
+    foreach entry $rows {
+        lassign $entry row x0 y0 x1 y1
+        if {$x1 < $px - $reach || $x0 > $px + $reach} continue
+        set dy [expr {abs($y0 + $height / 2.0 - $py)}]
+        if {$dy > $reach || ($best_distance ne "" && $dy >= $best_distance)} continue
+        set site [[$row getSite] getWidth]
+        set local {}
+        if {[dict exists $row_spans $y0]} {
+            foreach span [dict get $row_spans $y0] {
+                lassign $span sx0 sx1
+                if {$sx1 < $px - 2 * $reach || $sx0 > $px + 2 * $reach} continue
+                lappend local [list [expr {$sx0 - $site}] [expr {$sx1 + $site}]]
+            }
+        }
+        set start [expr {$x0 + round(($px - $width / 2.0 - $x0) / double($site)) * $site}]
+        for {set step 0} {$step * $site <= $reach} {incr step} {
+            foreach x [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                if {$x < $x0 || $x + $width > $x1} continue
+                set free 1
+                foreach span $local {
+                    lassign $span sx0 sx1
+                    if {$x < $sx1 && $x + $width > $sx0} {
+                        set free 0
+                        break
+                    }
+                }
+                if {!$free} continue
+                set distance [expr {hypot($x + $width / 2.0 - $px, $y0 + $height / 2.0 - $py)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best [list $x $y0 [$row getOrient]]
+                    set best_distance $distance
+                }
+            }
+            if {$best_distance ne "" && $step * $site > $best_distance} break
+        }
+    }
+    if {$best eq ""} {
+        error "spare_cells: no free site within 100 um of ([expr {$px / $dbu}], [expr {$py / $dbu}]) for [$inst getName]"
+    }
+    lassign $best x y orient
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch $kept
+    dict lappend row_spans $y [list $x [expr {$x + $width}]]
+}
+
+# Set each cluster's cells on free sites around its centre, and fix them
+# Fixed before legalization, a cluster stays whole: left to the legalizer,
+# clusters next to a macro were split across it (runs/043). In B0 each
+# cluster goes to the nearest centre that is still free.
 set free_sites $sites
 foreach index $clusters {
     set prefix [format "spare_%02d" $index]
@@ -138,21 +236,8 @@ foreach index $clusters {
     foreach {kind cell} $spare_mix {
         lappend members [$block findInst ${prefix}_$kind]
     }
-    set x0 [expr {round($cx * $dbu) - $row_width / 2}]
-    set x $x0
-    set y [expr {round($cy * $dbu) - $row_height}]
     foreach inst $members {
-        set width [[$inst getMaster] getWidth]
-        if {$x + $width > $x0 + $row_width} {
-            set x $x0
-            incr y $row_height
-        }
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        $inst setDoNotTouch $kept
-        incr x $width
+        spare_place $inst [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
     }
 }
-puts "spare_cells: [llength $clusters] clusters set at their centres"
+puts "spare_cells: [llength $clusters] clusters fixed on free sites around their centres"

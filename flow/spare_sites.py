@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--count", type=int, required=True, help="clusters wanted")
     parser.add_argument("--reach", type=float, required=True, help="largest distance of a cell from its cluster")
     parser.add_argument("--bin", type=float, default=20.0)
+    parser.add_argument("--blocked", help="file of boxes, x0 y0 x1 y1 in um a line, where no cluster may stand")
     parser.add_argument("--grow", action="store_true", help="take more clusters than --count if the reach needs them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -30,14 +31,25 @@ def main():
     centres /= weight[:, None]
     print(f"spare_sites: {points.shape[0]} cells in {len(unique)} bins of {args.bin} um")
 
+    # Clusters stand only at bins off the blocked boxes, and cover those bins;
+    # a cell that global placement left on a macro is legalized off it later
+    allowed = np.ones(len(centres), dtype=bool)
+    if args.blocked:
+        boxes = np.loadtxt(args.blocked, ndmin=2)
+        for x0, y0, x1, y1 in boxes:
+            allowed &= ~((centres[:, 0] > x0) & (centres[:, 0] < x1) & (centres[:, 1] > y0) & (centres[:, 1] < y1))
+    print(f"spare_sites: {int(allowed.sum())} bins may hold a cluster")
+
     # Cover every bin within the reach, most cells first
     distance = np.sqrt(((centres[:, None, :] - centres[None, :, :]) ** 2).sum(axis=2))
-    covers = distance <= args.reach
-    uncovered = np.ones(len(centres), dtype=bool)
+    covers = (distance <= args.reach) & allowed[:, None]
+    uncovered = allowed.copy()
     chosen = []
     while uncovered.any():
         gain = (covers & uncovered[None, :]).astype(np.int64) @ weight
         best = int(np.argmax(gain))
+        if gain[best] == 0:
+            sys.exit("spare_sites: some cells lie beyond the reach of every bin that may hold a cluster")
         chosen.append(best)
         uncovered &= ~covers[best]
     print(f"spare_sites: {len(chosen)} clusters cover every cell within {args.reach} um")
@@ -45,11 +57,11 @@ def main():
         sys.exit(f"spare_sites: {args.count} clusters cannot cover every cell, {len(chosen)} needed")
 
     # Add clusters where cells lie farthest from one, weighted by their count
-    nearest = distance[:, chosen].min(axis=1)
+    nearest = np.where(allowed, distance[:, chosen].min(axis=1), 0.0)
     while len(chosen) < args.count:
-        best = int(np.argmax(weight * nearest))
+        best = int(np.argmax(np.where(allowed, weight * nearest, -1.0)))
         chosen.append(best)
-        nearest = np.minimum(nearest, distance[:, best])
+        nearest = np.minimum(nearest, np.where(allowed, distance[:, best], 0.0))
     print(f"spare_sites: {len(chosen)} clusters, farthest cell bin {nearest.max():.1f} um from one")
 
     with open(args.out, "w") as stream:

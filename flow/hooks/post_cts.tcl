@@ -14,7 +14,7 @@ detailed_placement
 # stages hold clock pins to the SDC's own limit.
 set_max_transition 1.5 -clock_path [all_clocks]
 
-# Keep the spare flops as built now that the tree has wired their clock pins
+# Keep the spare flops again now that the tree has wired their clock pins
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
         $inst setDoNotTouch 1

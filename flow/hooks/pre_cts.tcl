@@ -9,3 +9,10 @@ source $::env(TPCC_ROOT)/flow/hooks/cell_padding.tcl
 # of 140 ps here leaves about 127 ps at tt. The tree builder aims at 4/5 of a
 # clock path limit, hence 175 ps.
 set_max_transition 0.175 -clock_path [all_clocks]
+
+# Free the spare flops while the tree builder wires their clock pins
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+    }
+}
