@@ -495,6 +495,54 @@ with the scan port budgets given under Port budgets. A full load of the
 ``clk`` chains takes 1,634 shifts, 65.4 us at 25 MHz, and chain 0 needs 966.
 Pulse both clocks while you shift, because chain 0 is on ``ring_clk``.
 
+Port cells
+----------
+
+Every data and control port has a port cell of its own next to its pin, a
+``sky130_fd_sc_hd__buf_4`` named ``port_<port>`` (``port_rx_tdata_6`` for
+``rx_tdata[6]``). An input port drives only the input of its port cell, and
+an output port is driven only by its port cell, so what your driver sees at
+an input is one ``buf_4`` input and a wire of a few microns, and what drives
+your load at an output is one ``buf_4``. The timing models' pin capacitances
+and output arcs describe exactly these cells. The port cells are fixed within
+50 um of their pins in both steppings (the farthest 18.2 um from its pin,
+``sym_tvalid``, in both, run 044).
+``clk`` and ``ring_clk`` have no port cell: the clock trees start at the pin.
+
+Spare cells
+-----------
+
+Both steppings carry clusters of spare cells for a metal-only change. Each
+cluster holds one each of ``inv_2``, ``buf_2``, ``nand2_2``, ``nor2_2``,
+``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``,
+``dfrtp_2`` (flop with reset) and ``dfstp_2`` (flop with set), and a
+``conb_1`` tie cell. A cell of cluster ``NN`` is named ``spare_<NN>_<kind>``
+(``spare_07_nand2``), and the tie cell ``spare_<NN>_tie``. Every input of a
+spare is tied through its cluster's tie cell, ``RESET_B`` and ``SET_B`` to
+``spare_<NN>_hi`` and every other input, ``D`` included, to
+``spare_<NN>_lo``, except ``CLK`` of the flops, which is on the ``clk`` tree.
+Every output is open. Each stepping has 61 clusters, 732 spares and 61 tie
+cells, 1.01% of its final logic cells. Every logic cell has a cluster within
+200 um (the farthest 174.5 um in A0 and 178.5 um in B0, run 044). B0 holds
+the same clusters as A0, placed over its own logic.
+
+To use a spare in a metal-only change:
+
+#. Find the spares by name (``spare_*``) and take a cluster near the logic to
+   change.
+#. Disconnect the inputs that you need from the tie net and connect them to
+   the function's nets. Connect the output to its loads.
+#. A spare flop is clocked by ``clk`` already. For a ``ring_clk`` register,
+   move its ``CLK`` to a nearby ``ring_clk`` leaf net. Connect ``RESET_B`` or
+   ``SET_B`` to the domain's synchronized reset. The flop
+   is on no scan chain, so its state is not tested by scan.
+#. Remove the wires of every changed net and route them again on the routing
+   layers only, then check the base layers unchanged.
+
+The spares are kept from sizing, buffering and removal in the block's flow,
+and sign-off's equivalence and structure checks see them as unread logic.
+The scan check expects them to be on no chain.
+
 Routing over the block
 ----------------------
 
@@ -598,14 +646,9 @@ the block:
 
 - The timing models agree with sign-off within the bound above, not
   exactly. Every figure is held to the bound at zero transitions and the
-  SDC's load. With sign-off's own ``sky130_fd_sc_hd__buf_4`` drivers, a few
-  inputs with long wires inside the block differ by more, because a pin of
-  one lumped capacitance cannot show how a driver into a long wire behaves:
-  A0 ``rx_tdata[6]`` (0.149 pF at the pin) by up to 64 ps optimistic on hold
-  at tt_025C_1v80, and B0 ``scan_in[2]`` (0.151 pF) by up to 151 ps
-  optimistic on hold in mode ``shift`` at ss_100C_1v60 (run 037). Drive these
-  pins strongly, keep that margin on their hold, or time them flat with the
-  netlist and SPEF.
+  SDC's load, and with sign-off's own ``sky130_fd_sc_hd__buf_4`` drivers on
+  the inputs (run 044). The port cells keep every port's wire inside the
+  block short, so a strong driver and a weak one see the same pin.
 - The SRAM has a typical Liberty view only. At ss and ff it is used with a
   derate of 10% instead of views of those corners, so every slack that
   involves an SRAM arc at ss and ff is an estimate. The table below gives

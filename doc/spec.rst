@@ -367,6 +367,70 @@ out and their place blocked.
 North and south pins lie west of 0.85 of B0's core width (1,989.0 um, 81% of
 A0's), because they keep their exact places in B0.
 
+Every data and control port has a port cell at its pin, a
+``sky130_fd_sc_hd__buf_4`` named ``port_<port>`` with the brackets of a bus
+bit turned into underscores (``port_rx_tdata_6``). An input port drives only
+its port cell, and an output port is driven only by its port cell, so the
+wire between a pin and the block's logic is a few microns long wherever the
+logic is placed, and a timing model's lumped pin describes the port. The flow
+creates the port cells before global placement (``flow/port_cells.tcl``),
+finds each pin's place in the database, puts the cell on the free site
+nearest the pin with one free site on either side, and fixes it there. The
+cell and the net between it and the pin are kept from sizing and buffering.
+Each port cell must lie within 50 um of its pin, centre to centre. The clock
+ports ``clk`` and ``ring_clk`` have no port cell, because the clock trees
+start at them. B0 lifts its port cells and sets them again at its own pins
+before its global placement.
+
+Spare cells are spread over the logic for metal-only changes. They stand in
+clusters of one fixed mix, each with one tie cell:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs
+   * - ``inv``, ``buf``
+     - ``inv_2``, ``buf_2``
+     - low
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``
+     - low
+   * - ``a21oi``, ``o21ai``, ``mux2``, ``xor2``
+     - ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``
+     - low
+   * - ``dfrtp`` (flop with reset)
+     - ``dfrtp_2``
+     - ``D`` low, ``RESET_B`` high, ``CLK`` on ``clk``
+   * - ``dfstp`` (flop with set)
+     - ``dfstp_2``
+     - ``D`` low, ``SET_B`` high, ``CLK`` on ``clk``
+   * - ``tie``
+     - ``conb_1``
+     - drives the nets ``spare_<NN>_lo`` and ``spare_<NN>_hi``
+
+A cell of cluster ``NN`` is named ``spare_<NN>_<kind>``, so a later change
+finds every spare with ``spare_*``. Every output of a spare is open. The
+flops' clock pins are on ``clk``, because a register with a tied clock is
+unclocked to the timer, which sign-off's constrained check fails. The
+clusters are created after global placement (``flow/spare_cells.tcl``), at
+centres off the macros chosen over the placed logic (``flow/spare_sites.py``)
+so that every logic cell has a cluster within 170 um, 30 um inside the
+200 um rule to allow for the later repairs. Each cell is then fixed on the
+free site nearest its cluster's centre. Their number is 1% of the logic
+cells, or more where the logic's spread needs more clusters for that reach
+(61 clusters, 732 spares). The spares, their tie cells and tie nets are kept
+from sizing, buffering and removal, the flops except while the clock tree is
+built. B0 keeps A0's clusters through the late change and moves them over
+its own placement.
+
+Spares count as placed cells, in the floorplan check's utilization and in
+sign-off's placed cells and cell area, but not among sign-off's logic cells,
+which come from the synthesized netlist. The spare flops are not scan flops
+and are on no chain: they are unconnected until a change uses one, and the
+scan check excepts them by name.
+
 The power grid has met1 rails, vertical met4 stripes and horizontal met5
 straps, which are the block's supply pins. The macros join the grid where the
 met5 straps cross their met4 ring bars. For static IR drop the supply is fed at
