@@ -229,9 +229,10 @@ def clock_rows(pairs):
         where = f"{mode} at {labels.get(corner, corner)}"
         for name in CLOCKS:
             a, b = old["clocks"][name], new["clocks"][name]
+            # A layout may add sinks (spare flops), so their count is a row of its own
             if a["sinks"] != b["sinks"]:
-                raise InputError(f"clock reports of {where}: {name} has {a['sinks']} sinks before, "
-                                 f"{b['sinks']} after")
+                rows.append([f"Sinks of {name}, {where}", str(a["sinks"]), str(b["sinks"]),
+                             f"{b['sinks'] - a['sinks']:+d}", ""])
             # The range row is marked by its latest sink, which sets the latency the top sees
             low = round(b["min"] - a["min"], 3)
             high = round(b["max"] - a["max"], 3)
