@@ -149,6 +149,13 @@ proc eco_split_round {} {
     }
     set count 0
     set dbu [[$block getTech] getDbUnitsPerMicron]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     foreach net_name [dict keys $far] {
         set net [get_nets $net_name]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -162,8 +169,26 @@ proc eco_split_round {} {
             set sx [expr {$sx + $lx}]
             set sy [expr {$sy + $ly}]
         }
-        set mx [expr {($dx + $sx / double([llength $loads])) / 2.0 / $dbu}]
-        set my [expr {($dy + $sy / double([llength $loads])) / 2.0 / $dbu}]
+        # Take the point halfway, or the nearest point to it on the way that
+        # lies off every macro: legalized off a macro, a split buffer of B0's
+        # trial landed far from both ends and drove a 5.2 ns slew (runs/044).
+        set lx [expr {$sx / double([llength $loads])}]
+        set ly [expr {$sy / double([llength $loads])}]
+        foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8 0.15 0.85 0.1 0.9 0.05 0.95 0.0} {
+            set px [expr {$dx + $share * ($lx - $dx)}]
+            set py [expr {$dy + $share * ($ly - $dy)}]
+            set clear 1
+            foreach box $macro_boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$px > $bx0 - 5 * $dbu && $px < $bx1 + 5 * $dbu && $py > $by0 - 5 * $dbu && $py < $by1 + 5 * $dbu} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} break
+        }
+        set mx [expr {$px / $dbu}]
+        set my [expr {$py / $dbu}]
         insert_buffer -net $net -load_pins $loads -buffer_cell $eco_split_buffer -location [list $mx $my] \
             -buffer_name eco_split_buf_$count -net_name eco_split_net_$count
         note [format "split: %s, %d loads over the limit, buffer eco_split_buf_%d at (%.1f, %.1f)" \
