@@ -367,3 +367,11 @@ router's own violations.
      - 21 (attempt 2)
      -
      -
+   * - 044 release 1.1, ``make signoff`` from a clean checkout (layouts of ``e7f19ef``)
+     - SIGNOFF FAIL tpcc (28 passed, one recovery path) and tpcc_b0 (29 passed, electrical: a split buffer on a macro); every project check passed
+     - -0.284 A0 (recovery), +0.335 B0, func ss
+     - -0.28 A0
+     - +0.132 A0, +0.129 B0, func ff
+     - 278 A0, 5 B0
+     - 0 router, 0 DRC markers
+     - 0.818 A0, 0.822 B0
