@@ -375,3 +375,11 @@ router's own violations.
      - 278 A0, 5 B0
      - 0 router, 0 DRC markers
      - 0.818 A0, 0.822 B0
+   * - 045 B0 with the ECO split buffer off the macros (``signoff run signoff/tpcc_b0.toml --record``)
+     - SIGNOFF PASS tpcc_b0 (30 passed); every project check passed
+     - +0.333 B0, func ss
+     - 0.0
+     - +0.129 B0, func ff
+     - 5 B0
+     - 0 router, 0 DRC markers
+     - 0.822 B0

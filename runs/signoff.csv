@@ -17,7 +17,7 @@ tpcc,timed_endpoints,68787
 tpcc,wire_length_um,4.83853e+06
 tpcc_b0,bench_cycles,63874
 tpcc_b0,bench_throughput_msps,37.501
-tpcc_b0,cell_area_um2,821534
+tpcc_b0,cell_area_um2,821532
 tpcc_b0,core_area_um2,3.81891e+06
 tpcc_b0,die_area_um2,3.9033e+06
 tpcc_b0,die_aspect,1.42721
@@ -26,8 +26,8 @@ tpcc_b0,exceptions,11
 tpcc_b0,hold_slack_ns,0.129362
 tpcc_b0,max_delays_ns,53.333
 tpcc_b0,period_ns,13.333
-tpcc_b0,power_mw,140.578
-tpcc_b0,setup_slack_ns,0.335378
+tpcc_b0,power_mw,140.573
+tpcc_b0,setup_slack_ns,0.333301
 tpcc_b0,synth_cells,63027
 tpcc_b0,timed_endpoints,68786
-tpcc_b0,wire_length_um,4.35457e+06
+tpcc_b0,wire_length_um,4.35153e+06
