@@ -17,25 +17,28 @@ strip, the RLS engine in the south band and the ring beside the south pins.
 
 ## Status
 
-Release 1.1 is laid out but not signed off. It lays both steppings out again
-with the RTL, outline and pins of release 1.0.1 and corrects what the top
-level or a later change would meet. One `make signoff` from a clean checkout
-(run 044, layouts of commit `e7f19ef`, views committed in `85667e8`) ended
-`SIGNOFF FAIL tpcc (not signed off): 28 passed; failed: slack` and
-`SIGNOFF FAIL tpcc_b0 (not signed off): 29 passed; failed: electrical`. Each
-stepping misses one item, and both are listed in `signoff/pending`:
+Release 1.1 is laid out, and its B0 stepping is signed off; A0 is not. It
+lays both steppings out again with the RTL, outline and pins of release 1.0.1
+and corrects what the top level or a later change would meet. One
+`make signoff` from a clean checkout (run 044, layouts of commit `e7f19ef`,
+views committed in `85667e8`) ended `SIGNOFF FAIL tpcc (not signed off): 28
+passed; failed: slack` and `SIGNOFF FAIL tpcc_b0 (not signed off): 29
+passed; failed: electrical`. B0 was then laid out again with the fix of its
+miss (run 045, commit `ac7eba3`; A0's layout came out unchanged) and ended
+`SIGNOFF PASS tpcc_b0: 30 passed`:
 
 - A0: one recovery path, from the core reset synchronizer to the slot phase
   register `unit_ph[2]`, misses by 0.284 ns in mode `func` at ss_100C_1v60.
   It runs through a chain of 55 slew buffers, and no repair after routing
-  times mode `func` (run 044).
-- B0: one ECO split buffer was placed on a macro and legalized far off it,
-  so two pins exceed the slew limit (5.175 ns) and one the load limit.
-  Commit `ac7eba3` keeps split buffers off the macros; B0 has not been laid
-  out with it.
+  times mode `func` (run 044). It stands in `signoff/pending`.
+- B0, mended: one ECO split buffer had been placed on a macro and legalized
+  far off it, so two pins exceeded the slew limit (5.175 ns) and one the
+  load limit (run 044). Split buffers now take the nearest point off every
+  macro (run 045).
 
-No `--release` run was made for 1.1. Every other check of both
-configurations passed, and the project's own checks passed on both layouts:
+No `--release` run was made for 1.1, because A0 is not signed off. Every
+other check of both configurations passed in run 044, and the project's own
+checks passed on both layouts (again on B0 in run 045):
 the floorplan and scan check (port cells and spares included), the four-state
 bench, the scan shift, the clock report, the view check (64 of 64 each, the
 `driven` comparison held to the bound), the parasitics correlation (288 of
@@ -166,11 +169,11 @@ instead derived at aspect 1.5, with the array as the least B0 width (run 008).
 | Pin locations of B0 against A0, and of both against release 1.0.1 | N, S, W exact; E moved by the strip in order; LEF pins equal | | B0 against A0 125 pins, 0 misses; LEF pins 127 of 127 equal in both | `make compare-pins`, `make lef-pins BASE=eade2db`, run 044 | met |
 | Clock trees | built, SRAM pins at the flops' latency | `clk` 3.757 to 4.195 ns at ss, skew 0.438 ns | `clk` 3.433 to 4.013 ns at ss, skew 0.580 ns | `make clocks`, run 044 | met |
 | Clock slew at tt, port skew of `clk` at ss | at most 140 ps (this release's aim; sign-off's limit 150 ps), 0.5 ns | 112 ps, 0.247 ns | 96 ps, 0.302 ns | sign-off `clocks`, run 044 | met |
-| Setup and recovery, both modes | not negative at every corner | recovery -0.284 ns in func at ss (one path); setup func +0.017 ns at ss, +4.378 at ff; shift +5.278 at ss | func +0.335 ns at ss, +4.376 at ff; shift +5.732 at ss | run 044 | A0 not met |
+| Setup and recovery, both modes | not negative at every corner | recovery -0.284 ns in func at ss (one path); setup func +0.017 ns at ss, +4.378 at ff; shift +5.278 at ss | func +0.333 ns at ss (run 045), +4.376 at ff; shift +5.732 at ss | runs 044, 045 | A0 not met |
 | Hold, both modes | not negative at every corner | +0.132 ns at ff, +0.518 at ss (est., on an SRAM input) | +0.129 ns at ff, +0.300 at ss (est.) | run 044 | met |
 | SRAM read paths (`dout1` to the read registers), setup | not negative | +4.807 ns at ss, +5.404 at ff (est.) | +4.907 ns at ss, +5.537 at ff (est.) | sign-off `slack` reports, run 035 (not read again for run 044) | met in 1.0.1 |
 | Routing, antennas, DRC, LVS | no violation | none | none | run 044 | met |
-| Slew, load, port buffers | within limits, every port buffered | within limits | 2 pins over the slew limit (5.175 ns), 1 over the load limit | run 044 | B0 not met |
+| Slew, load, port buffers | within limits, every port buffered | within limits | within limits (2 pins over in run 044, mended) | runs 044, 045 | met |
 | Taps | every cell within 15 um of a tap | worst 13.8 um | worst 13.8 um | run 044 | met |
 | Port cells | every data and control port's one cell within 50 um of its pin | 123, at most 18.2 um | 123, at most 18.2 um | floorplan check, run 044 | met |
 | Spare cells | about 1% of the logic cells, every logic cell within 200 um of a cluster | 61 clusters, 732 spares (1.01%), at most 174.5 um | the same clusters, at most 178.5 um | floorplan check, run 044 | met |
@@ -195,12 +198,11 @@ between the steppings. Release 1.0.1 is signed off.
 
 Open, as `signoff/pending` lists:
 
-- Release 1.1 is not signed off: A0's recovery path from the core reset
-  synchronizer to `unit_ph[2]` (`tpcc:slack:recovery/func/ss_100C_1v60`,
-  -0.284 ns) and B0's split buffer on a macro (`tpcc_b0:electrical`). The
-  fixes need both steppings laid out again: a repair in mode `func` after
-  routing for the first (not written yet), and commit `ac7eba3` for the
-  second (not laid out yet).
+- Release 1.1's A0 is not signed off: its recovery path from the core reset
+  synchronizer to `unit_ph[2]` misses by 0.284 ns
+  (`tpcc:slack:recovery/func/ss_100C_1v60`). The fix, a repair in mode
+  `func` after routing or a balanced reset tree, is not written; it needs
+  both steppings laid out again.
 - The global route where detailed routing starts still overflows, by 278
   (A0) and 5 (B0) tracks, beside the macro corners where the channels meet
   and at the north row's write pins (`grt-overflow`, runs 043 and 044).
