@@ -63,7 +63,7 @@ between its driver and its loads, at (964.6, 1057.4) um, which lies on bank
 extraction reported the miss (``extracted after the split ... slew 2, load
 1``), with no round after it. Commit ``ac7eba3`` places a split buffer at
 the point nearest halfway that lies off every macro. It was made after this
-run, and B0 has not been laid out with it.
+run; run 045 lays B0 out with it and signs it off.
 
 Figures
 -------
@@ -140,5 +140,4 @@ Not checked
 
 - No release run.
 - The SRAM read paths' slacks were not read again from the reports.
-- The fix of A0's recovery path is not written, and that of B0's split
-  buffer (``ac7eba3``) is not laid out.
+- The fix of A0's recovery path is not written.
