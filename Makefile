@@ -217,15 +217,19 @@ $(RESULTS)/5_3_fillcell.odb: $(ROUTE_STAMP) $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # ECO on the routed database: port buffers, slew, load and hold repair, and
-# the nets of the router's last violations routed again (flow/eco.tcl)
+# the nets of the router's last violations routed again, in mode shift
+# (flow/eco.tcl); then setup and recovery sizing in mode func (flow/eco_func.tcl)
 eco: $(RESULTS)/5_route.odb
 
 $(ECO_STAMP): FORCE $(ROUTE_STAMP)
-	$(STAMP) $@ $(ROUTE_STAMP) $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_sizing.tcl $(ROOT)/flow/handoff_spef.tcl $(SDC)
+	$(STAMP) $@ $(ROUTE_STAMP) $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_procs.tcl $(ROOT)/flow/eco_func.tcl \
+	    $(ROOT)/flow/eco_sizing.tcl $(ROOT)/flow/handoff_spef.tcl $(SDC)
 
 $(RESULTS)/5_route.odb: $(ECO_STAMP) $(RESULTS)/5_3_fillcell.odb
-	rm -f $@
+	rm -f $@ $(RESULTS)/5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_5_eco_func
 	test -f $@
 
 # Final database, netlist and DEF
@@ -359,7 +363,7 @@ pin-table: $(RESULTS)/6_final.def
 # Inputs of the layout flow of both steppings, against a base commit; any
 # difference fails
 LAYOUT_INPUTS := rtl constraints flow/config.mk flow/route.mk flow/late_change.mk flow/hooks flow/floorplan.py \
-    flow/scan_swap.tcl flow/scan_stitch.tcl flow/pdn.tcl flow/eco.tcl flow/eco_sizing.tcl flow/late_change.tcl \
+    flow/scan_swap.tcl flow/scan_stitch.tcl flow/pdn.tcl flow/eco.tcl flow/eco_procs.tcl flow/eco_func.tcl flow/eco_sizing.tcl flow/late_change.tcl \
     flow/place_read_registers.tcl flow/write_def.tcl flow/gds_pins.py flow/macro_views.py flow/stamp.py \
     flow/port_cells.tcl flow/spare_cells.tcl flow/spare_sites.py flow/handoff_spef.tcl \
     tools/synth.tcl tools/tools.mk tools/keep_logic.tcl
