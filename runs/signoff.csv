@@ -1,7 +1,7 @@
 name,figure,value
 tpcc,bench_cycles,63874
 tpcc,bench_throughput_msps,37.501
-tpcc,cell_area_um2,818371
+tpcc,cell_area_um2,818401
 tpcc,core_area_um2,3.98933e+06
 tpcc,die_area_um2,4.07599e+06
 tpcc,die_aspect,1.49035
@@ -10,24 +10,24 @@ tpcc,exceptions,11
 tpcc,hold_slack_ns,0.132119
 tpcc,max_delays_ns,53.333
 tpcc,period_ns,13.333
-tpcc,power_mw,142.802
-tpcc,setup_slack_ns,-0.283672
+tpcc,power_mw,142.803
+tpcc,setup_slack_ns,0.136803
 tpcc,synth_cells,63027
 tpcc,timed_endpoints,68787
 tpcc,wire_length_um,4.83853e+06
 tpcc_b0,bench_cycles,63874
 tpcc_b0,bench_throughput_msps,37.501
-tpcc_b0,cell_area_um2,821532
+tpcc_b0,cell_area_um2,820233
 tpcc_b0,core_area_um2,3.81891e+06
 tpcc_b0,die_area_um2,3.9033e+06
 tpcc_b0,die_aspect,1.42721
-tpcc_b0,excepted_endpoints,11234
+tpcc_b0,excepted_endpoints,11232
 tpcc_b0,exceptions,11
-tpcc_b0,hold_slack_ns,0.129362
+tpcc_b0,hold_slack_ns,0.113401
 tpcc_b0,max_delays_ns,53.333
 tpcc_b0,period_ns,13.333
-tpcc_b0,power_mw,140.573
-tpcc_b0,setup_slack_ns,0.333301
+tpcc_b0,power_mw,140.156
+tpcc_b0,setup_slack_ns,0.473793
 tpcc_b0,synth_cells,63027
-tpcc_b0,timed_endpoints,68786
-tpcc_b0,wire_length_um,4.35153e+06
+tpcc_b0,timed_endpoints,68785
+tpcc_b0,wire_length_um,4.41093e+06
