@@ -383,3 +383,11 @@ router's own violations.
      - 5 B0
      - 0 router, 0 DRC markers
      - 0.822 B0
+   * - 046 release 1.1 with the ECO stage's sizing in mode func, ``make signoff`` from a clean checkout (layouts of ``665616d``)
+     - SIGNOFF PASS tpcc (29 passed) and tpcc_b0 (30 passed); every project check passed
+     - +0.137 A0, +0.474 B0, func ss
+     - 0.0
+     - +0.132 A0, +0.113 B0, func ff
+     - 278 A0, 735 B0
+     - 0 router, 0 DRC markers
+     - 0.818 A0, 0.820 B0
