@@ -77,7 +77,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: layout-inputs-diff all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck fpcheck-final lef-pins release-table \
+.PHONY: layout-inputs-diff all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping sram-slacks compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck fpcheck-final lef-pins release-table \
     equiv test-checks FORCE
 FORCE:
 
@@ -403,6 +403,22 @@ release-table:
 	    $(foreach file,$(BEFORE_CLOCKS),--clocks-before $(file)) \
 	    $(if $(BEFORE_CLOCKS),$(foreach corner,$(CLOCK_CORNERS),--clocks-after $(CHECKS)/clocks_$(corner).txt)) \
 	    --out $(RELEASE_TABLE)
+
+# Slack of the paths that rest on the SRAM's typical-only view (read paths
+# and paths into the SRAM pins), mode func at ss and ff, on the stepping's
+# sign-off parasitics, for the integration notes (flow/sram_slacks.tcl)
+SRAM_SLACK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+sram-slacks:
+	@mkdir -p $(CHECKS)
+	@test -f $(RESULTS)/6_final.odb || { echo "sram-slacks: no $(RESULTS)/6_final.odb"; exit 1; }
+	for corner in $(SRAM_SLACK_CORNERS); do \
+	    case $$corner in ss_*) libs="$(SLOW_LIB) $(VIEWS_LIB)" ;; *) libs="$(FAST_LIB) $(VIEWS_LIB)" ;; esac; \
+	    spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "sram-slacks: no $$spef"; exit 1; }; \
+	    SIGNOFF_MODE=func TPCC_ODB=$(RESULTS)/6_final.odb TPCC_LIBS="$$libs" TPCC_SPEF=$$spef TPCC_SDC=$(SDC) \
+	        TPCC_SRAM_CELL=$(SRAM) TPCC_SRAM_OUT=$(CHECKS)/sram_slacks_$$corner.txt \
+	        $(ROUTER) $(ROOT)/flow/sram_slacks.tcl || exit 1; \
+	done
 
 # Parasitics and timing of the flow's extraction against sign-off's (run 042)
 CORRELATION := $(BUILD)/correlation/$(VARIANT)
