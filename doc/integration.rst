@@ -647,7 +647,7 @@ the block:
 - The timing models agree with sign-off within the bound above, not
   exactly. Every figure is held to the bound at zero transitions and the
   SDC's load, and with sign-off's own ``sky130_fd_sc_hd__buf_4`` drivers on
-  the inputs (run 044). The port cells keep every port's wire inside the
+  the inputs (runs 044 and 046). The port cells keep every port's wire inside the
   block short, so a strong driver and a weak one see the same pin.
 - The SRAM has a typical Liberty view only. At ss and ff it is used with a
   derate of 10% instead of views of those corners, so every slack that
@@ -655,11 +655,12 @@ the block:
   these slacks. At ss_100C_1v60 the worst hold slack of each stepping is on
   an SRAM input pin, so that figure in the slack table above is an estimate
   too.
-- The SRAM power, 53.28 mW of the 139.02 mW in A0 and of the 136.16 mW in B0,
+- The SRAM power, 53.28 mW of the 142.80 mW in A0 and of the 140.16 mW in B0
+  (run 046),
   comes from the typical view and is an estimate. The IR drop and the strap
   and feed-point currents rest on it.
 
-.. list-table:: Slack that rests on the SRAM's typical view (sign-off, mode ``func``, run 035)
+.. list-table:: Slack that rests on the SRAM's typical view (sign-off's parasitics, mode ``func``, run 046, ``make sram-slacks``)
    :header-rows: 1
 
    * - Paths and corner
@@ -668,25 +669,25 @@ the block:
      - B0 setup (ns)
      - B0 hold (ns)
    * - Read paths (``dout1`` to the read registers), ss_100C_1v60
-     - +4.807
-     - +6.958
-     - +4.907
-     - +6.736
+     - +4.986
+     - +6.776
+     - +4.690
+     - +6.777
    * - Read paths, ff_n40C_1v95
-     - +5.404
-     - +6.957
-     - +5.537
-     - +6.863
+     - +5.601
+     - +6.851
+     - +5.396
+     - +6.839
    * - Paths into the SRAM pins, ss_100C_1v60
-     - +6.875
-     - +0.584
-     - +7.830
-     - +0.367
+     - +6.738
+     - +0.518
+     - +6.628
+     - +0.450
    * - Paths into the SRAM pins, ff_n40C_1v95
-     - +10.884
-     - +0.184
-     - +11.199
-     - +0.139
+     - +10.863
+     - +0.166
+     - +10.762
+     - +0.114
 
 These are not analysed or not checked by sign-off in either stepping:
 

@@ -157,8 +157,14 @@ pass). Its setup rose by 0.141 ns and its hold at ff fell by 16 ps.
 Not checked
 -----------
 
-- The SRAM read paths' slacks of the integration notes were not read again
-  from this run's reports (they are from run 035).
+- The SRAM slacks of the integration notes were read after this run with
+  the new ``flow/sram_slacks.tcl`` (``make sram-slacks``), the layout
+  timer on sign-off's parasitics of this run, mode ``func``
+  (``runs/sram/046_*``): read paths +4.986 ns (A0) and +4.690 ns (B0) at ss;
+  its hold into the SRAM pins at ss equals sign-off's worst hold (+0.518,
+  +0.450 ns). It stopped with an error on an SRAM cell name that matches
+  no cell. ``make sram-slacks`` itself was not run: the script ran with
+  the same settings by hand, on the clean clone's build.
 - Mode ``shift`` is not timed after the ECO session in mode ``func``; the
   sizing speeds paths only, and sign-off's hold in mode ``shift`` passed
   (+0.132 ns A0, +0.113 ns B0 at ff).
