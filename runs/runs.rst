@@ -391,3 +391,11 @@ router's own violations.
      - 278 A0, 735 B0
      - 0 router, 0 DRC markers
      - 0.818 A0, 0.820 B0
+   * - 047 release 1.1 (``signoff run --release`` on both configurations, commit ``b0a3711``, run 046's layouts)
+     - SIGNOFF PASS tpcc (30 passed) and tpcc_b0 (31 passed); record 18 of 18, rebuilt 16 of 16 each
+     - +0.137 A0, +0.474 B0, func ss
+     - 0.0
+     - +0.132 A0, +0.113 B0, func ff
+     - 278 A0, 735 B0
+     - 0 router, 0 DRC markers
+     - 0.818 A0, 0.820 B0

@@ -11,40 +11,38 @@ by 104.42 um at the east edge for a larger neighbour.
 
 ![Routed A0 layout](doc/images/tpcc_a0_routed.png)
 
-The routed A0 layout (`make routed-picture`, run 044): the eight window SRAMs
+The routed A0 layout (`make routed-picture`, run 046): the eight window SRAMs
 in the north-west, the kernel, NCO and shaper in the south-east slot and east
 strip, the RLS engine in the south band and the ring beside the south pins.
 
 ## Status
 
-Release 1.1 is laid out, and its B0 stepping is signed off; A0 is not. It
-lays both steppings out again with the RTL, outline and pins of release 1.0.1
-and corrects what the top level or a later change would meet. One
-`make signoff` from a clean checkout (run 044, layouts of commit `e7f19ef`,
-views committed in `85667e8`) ended `SIGNOFF FAIL tpcc (not signed off): 28
-passed; failed: slack` and `SIGNOFF FAIL tpcc_b0 (not signed off): 29
-passed; failed: electrical`. B0 was then laid out again with the fix of its
-miss (run 045, commit `ac7eba3`; A0's layout came out unchanged) and ended
-`SIGNOFF PASS tpcc_b0: 30 passed`:
+Release 1.1 is signed off on both steppings. It lays both steppings out
+again with the RTL, outline and pins of release 1.0.1 and corrects what the
+top level or a later change would meet. One `make signoff` from a clean
+checkout (run 046: layouts of commit `665616d`, views committed in
+`9dd792c`) ended `SIGNOFF PASS tpcc: 29 passed` and `SIGNOFF PASS tpcc_b0:
+30 passed`, with every project check passing: the floorplan and scan check
+of the placed and final layouts (port cells and spares included), the
+four-state bench, the scan shift, the clock report, the view check (64 of 64
+each, the `driven` comparison held to the bound), the parasitics correlation
+(288 of 288 figures each) and the pin comparison of B0 with A0 (125 pins, 0
+misses). On those layouts, at commit `b0a3711` (run 046's figures added),
+`signoff run --release` passed for both configurations (`SIGNOFF PASS tpcc:
+30 passed`, `SIGNOFF PASS tpcc_b0: 31 passed`, run 047), with `record` 18 of
+18 and `rebuilt` 16 of 16 each, and only the project's own rows in
+`signoff/pending`. Release 1.1 is commit `b0a3711`; release 1.0.1 (commit
+`eade2db`) stays buildable from its commit.
 
-- A0: one recovery path, from the core reset synchronizer to the slot phase
-  register `unit_ph[2]`, misses by 0.284 ns in mode `func` at ss_100C_1v60.
-  It runs through a chain of 55 slew buffers, and no repair after routing
-  times mode `func` (run 044). It stands in `signoff/pending`.
-- B0, mended: one ECO split buffer had been placed on a macro and legalized
-  far off it, so two pins exceeded the slew limit (5.175 ns) and one the
-  load limit (run 044). Split buffers now take the nearest point off every
-  macro (run 045).
-
-No `--release` run was made for 1.1, because A0 is not signed off. Every
-other check of both configurations passed in run 044, and the project's own
-checks passed on both layouts (again on B0 in run 045):
-the floorplan and scan check (port cells and spares included), the four-state
-bench, the scan shift, the clock report, the view check (64 of 64 each, the
-`driven` comparison held to the bound), the parasitics correlation (288 of
-288 figures each) and the pin comparison of B0 with A0 (125 pins, 0 misses).
-Release 1.0.1 (commit `eade2db`) is the last signed-off release and stays
-buildable from its commit.
+The first such run (run 044) failed A0 on one recovery path, from the core
+reset synchronizer to the slot phase register `unit_ph[2]`, by 0.284 ns in
+mode `func` at ss_100C_1v60: the repairs after global routing had strung the
+reset net's far end through 55 slew buffers, and no repair after routing
+timed mode `func`. The ECO stage now has a second session in mode `func`
+(`flow/eco_func.tcl`) that sizes the setup and recovery paths under 0.1 ns
+on sign-off's extraction; on A0 it sized 11 cells, and sign-off gives the path
++0.165 ns. B0 failed run 044 on one ECO split buffer placed on a macro,
+mended in run 045.
 
 What release 1.1 changes:
 
@@ -53,41 +51,43 @@ What release 1.1 changes:
   (`flow/port_cells.tcl`), so the timing models agree with sign-off with
   sign-off's own input drivers as well: the view check's `driven` comparison
   is now a check, which both steppings pass in both modes at three corners
-(run 044; before, up to 151 ps optimistic).
+  (run 046; before, up to 151 ps optimistic).
 - Spare cells: 61 clusters of twelve spares (inverter, buffer, `nand2`,
   `nor2`, `and2`, `or2`, `a21oi`, `o21ai`, `mux2`, `xor2`, flops with reset
   and with set) and a tie cell, 732 spares, 1.01% of the final logic cells,
-  every logic cell within 200 um of a cluster (at most 178.5 um); B0 keeps
-  A0's clusters (integration notes, Spare cells).
-- Clock slew at tt_025C_1v80: 112 ps (A0) and 96 ps (B0), against 147 and
+  every logic cell within 200 um of a cluster (at most 174.5 um in A0,
+  181.0 um in B0); B0 keeps A0's clusters (integration notes, Spare cells).
+- Clock slew at tt_025C_1v80: 112 ps (A0) and 104 ps (B0), against 147 and
   116 ps, because the tree's leaves now aim at 140 ps at the slow corner.
-- Global route: detailed routing starts from 278 (A0) and 5 (B0) tracks of
+- Global route: detailed routing starts from 278 (A0) and 735 (B0) tracks of
   overflow, against 32,706 and 17,390. The layer adjustments that held back
   up to half of met1 and met2 are gone and placement leaves room for routes.
   Zero was not reached in four attempts on A0 (run 043).
 - Flow parasitics: the ECO stage extracts with sign-off's extractor, so its
-  parasitics equal sign-off's and its timing lies within 3.2 ps (run 042,
-  run 044); its repairs aim 5% under the limits, not 13%, and it routes the
-  nets around any routing violation again until none is left.
+  parasitics equal sign-off's and its timing lies within 3.2 ps (runs 042,
+  046); its repairs aim 5% under the limits, not 13%, and it routes the
+  nets around any routing violation again until none is left. After its
+  session in mode `shift` it sizes mode `func`'s late paths (above).
 - Records: the divider mutant is proved to change no port of `tpcc` (run
   041); the model's depth is given for each option set (model document,
   Cancellation depth).
 
-The figures of both releases side by side are in `runs/044_release_a0.rst`
-and `runs/044_release_b0.rst` (`make release-table`). Clock trees, from the
-clock reports of runs 035 and 039 and of run 044:
+The figures of both releases side by side are in `runs/046_release_a0.rst`
+and `runs/046_release_b0.rst` (`make release-table`). Clock trees, from the
+clock reports of runs 035 and 039 and of run 046:
 
 | Clock, corner | A0 1.0.1 | A0 1.1 | B0 1.0.1 | B0 1.1 |
 |---|---|---|---|---|
-| `clk` at ss, insertion and skew | 3.485 to 4.045 ns, 0.560 | 3.757 to 4.195 ns, 0.438 | 3.515 to 4.005 ns, 0.489 | 3.433 to 4.013 ns, 0.580 |
-| `clk` at tt, insertion and skew | 1.897 to 2.257 ns, 0.360 | 2.114 to 2.383 ns, 0.269 | 1.966 to 2.234 ns, 0.267 | 1.948 to 2.235 ns, 0.287 |
-| `ring_clk` at ss, insertion and skew | 1.112 to 1.156 ns, 0.045 | 1.547 to 1.583 ns, 0.035 | 1.127 to 1.148 ns, 0.021 | 1.499 to 1.533 ns, 0.034 |
-| `ring_clk` at tt, insertion and skew | 0.644 to 0.671 ns, 0.027 | 0.888 to 0.908 ns, 0.021 | 0.644 to 0.657 ns, 0.013 | 0.852 to 0.868 ns, 0.015 |
-| Clock slew at tt (limit 150 ps) | 147 ps | 112 ps | 116 ps | 96 ps |
+| `clk` at ss, insertion and skew | 3.485 to 4.045 ns, 0.560 | 3.760 to 4.198 ns, 0.437 | 3.515 to 4.005 ns, 0.489 | 3.701 to 4.186 ns, 0.485 |
+| `clk` at tt, insertion and skew | 1.897 to 2.257 ns, 0.360 | 2.116 to 2.385 ns, 0.269 | 1.966 to 2.234 ns, 0.267 | 2.087 to 2.347 ns, 0.260 |
+| `ring_clk` at ss, insertion and skew | 1.112 to 1.156 ns, 0.045 | 1.547 to 1.583 ns, 0.035 | 1.127 to 1.148 ns, 0.021 | 1.211 to 1.233 ns, 0.022 |
+| `ring_clk` at tt, insertion and skew | 0.644 to 0.671 ns, 0.027 | 0.888 to 0.908 ns, 0.021 | 0.644 to 0.657 ns, 0.013 | 0.693 to 0.706 ns, 0.013 |
+| Clock slew at tt (limit 150 ps) | 147 ps | 112 ps | 116 ps | 104 ps |
 
-The tighter slew aim adds tree levels, so the insertion delay of `ring_clk`
-and of A0's `clk` and the clock power (+3.9 mW on A0) rose; A0's skew fell
-and B0's rose by 20 to 90 ps.
+The tighter slew aim adds tree levels, so the insertion delays and the
+clock power (+3.9 mW on A0, +3.5 mW on B0) rose; A0's skew fell by 0.08 to
+0.12 ns and B0's stayed within 7 ps. A0's worst setup path lost 0.190 ns
+against release 1.0.1 (+0.137 ns at ss); B0's gained 0.313 ns.
 
 **Release 1.0.1** keeps the layouts of 1.0 and renews the timing models and
 the tests. One `make signoff` from a clean checkout of commit `93e288a`
@@ -125,9 +125,13 @@ check's ideal drive; every figure of both modes within the bound):
 | ff_n40C_1v95 | 1.0 ps (`scan_out[1]` early, shift) | 4.4 ps (`ring_in_data[4]` hold) | 1.9 ps (`scan_out[7]` late, shift) | 10.6 ps (`rx_tvalid` hold) |
 
 The release 1.0 models lay up to 0.35 ns from sign-off (run 037). The full
-tables are in `runs/039_model_agreement.rst` and `runs/039_model_groups.rst`.
+tables are in `runs/039_model_agreement.rst` and `runs/039_model_groups.rst`;
+those of release 1.1, at the check's ideal drive and with sign-off's
+`sky130_fd_sc_hd__buf_4` drivers, in `runs/046_model_agreement.rst` and
+`runs/046_model_groups.rst` (run 046: 464 worst figures, none beyond the
+bound; at most 4.8 ps optimistic and 39.1 ps pessimistic).
 
-The figures below come from run 044 (release 1.1's layouts) where the row
+The figures below come from run 046 (release 1.1's layouts) where the row
 names it, and otherwise from run 035 at commit `8406a49`, which run 039
 reproduced for release 1.0.1. Runs are recorded in `runs/`, with short
 excerpts of the sign-off reports in `runs/signoff/`.
@@ -159,32 +163,32 @@ instead derived at aspect 1.5, with the array as the least B0 width (run 008).
 | Throughput, sustained workload | at least 37.5 Msample/s | 37.501 Msample/s | the same RTL | sign-off `bench`, run 035 | met |
 | Testbench on the RTL | 12 runs at most, under 40 s, all pass | 12 runs, 16 items, all pass | the same | run 035 | met |
 | Coverage | 90% of lines and branches | 98.5% of lines, 97.8% of branches | the same | run 035 | met, in CI |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 20 of 20; the divider survivor proved to change no port (run 041), the kernel survivor caught at `NTERMS` 8 | the same | runs 044, 041, 038 | met, kernel survivor open |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 20 of 20; the divider survivor proved to change no port (run 041), the kernel survivor caught at `NTERMS` 8 | the same | runs 046, 041, 038 | met, kernel survivor open |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | 24 of 24 | run 035 | met |
-| Cells | sign-off's bound of 114,000 logic cells | 62,552 logic cells; 73,384 placed, 732 spares and 61 tie cells among them | 62,552 logic cells; 73,402 placed | run 044 | met |
-| Die area | A0 at most 4,076,000 um2, B0 at most its outline | 4,075,989 um2 | 3,903,304 um2 | sign-off `goals`, run 044 | met |
-| Die aspect | 1.4 to 1.6 | 1.490 | 1.427 | sign-off `goals`, run 035 | met |
+| Cells | sign-off's bound of 114,000 logic cells | 62,552 logic cells; 73,384 placed, 732 spares and 61 tie cells among them | 62,552 logic cells; 73,244 placed | run 046 | met |
+| Die area | A0 at most 4,076,000 um2, B0 at most its outline | 4,075,989 um2 | 3,903,304 um2 | sign-off `goals`, run 046 | met |
+| Die aspect | 1.4 to 1.6 | 1.490 | 1.427 | sign-off `goals`, run 046 | met |
 | Equivalence, RTL match, structure, crossings | pass | pass | pass | run 035 | met |
-| Frozen logic, ports and pin order of B0 against A0 | no change | | 0 changes | sign-off `frozen`, run 044 | met |
-| Pin locations of B0 against A0, and of both against release 1.0.1 | N, S, W exact; E moved by the strip in order; LEF pins equal | | B0 against A0 125 pins, 0 misses; LEF pins 127 of 127 equal in both | `make compare-pins`, `make lef-pins BASE=eade2db`, run 044 | met |
-| Clock trees | built, SRAM pins at the flops' latency | `clk` 3.757 to 4.195 ns at ss, skew 0.438 ns | `clk` 3.433 to 4.013 ns at ss, skew 0.580 ns | `make clocks`, run 044 | met |
-| Clock slew at tt, port skew of `clk` at ss | at most 140 ps (this release's aim; sign-off's limit 150 ps), 0.5 ns | 112 ps, 0.247 ns | 96 ps, 0.302 ns | sign-off `clocks`, run 044 | met |
-| Setup and recovery, both modes | not negative at every corner | recovery -0.284 ns in func at ss (one path); setup func +0.017 ns at ss, +4.378 at ff; shift +5.278 at ss | func +0.333 ns at ss (run 045), +4.376 at ff; shift +5.732 at ss | runs 044, 045 | A0 not met |
-| Hold, both modes | not negative at every corner | +0.132 ns at ff, +0.518 at ss (est., on an SRAM input) | +0.129 ns at ff, +0.300 at ss (est.) | run 044 | met |
-| SRAM read paths (`dout1` to the read registers), setup | not negative | +4.807 ns at ss, +5.404 at ff (est.) | +4.907 ns at ss, +5.537 at ff (est.) | sign-off `slack` reports, run 035 (not read again for run 044) | met in 1.0.1 |
-| Routing, antennas, DRC, LVS | no violation | none | none | run 044 | met |
-| Slew, load, port buffers | within limits, every port buffered | within limits | within limits (2 pins over in run 044, mended) | runs 044, 045 | met |
-| Taps | every cell within 15 um of a tap | worst 13.8 um | worst 13.8 um | run 044 | met |
-| Port cells | every data and control port's one cell within 50 um of its pin | 123, at most 18.2 um | 123, at most 18.2 um | floorplan check, run 044 | met |
-| Spare cells | about 1% of the logic cells, every logic cell within 200 um of a cluster | 61 clusters, 732 spares (1.01%), at most 174.5 um | the same clusters, at most 178.5 um | floorplan check, run 044 | met |
-| Global route where detailed routing starts | 0 tracks of overflow | 278 tracks | 5 tracks | congestion report, runs 043, 044 | not met |
-| Flow parasitics against sign-off | C and R within 2% on the 100 longest nets; slacks and 20 worst slews within 20 ps or 5% | all within, timers 3.2 ps apart | all within | `make parasitics-correlation`, runs 042, 044 | met |
-| Static IR drop, fed at both ends of every met5 strap | at most 3% | 0.354% (6.37 mV) at 142.80 mW (SRAM power est.) | 0.321% (5.77 mV) at 140.58 mW (SRAM power est.) | run 044 | met |
-| Scan shift through every chain, routed netlist | every bit | 12,476 bits, no error | 12,476 bits, no error | `make scan-shift`, run 044 | met |
-| Four-state, control outputs after reset | never X | none in either reset order | the same RTL | `make four-state`, run 035 | met |
-| Hand-off views | built, consistent, committed views rebuilt | 64 of 64 checks; views rebuilt equal (16 of 16) | 64 of 64 checks; views rebuilt equal | `make handoff`, `make check-views`, run 044 | met |
-| Timing models against sign-off, ideal and sign-off's drivers | every figure within 2% of the path or 20 ps, never optimistic beyond | within the bound; with sign-off's drivers worst optimistic 4.8 ps, pessimistic 38.8 ps | within the bound; with sign-off's drivers worst optimistic 2.8 ps, pessimistic 37.4 ps | view check `timing` and `driven`, run 044 | met |
-| Clock report at tt_025C_1v80 | per register and SRAM pin | `clk` 2.114 to 2.383 ns, skew 0.269 | `clk` 1.948 to 2.235 ns, skew 0.287 | `make clocks`, run 044 | met |
+| Frozen logic, ports and pin order of B0 against A0 | no change | | 0 changes | sign-off `frozen`, run 046 | met |
+| Pin locations of B0 against A0, and of both against release 1.0.1 | N, S, W exact; E moved by the strip in order; LEF pins equal | | B0 against A0 125 pins, 0 misses; LEF pins 127 of 127 equal in both | `make compare-pins`, `flow/compare_lef_pins.py` against `eade2db`, run 046 | met |
+| Clock trees | built, SRAM pins at the flops' latency | `clk` 3.760 to 4.198 ns at ss, skew 0.437 ns | `clk` 3.701 to 4.186 ns at ss, skew 0.485 ns | `make clocks`, run 046 | met |
+| Clock slew at tt, port skew of `clk` at ss | at most 140 ps (this release's aim; sign-off's limit 150 ps), 0.5 ns | 112.1 ps, 0.263 ns | 103.7 ps, 0.295 ns | sign-off `clocks`, run 046 | met |
+| Setup and recovery, both modes | not negative at every corner | func +0.137 ns at ss, +4.378 at ff; shift +5.278 at ss | func +0.474 ns at ss, +4.308 at ff; shift +5.706 at ss | run 046 | met |
+| Hold, both modes | not negative at every corner | +0.132 ns at ff, +0.518 at ss (est., on an SRAM input) | +0.113 ns at ff, +0.450 at ss (est.) | run 046 | met |
+| SRAM read paths (`dout1` to the read registers), setup | not negative | +4.986 ns at ss, +5.601 at ff (est.) | +4.690 ns at ss, +5.396 at ff (est.) | `make sram-slacks` on sign-off's parasitics, run 046 (`runs/sram/`) | met |
+| Routing, antennas, DRC, LVS | no violation | none | none | run 046 | met |
+| Slew, load, port buffers | within limits, every port buffered | within limits | within limits | run 046 | met |
+| Taps | every cell within 15 um of a tap | worst 13.8 um | worst 13.8 um | sign-off `placement`, run 046 | met |
+| Port cells | every data and control port's one cell within 50 um of its pin | 123, at most 18.2 um | 123, at most 18.2 um | floorplan check, run 046 | met |
+| Spare cells | about 1% of the logic cells, every logic cell within 200 um of a cluster | 61 clusters, 732 spares (1.01%), at most 174.5 um | the same clusters, at most 181.0 um | floorplan check, run 046 | met |
+| Global route where detailed routing starts | 0 tracks of overflow | 278 tracks | 735 tracks | congestion report, runs 043, 046 | not met |
+| Flow parasitics against sign-off | C and R within 2% on the 100 longest nets; slacks and 20 worst slews within 20 ps or 5% | all within, timers 3.2 ps apart | all within | `make parasitics-correlation`, runs 042, 046 | met |
+| Static IR drop, fed at both ends of every met5 strap | at most 3% | 0.354% (6.37 mV) at 142.80 mW (SRAM power est.) | 0.319% (5.74 mV) at 140.16 mW (SRAM power est.) | run 046 | met |
+| Scan shift through every chain, routed netlist | every bit | 12,476 bits, no error | 12,476 bits, no error | `make scan-shift`, run 046 | met |
+| Four-state, control outputs after reset | never X | none in either reset order | the same RTL | `make four-state`, run 046 | met |
+| Hand-off views | built, consistent, committed views rebuilt | 64 of 64 checks; views rebuilt equal (16 of 16) | 64 of 64 checks; views rebuilt equal | `make handoff`, `make check-views`, run 046 | met |
+| Timing models against sign-off, ideal and sign-off's drivers | every figure within 2% of the path or 20 ps, never optimistic beyond | within the bound; with sign-off's drivers worst optimistic 4.8 ps, pessimistic 38.8 ps | within the bound; with sign-off's drivers worst optimistic 2.7 ps, pessimistic 39.1 ps | view check `timing` and `driven`, run 046 | met |
+| Clock report at tt_025C_1v80 | per register and SRAM pin | `clk` 2.116 to 2.385 ns, skew 0.269 | `clk` 2.087 to 2.347 ns, skew 0.260 | `make clocks`, run 046 | met |
 | Cancellation depth (model) | aim of 25 dB | 21.6 dB with the link 0.3 sample late (`--fit`), 25.5 dB on time, 26.2 dB 0.3 sample early | the same | `model/run_link.py`, commit `4e15331` | below the aim |
 
 Closed: the specification, interface document and review table; the bit-true
@@ -194,18 +198,15 @@ floorplan with port cells and spare clusters; placement, scan stitching,
 clock trees, routing, the ECO stage and the GDS of both steppings; B0 as a
 late change on A0's database with its logic kept; the hand-off views and
 their consistency check; the integration notes and the note on what moved
-between the steppings. Release 1.0.1 is signed off.
+between the steppings. Releases 1.0.1 and 1.1 are signed off.
 
 Open, as `signoff/pending` lists:
 
-- Release 1.1's A0 is not signed off: its recovery path from the core reset
-  synchronizer to `unit_ph[2]` misses by 0.284 ns
-  (`tpcc:slack:recovery/func/ss_100C_1v60`). The fix, a repair in mode
-  `func` after routing or a balanced reset tree, is not written; it needs
-  both steppings laid out again.
 - The global route where detailed routing starts still overflows, by 278
-  (A0) and 5 (B0) tracks, beside the macro corners where the channels meet
-  and at the north row's write pins (`grt-overflow`, runs 043 and 044).
+  (A0) and 735 (B0) tracks, beside the macro corners where the channels meet
+  and at the north row's write pins (`grt-overflow`, runs 043 and 046).
+  Detailed routing clears it. B0's figure was 5 in run 045: it moves with
+  small changes of A0's final database, here 11 sized cells.
 - The model's cancellation depth is 21.6 dB with the link 0.3 sample late,
   below the 25 dB aim (`model-depth`).
 - Two mutants survive sign-off's bench, 28 of 30 caught. The RLS divider's
@@ -214,10 +215,13 @@ Open, as `signoff/pending` lists:
   order-7 term, so the kernel unit test catches it at `NTERMS` 8 but not at
   the `NTERMS` 6 that the bench runs.
 
-Margins: A0's worst setup path has +0.017 ns at ss_100C_1v60 in run 044; the
-worst tap distance of both is 13.8 um against 15 um. Both layouts close only
-through the ECO stage after routing, which now reads sign-off's extraction.
-Every figure marked (est.) rests on the SRAM's typical-only view.
+Margins: A0's worst setup path has +0.137 ns at ss_100C_1v60 in run 046, the
+ECO stage's aim being 0.1 ns; the worst tap distance of both is 13.8 um
+against 15 um. Both layouts close only through the ECO stage after routing,
+which reads sign-off's extraction; its session in mode `func` is not followed
+by a timing of mode `shift` in the flow, which only sign-off then times
+(hold +0.132 ns A0, +0.113 ns B0 at ff, run 046). Every figure marked (est.)
+rests on the SRAM's typical-only view.
 
 ## What you need
 
@@ -256,10 +260,10 @@ report at all three corners on sign-off's extracted parasitics, the view
 consistency check and the parasitics correlation with sign-off. Last it
 compares B0's pins with A0's. A0 is built from the sources
 (synthesis, floorplan, placement, clock trees, routing, the ECO stage, final
-database); B0 starts from A0's final database. About 75 minutes on 8 cores
-with the layouts built (run 044), the sign-off runs and view checks most of
-it; the layouts take about 35 minutes more. `SIGNOFF_ARGS=--record` writes each run's main
-figures to `runs/signoff.csv`, against which a later run's `record` check
+database); B0 starts from A0's final database. About 63 minutes on 8 cores
+with the layouts built (run 046), the sign-off runs and view checks most of
+it; the layouts and views of both steppings take about 34 minutes more
+(run 046). `SIGNOFF_ARGS=--record` writes each run's main figures to `runs/signoff.csv`, against which a later run's `record` check
 compares. `make signoff-stepping STEPPING=B0` runs one stepping.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
@@ -267,7 +271,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make timing`, `make clocks`, `make picture`, `make routed-picture`,
 `make early`, `make fpcheck`, `make handoff` (`make handoff-all` for both
 steppings), `make check-views`, `make compare-pins`, `make congestion`,
-`make pin-table`, `make steppings-table RUN=N`, `make model-tables RUN=N`,
+`make pin-table`, `make sram-slacks`, `make steppings-table RUN=N`, `make model-tables RUN=N`,
 `make layout-inputs-diff BASE=commit`, `make lef-pins BASE=commit`,
 `make release-table`, `make parasitics-correlation`, `make fpcheck-final`,
 `make divider-proof`, `make divider-ports`, `make kernel-mutant`,
