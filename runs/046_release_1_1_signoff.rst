@@ -163,8 +163,9 @@ Not checked
   (``runs/sram/046_*``): read paths +4.986 ns (A0) and +4.690 ns (B0) at ss;
   its hold into the SRAM pins at ss equals sign-off's worst hold (+0.518,
   +0.450 ns). It stopped with an error on an SRAM cell name that matches
-  no cell. ``make sram-slacks`` itself was not run: the script ran with
-  the same settings by hand, on the clean clone's build.
+  no cell. The script first ran by hand with the target's settings; then
+  ``make sram-slacks`` for both steppings, in the clean clone pulled to
+  ``c1dd705``, wrote the same figures.
 - Mode ``shift`` is not timed after the ECO session in mode ``func``; the
   sizing speeds paths only, and sign-off's hold in mode ``shift`` passed
   (+0.132 ns A0, +0.113 ns B0 at ff).
