@@ -506,7 +506,7 @@ an input is one ``buf_4`` input and a wire of a few microns, and what drives
 your load at an output is one ``buf_4``. The timing models' pin capacitances
 and output arcs describe exactly these cells. The port cells are fixed within
 50 um of their pins in both steppings (the farthest 18.2 um from its pin,
-``sym_tvalid``, in both, run 044).
+``sym_tvalid``, in both, runs 044 and 046).
 ``clk`` and ``ring_clk`` have no port cell: the clock trees start at the pin.
 
 Spare cells
@@ -523,7 +523,7 @@ spare is tied through its cluster's tie cell, ``RESET_B`` and ``SET_B`` to
 ``spare_<NN>_lo``, except ``CLK`` of the flops, which is on the ``clk`` tree.
 Every output is open. Each stepping has 61 clusters, 732 spares and 61 tie
 cells, 1.01% of its final logic cells. Every logic cell has a cluster within
-200 um (the farthest 174.5 um in A0 and 178.5 um in B0, run 044). B0 holds
+200 um (the farthest 174.5 um in A0 and 181.0 um in B0, run 046). B0 holds
 the same clusters as A0, placed over its own logic.
 
 To use a spare in a metal-only change:
