@@ -1,6 +1,8 @@
 # Four-state simulation after reset
 
-FOURSTATE_DIR := $(BUILD)/fourstate
+FOURSTATE_DIR := $(BUILD)/fourstate/$(VARIANT)
+# The RTL under test, the patched copy for stepping A1
+FOURSTATE_RTL ?= $(RTL)
 FOURSTATE_TB := $(ROOT)/tests/fourstate/tpcc_fourstate_tb.sv
 FOURSTATE_SRAM := $(ROOT)/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 FOURSTATE_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -30,7 +32,7 @@ four-state:
 	@cd $(FOURSTATE_DIR) && failed=""; \
 	for order in $(FOURSTATE_ORDERS); do \
 	    echo "four-state: reset order $$order"; \
-	    $(call FOURSTATE_RUN,$(RTL),$$order,$(FOURSTATE_DIR)/$$order) || failed="$$failed $$order"; \
+	    $(call FOURSTATE_RUN,$(FOURSTATE_RTL),$$order,$(FOURSTATE_DIR)/$$order) || failed="$$failed $$order"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "four-state: FAIL in$$failed"; exit 1; fi; \
 	echo "four-state: PASS in both reset orders"

@@ -1,6 +1,6 @@
 # Scan shift simulation of a gate-level netlist
 
-SCAN_DIR = $(BUILD)/scan
+SCAN_DIR = $(BUILD)/scan/$(VARIANT)
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_NETLIST_PATH = $(abspath $(SCAN_NETLIST))
 SCAN_ODB ?= $(RESULTS)/3_place.odb
