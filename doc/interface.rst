@@ -325,12 +325,12 @@ All registers are 32 bits. Unused bits read as 0 and are ignored on a write.
    * - 0x05
      - ``CAR_GAIN``
      - RW
-     - 0x0C06
+     - 0x0C06 (A0, B0), 0x130A (A1)
      - 4:0 proportional shift ``KP``, 12:8 integral shift ``KI``
    * - 0x06
      - ``DLL_GAIN``
      - RW
-     - 0x0E08
+     - 0x0E08 (A0, B0), 0x1205 (A1)
      - 4:0 proportional shift ``KP``, 12:8 integral shift ``KI``
    * - 0x07
      - ``RLS_INTERVAL``
@@ -397,6 +397,13 @@ All registers are 32 bits. Unused bits read as 0 and are ignored on a write.
      - term ``j`` at 0x30 + 2j (I) and 0x31 + 2j (Q), 17:0 sign-extended to
        32 bits. Terms at or above ``NTERMS`` read as 0. At ``NTERMS`` = 10
        terms 8 and 9 have no address.
+
+The three steppings that the *Tanganyika-PCC specification* introduces share
+this register map. A1 differs from A0 and B0 only in the reset values of
+``CAR_GAIN`` and ``DLL_GAIN``, which in A1 are the tuned loop gains of the
+*Tanganyika-PCC reference model* document, section Default register values.
+``ID`` is the same in every stepping. Software that needs to tell A1 from the
+others can read ``CAR_GAIN`` after a core reset, before its first write.
 
 Resets
 ------

@@ -57,7 +57,9 @@ and ``RLS_LAMBDA`` and the one-cycle pulses of ``CMD``, which is what the core
 side of the register file does once a write has crossed. A vector case starts
 from the reset state, applies its writes in order, four cycles apart, and then
 idles for at least 64 cycles before cycle 0. No unit changes state while no
-sample or beat arrives, so the idle time does not change any output.
+sample or beat arrives, so the idle time does not change any output. The
+model resets ``CAR_GAIN`` and ``DLL_GAIN`` to the values of A0 and B0. Every
+vector case writes both registers, so the cases hold for A1 as well.
 
 The model checks compare these numbers and the ports of every unit instance
 with ``rtl/tpcc.sv``, so a change on either side shows up there.
@@ -140,7 +142,9 @@ Default register values
 -----------------------
 
 These values were chosen on the link above. The vector cases use them unless a
-case says otherwise.
+case says otherwise. The values of ``CAR_GAIN`` and ``DLL_GAIN`` are also
+A1's reset values, while A0 and B0 reset to lower gains (the *Tanganyika-PCC
+interface* document, section Registers).
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +172,9 @@ case says otherwise.
      - the vector cases program it 187.5 Hz away from the link's offset
 
 The carrier loop is narrow on purpose. The distant carrier enters the phase
-through the loop bandwidth, and with the reset value of ``CAR_GAIN`` (``KP`` =
-6, ``KI`` = 12) the depth of the default run drops from 21.6 dB to 18.2 dB.
+through the loop bandwidth, and with ``CAR_GAIN`` at its A0 and B0 reset value
+(``KP`` = 6, ``KI`` = 12) the depth of the default run drops from 21.6 dB to
+18.2 dB.
 ``RLS_PINIT`` = 4 keeps the first updates from giving the high-order terms
 large weights, which otherwise show up as errors of up to 2,000 LSB at the
 peaks of the reference. The drift cases, where the delay moves by 2e-4 sample
@@ -220,7 +225,7 @@ commit ``2bc155f``.
      - ``--fit --offset 0 --set dll_en=0 car_en=0 car_freq_error=0 --link frequency=0``
      - 31.2 dB
      - 37.1 dB
-   * - Reset value of ``CAR_GAIN``, link 0.3 sample late
+   * - ``CAR_GAIN`` at its A0 and B0 reset value, link 0.3 sample late
      - ``--fit --set car_kp=6 car_ki=12``
      - 18.2 dB
      - 24.2 dB
@@ -271,3 +276,32 @@ was more than about 1 rad from zero.
 
 Short runs reach less. A run of 30,000 samples (``--fit --samples 30000``)
 gives 20.0 dB over its last 7,500 samples.
+
+Depth at each stepping's reset gains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A modem whose software starts the link before it writes ``CAR_GAIN`` and
+``DLL_GAIN`` runs both loops at the reset values of its stepping. A1 resets
+to the default register values, so its row is the default run. Both rows are
+the default link, 0.3 sample late, measured as above with
+``model/run_link.py`` at commit ``47a7eec``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Options of ``model/run_link.py``
+     - Depth
+     - Least-squares floor
+   * - A0, B0
+     - ``--fit --set car_kp=6 car_ki=12 dll_kp=8 dll_ki=14``
+     - 18.0 dB
+     - 23.4 dB
+   * - A1
+     - ``--fit``
+     - 21.6 dB
+     - 23.2 dB
+
+At A0's and B0's reset values the run ends 3.6 dB shallower. Most of that
+comes from the carrier loop, because ``CAR_GAIN`` alone at its A0 and B0 reset
+value gives 18.2 dB (the last row of the table above).

@@ -12,9 +12,10 @@ delay-locked loop (DLL), the carrier loop and the recursive-least-squares (RLS)
 engine that adapts the amplifier model.
 
 The block is one flat level, ``tpcc``, in sky130hd with eight
-``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It is built in two steppings. A0
-is the base outline. B0 is the same frozen netlist on an outline narrowed by a
-strip along the east edge.
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It is built in three steppings.
+A0 is the base outline. B0 is the same frozen netlist on an outline narrowed
+by a strip along the east edge. A1 is a metal-only revision of A0 in which the
+loop gain registers reset to the tuned gains.
 
 The ports, registers, ring packets and reset behaviour are specified in the
 *Tanganyika-PCC interface* document. This document gives the structure, the
@@ -446,7 +447,23 @@ Standard-cell utilization rises from 43% to about 48%. Buffers, sizes,
 placement, taps, the power grid and the clock tree are redone, and the
 repairs may not rebuild logic. North, south and west pins keep their exact
 places, and each east pin moves west with the edge in the same order. The
-steppings document describes the build and compares both steppings.
+steppings document describes the build and compares A0 and B0.
+
+Stepping A1
+-----------
+
+A1 is a metal-only revision of A0. It keeps A0's base layers, that is every
+cell, its place and the fill, and changes only wiring layers above them. The
+changed nets are drawn again on li1 to met3 with their contacts and vias, and
+their old wires are taken away, which also removes a few pieces of met4 and
+via3. Nothing new is drawn on met4, and met5 and via4 are those of A0. A1's
+sign-off configuration names the layers that may change.
+
+Its one functional change is the reset value of ``CAR_GAIN`` and
+``DLL_GAIN``, which A1 sets to the tuned loop gains. A0 and B0 keep their
+reset values. The *Tanganyika-PCC interface* document, section Registers,
+gives both. The change is made on the spare cells, and the steppings document
+describes how.
 
 Unit documents
 --------------

@@ -1,11 +1,17 @@
 Tanganyika-PCC steppings
 ========================
 
-``tpcc`` is built in two steppings with the same logic. A0 is the base
-outline. B0 serves a top whose decoder, the block east of ``tpcc``, has grown.
-The top takes a strip of 104.42 um along the east edge of A0, and B0 is A0
-narrowed by that strip. The height, the SRAM array, the pin layers and the
-scan chains stay as they are in A0.
+``tpcc`` is built in three steppings. A0 is the base outline. B0 serves a top
+whose decoder, the block east of ``tpcc``, has grown. The top takes a strip of
+104.42 um along the east edge of A0, and B0 is A0 narrowed by that strip, with
+A0's logic. The height, the SRAM array, the pin layers and the scan chains
+stay as they are in A0.
+
+A1 is a metal-only revision of A0 for modems that start the link before their
+software writes the loop gains. In A1, ``CAR_GAIN`` and ``DLL_GAIN`` reset to
+the tuned loop gains, which cancel more deeply than A0's reset values (the
+*Tanganyika-PCC reference model* document, section Cancellation depth). A0 and
+B0 keep their reset values.
 
 How B0 is built
 ---------------
@@ -15,7 +21,7 @@ netlist. ``make final STEPPING=B0`` starts from A0's ``6_final.odb``, takes
 out everything that depends on the outline and lays B0's floorplan over the
 logic that remains (``flow/late_change.tcl``). The flow then places, builds
 the clock trees, repairs and routes B0 as it does A0, but stitches no scan
-chains. ``make signoff`` builds and signs off both steppings in turn.
+chains. ``make signoff`` builds and signs off A0, B0 and A1 in turn.
 
 .. list-table:: What B0 keeps and what it redoes
    :header-rows: 1
@@ -106,7 +112,7 @@ What changes for you
 --------------------
 
 The logic, the scan chains and every pin but the east ones are those of A0,
-so your netlist connections and scan patterns hold for both steppings. The
+so your netlist connections and scan patterns hold for A0 and B0. The
 clock trees, sizes and wires are new in B0, so its insertion delays, port
 register skew and port timing differ from A0's, as the tables below show.
 Take each stepping's own timing views and clock latency when you balance the
@@ -114,14 +120,80 @@ top's clocks. The read registers of each bank are compared with the bank's
 ``clk1`` pin, because a register clocked ahead of ``clk1`` loses that much of
 its read path.
 
+How A1 is built
+---------------
+
+A1 keeps A0's base layers, that is every cell, its place and the fill, and
+only its wiring layers are made again. It is built by a scripted metal-only
+ECO stage that the make flow runs on A0's final database (``6_final.odb``).
+A0's RTL is never edited. The RTL change is a patch, which ``make a1-sources``
+applies to a copy of the sources under ``build/a1/src``, and A1's sign-off
+checks the design and the bench on that copy.
+
+The bits that change are those in which the old and new reset values of
+``CAR_GAIN`` and ``DLL_GAIN`` differ. Each of them keeps its flop and its
+place in the scan chain. The stage puts a spare inverter (``spare_*``), or
+another spare gate wired as one, on the flop's data input and another on its
+output to the functional loads. The flop therefore stores the inverse of the
+bit, and its reset state, which is unchanged, reads as the new reset value.
+The scan chain stays on the flop's own output, so scan shift sees no
+inversion. The nets that the change touches lose their old wires and are
+routed again on met1 to met3, with li1 and contacts where the router reaches
+the cells' pins. Every other net keeps its wires exactly.
+
+.. list-table:: What A1 keeps and what it redoes
+   :header-rows: 1
+
+   * - Part of the layout
+     - In A1
+   * - Logic
+     - kept, except that each changed register bit is connected through two
+       spare inverters
+   * - Cells, with taps, antenna diodes, fill and decap cells
+     - kept. No cell is added, removed, moved or resized.
+   * - Placement and orientation of every cell and SRAM
+     - kept exactly
+   * - Scan chains and their order
+     - kept
+   * - Clock trees
+     - kept
+   * - Outline, pins and port cells
+     - kept exactly
+   * - Power grid and supply pins
+     - kept
+   * - Spare cells
+     - kept in place. The spares that the change uses are connected, and the
+       others stay as they are in A0.
+   * - Wires and vias on met5 and via4
+     - kept
+   * - Wires and vias on met4 and via3
+     - kept, except the old wires of changed nets, which are taken away.
+       Nothing new is drawn there.
+   * - Wires, contacts and vias on li1 to met3
+     - the changed nets routed again, every other net kept
+
+A1's sign-off compares its final layout with A0's and fails when a cell is
+added, removed, moved or resized, or when a layer changes that its
+configuration does not name: li1, mcon, met1 to met4, and via to via3.
+
+What A1 changes for you
+-----------------------
+
+A1 has A0's outline, pins, port cells, placement and clock trees, so the A0
+pin tables of the *Tanganyika-PCC integration* document, section Pins, hold
+for it. Software that writes ``CAR_GAIN`` and ``DLL_GAIN`` before it sets
+``CTRL.ENABLE`` sees the same block in every stepping. The scan chains keep
+their order and length, but each changed bit holds the inverse of its register
+value, so the scan patterns for A1 must be generated from A1's netlist.
+
 Figures
 -------
 
-The tables below are generated by ``flow/stepping_table.py`` from the whole
-sign-off reports of both steppings, their clock reports on sign-off's
-extracted parasitics, their floorplans and global route logs, and the pin
-comparison. Each row names the run that it comes from. After ``make
-signoff`` you write them again with::
+The tables below compare A0 and B0. They are generated by
+``flow/stepping_table.py`` from the whole sign-off reports of both steppings,
+their clock reports on sign-off's extracted parasitics, their floorplans and
+global route logs, and the pin comparison. Each row names the run that it
+comes from. After ``make signoff`` you write them again with::
 
     python3 flow/stepping_table.py --run-a0 RUN --run-b0 RUN
 
