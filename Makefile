@@ -62,6 +62,8 @@ include $(ROOT)/tools/fourstate.mk
 include $(ROOT)/tools/scan.mk
 include $(ROOT)/tools/mutants.mk
 include $(ROOT)/flow/handoff.mk
+include $(ROOT)/eco/sources.mk
+include $(ROOT)/tools/eco.mk
 
 # Equivalence runs of the surviving mutants, and the control that must differ
 MUTANTS_DIR := $(BUILD)/mutants
@@ -77,7 +79,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: layout-inputs-diff all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping sram-slacks compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture ci ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck fpcheck-final lef-pins release-table \
+.PHONY: layout-inputs-diff all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping sram-slacks compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture a1-picture ci ci-signoff-a1 lef-pins-a1 ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck fpcheck-final lef-pins release-table \
     equiv test-checks FORCE
 FORCE:
 
@@ -232,6 +234,69 @@ $(RESULTS)/5_route.odb: $(ECO_STAMP) $(RESULTS)/5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_5_eco_func
 	test -f $@
 
+ifeq ($(STEPPING),A1)
+# Stepping A1, a metal-only revision of A0's final layout
+# The register bits whose reset value the patched RTL changes are made on
+# A0's spare cells, and only the changed nets are routed again, below met4
+# (flow/a1_rewire.tcl, flow/a1_route.tcl, flow/a1_splice.py).
+A0_TRIAL ?=
+FLOORPLAN := $(FLOW_DIR)/floorplan/A0$(A0_TRIAL)
+START_RESULTS := $(FLOW_DIR)/results/sky130hd/tpcc/A0$(A0_TRIAL)
+START_ODB := $(START_RESULTS)/6_final.odb
+START_DEF := $(START_RESULTS)/6_final.def
+A1_ECO := $(A1_DIR)/eco$(TRIAL)
+A1_ECO_STAMP := $(STAMPS)/$(VARIANT)/a1_eco.stamp
+# Spares within the reach that the clusters were placed for
+A1_SPARE_REACH := 200
+A1_ECO_LAYERS := met1-met3
+A1_ALLOWED_LAYERS := li1,mcon,met1,via,met2,via2,met3,via3,met4
+
+.PHONY: start-database
+start-database:
+	$(MAKE) --no-print-directory final STEPPING=A0 TRIAL=$(A0_TRIAL)
+
+$(START_ODB): start-database
+
+$(A1_ECO_STAMP): FORCE $(START_ODB) $(NETLIST) $(A1_NETLIST)
+	$(STAMP) $@ $(START_DEF) $(START_RESULTS)/6_final.sdc $(NETLIST) $(A1_NETLIST) $(ROOT)/flow/reset_changes.py \
+	    $(ROOT)/flow/a1_rewire.tcl $(ROOT)/flow/a1_route.tcl $(ROOT)/flow/a1_splice.py $(ROOT)/flow/a1_finish.tcl \
+	    "=$(A1_SPARE_REACH) $(A1_ECO_LAYERS) $(A1_ALLOWED_LAYERS)"
+
+eco: $(RESULTS)/6_1_fill.odb
+
+$(RESULTS)/6_1_fill.odb: $(A1_ECO_STAMP)
+	rm -rf $(A1_ECO) $@
+	@mkdir -p $(A1_ECO) $(RESULTS) $(LOGS) $(REPORTS)
+	$(PYTHON) $(ROOT)/flow/reset_changes.py --before $(NETLIST) --after $(A1_NETLIST) --out $(A1_ECO)/changes.tsv
+	TPCC_START_ODB=$(START_ODB) TPCC_SPARE_REACH=$(A1_SPARE_REACH) TPCC_CHANGES=$(A1_ECO)/changes.tsv \
+	    TPCC_TABLE=$(A1_ECO)/bits.tsv TPCC_NETS=$(A1_ECO)/nets.txt TPCC_OUT_ODB=$(A1_ECO)/rewired.odb \
+	    TPCC_OUT_DEF=$(A1_ECO)/patched.def $(ROUTER) $(ROOT)/flow/a1_rewire.tcl > $(LOGS)/6_0_a1_rewire.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_0_a1_rewire.log; exit 1; }
+	@grep '^a1_rewire:' $(LOGS)/6_0_a1_rewire.log
+	$(FLOW_ENV) TPCC_PATCHED_DEF=$(A1_ECO)/patched.def TPCC_NETS=$(A1_ECO)/nets.txt TPCC_HOLD_MARGIN=100000 \
+	    TPCC_ECO_LAYERS=$(A1_ECO_LAYERS) TPCC_TOP_LAYER=$(lastword $(subst -, ,$(A1_ECO_LAYERS))) \
+	    TPCC_ROUTE_DRC=$(A1_ECO)/route_drc.rpt TPCC_ROUTED_DEF=$(A1_ECO)/routed.def \
+	    $(ROUTER) $(ROOT)/flow/a1_route.tcl > $(LOGS)/6_0_a1_route.log 2>&1 || { tail -20 $(LOGS)/6_0_a1_route.log; exit 1; }
+	@grep '^a1_route:\|Number of violations' $(LOGS)/6_0_a1_route.log | tail -4
+	$(PYTHON) $(ROOT)/flow/a1_splice.py --start-def $(START_DEF) --patched-def $(A1_ECO)/patched.def \
+	    --routed-def $(A1_ECO)/routed.def --nets $(A1_ECO)/nets.txt --allowed $(A1_ALLOWED_LAYERS) \
+	    --out $(A1_ECO)/spliced.def --layers-out $(A1_ECO)/layers.tsv
+	$(FLOW_ENV) TPCC_SPLICED_DEF=$(A1_ECO)/spliced.def TPCC_CHECK_DRC=$(A1_ECO)/check_drc.rpt \
+	    TPCC_CHECK_ANTENNAS=$(A1_ECO)/check_antennas.rpt TPCC_OUT_ODB=$(A1_ECO)/6_1_fill.odb \
+	    $(ROUTER) $(ROOT)/flow/a1_finish.tcl > $(LOGS)/6_0_a1_finish.log 2>&1 || { tail -20 $(LOGS)/6_0_a1_finish.log; exit 1; }
+	@grep '^a1_finish:' $(LOGS)/6_0_a1_finish.log
+	cp $(START_RESULTS)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(START_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
+	cp $(A1_ECO)/6_1_fill.odb $@
+
+# Final database, netlist and DEF
+final: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb
+	rm -f $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.odb
+	$(ORFS) do-6_report || (test -f $(RESULTS)/6_final.def -a -f $(RESULTS)/6_final.v && \
+	    echo "final: the layout report failed, see $(LOGS)/6_report.log; 6_final.def and 6_final.v are written")
+else
 # Final database, netlist and DEF
 final: $(RESULTS)/6_final.def
 
@@ -246,6 +311,8 @@ $(RESULTS)/6_final.def: $(FINAL_STAMP) $(RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) do-6_report || (test -f $(RESULTS)/6_final.def -a -f $(RESULTS)/6_final.v && \
 	    echo "final: the layout report failed, see $(LOGS)/6_report.log; 6_final.def and 6_final.v are written")
+
+endif
 
 # GDS with pin shapes on the pin datatype too
 gds: $(RESULTS)/6_final.gds
@@ -276,28 +343,36 @@ clocks: $(CLOCK_ODB)
 	done
 
 # Sign-off configuration and feed points of the stepping
-SIGNOFF_NAME := $(if $(filter B0,$(STEPPING)),tpcc_b0,tpcc)
+SIGNOFF_NAME := $(if $(filter B0,$(STEPPING)),tpcc_b0,$(if $(filter A1,$(STEPPING)),tpcc_a1,tpcc))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(SIGNOFF_NAME)$(TRIAL)
 SIGNOFF_ARGS ?=
 
 # Supply feed points of the sign-off run, at both ends of every met5 strap
+# A1 keeps A0's power grid and feed points
 POWER_SOURCES := $(ROOT)/signoff/power_sources$(if $(filter B0,$(STEPPING)),_b0).toml
 power-sources: $(RESULTS)/6_final.def
 	$(PYTHON) $(ROOT)/flow/power_sources.py --def $< --out $(POWER_SOURCES)
 
-# Both steppings from the sources to GDS and their hand-off views, then their
-# whole sign-off runs, the project's own checks of each layout and the pin
-# comparison; outside CI. Each configuration compares the views of both
-# steppings with the committed ones, so both are built first.
+# All three steppings from the sources to GDS and their hand-off views, then
+# their whole sign-off runs, the project's own checks of each layout and the
+# pin comparisons; outside CI. The configurations compare the views with the
+# committed ones, so all are built first. The three sign-off runs go side by
+# side, each in a make of its own with its own folders.
 # SIGNOFF_ARGS=--record writes each run's main figures to runs/signoff.csv.
 signoff:
 	status=0; \
 	{ $(MAKE) --no-print-directory gds STEPPING=A0 && $(MAKE) --no-print-directory gds STEPPING=B0 && \
+	    $(MAKE) --no-print-directory a1-sources && $(MAKE) --no-print-directory gds STEPPING=A1 && \
 	    $(MAKE) --no-print-directory handoff-all; } || status=1; \
-	$(MAKE) --no-print-directory signoff-stepping STEPPING=A0 || status=1; \
-	$(MAKE) --no-print-directory signoff-stepping STEPPING=B0 || status=1; \
+	$(MAKE) --no-print-directory signoff-stepping STEPPING=A0 > $(BUILD)/signoff-A0.log 2>&1 & a0=$$!; \
+	$(MAKE) --no-print-directory signoff-stepping STEPPING=B0 > $(BUILD)/signoff-B0.log 2>&1 & b0=$$!; \
+	$(MAKE) --no-print-directory signoff-stepping STEPPING=A1 > $(BUILD)/signoff-A1.log 2>&1 & a1=$$!; \
+	for job in $$a0 $$b0 $$a1; do wait $$job || status=1; done; \
+	for stepping in A0 B0 A1; do echo "signoff: stepping $$stepping"; grep -E '^SIGNOFF|: (PASS|FAIL)' \
+	    $(BUILD)/signoff-$$stepping.log | sed 's/^/    /'; done; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \
+	$(MAKE) --no-print-directory lef-pins-a1 || status=1; \
 	exit $$status
 
 # Overflow of the global route by floorplan zone and layer, with a heat map
@@ -316,15 +391,17 @@ congestion: $(CONGESTION_ODB)
 congestion-selftest: $(RESULTS)/3_3_place_gp.odb
 	$(FLOW_ENV) $(PYTHON) $(ROOT)/tests/checks/test_congestion_report.py --router "$(ROUTER)" --odb $<
 
-# Table of both steppings for the steppings note, from their whole sign-off runs
+# Table of the steppings for the steppings note, from their whole sign-off runs
+# A1 gets a column only when RUN_A1 is given
 RUN ?=
 RUN_A0 ?= $(RUN)
 RUN_B0 ?= $(RUN)
+RUN_A1 ?=
 STEPPINGS_TABLE ?= $(ROOT)/doc/steppings_table.rst
 steppings-table:
 	@test -n "$(RUN_A0)" -a -n "$(RUN_B0)" || { echo "steppings-table: give RUN, or RUN_A0 and RUN_B0"; exit 1; }
-	$(PYTHON) $(ROOT)/flow/stepping_table.py --run-a0 $(RUN_A0) --run-b0 $(RUN_B0) --build $(BUILD) \
-	    --out $(STEPPINGS_TABLE)
+	$(PYTHON) $(ROOT)/flow/stepping_table.py --run-a0 $(RUN_A0) --run-b0 $(RUN_B0) \
+	    $(if $(RUN_A1),--run-a1 $(RUN_A1)) --build $(BUILD) --out $(STEPPINGS_TABLE)
 
 # Surviving mutants against the RTL (about 28 minutes; undecided fails)
 mutant-proofs: $(VIEWS_LIB)
@@ -390,6 +467,12 @@ lef-pins:
 	    $(PYTHON) $(ROOT)/flow/compare_lef_pins.py --base-commit $(BASE) --path handoff/$$name \
 	        --built $(BUILD)/handoff/$$stepping/$$name || status=1; \
 	done; exit $$status
+
+# Pins of A1's rebuilt abstract against A0's committed one: a metal-only
+# revision keeps every pin
+lef-pins-a1:
+	$(PYTHON) $(ROOT)/flow/compare_lef_pins.py --base $(ROOT)/handoff/tpcc_a0.lef \
+	    --built $(BUILD)/handoff/A1/tpcc_a1.lef
 
 # Sign-off figures and clock trees of the stepping's run RUN against an earlier release
 # BEFORE is that release's report.json, BEFORE_CLOCKS its clock reports (slow, typical, fast)
@@ -457,9 +540,9 @@ signoff-stepping: $(RESULTS)/6_final.gds
 	$(PYTHON) $(ROOT)/flow/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/power_sources_$(VARIANT).toml
 	cmp $(BUILD)/power_sources_$(VARIANT).toml $(POWER_SOURCES) || \
 	    (echo "signoff: the committed feed points differ from the layout; run make power-sources"; exit 1)
-	$(MAKE) fpcheck
+	$(if $(filter A1,$(STEPPING)),,$(MAKE) fpcheck)
 	$(MAKE) fpcheck-final
-	$(MAKE) four-state
+	$(MAKE) four-state $(if $(filter A1,$(STEPPING)),FOURSTATE_RTL="$(A1_RTL)")
 	$(MAKE) scan-shift
 	$(MAKE) handoff
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
@@ -493,6 +576,19 @@ routed-picture: $(RESULTS)/6_final.def
 	@if [ "$(PUBLISH)" = 1 ]; then mkdir -p $(ROOT)/doc/images && \
 	    cp $(IMAGES)/$(ROUTED_PICTURE) $(ROOT)/doc/images/ && echo "picture: copied to doc/images"; fi
 
+# Picture of stepping A1's change: rewired nets, used spares and changed
+# registers over the whole die and around the change, copied with PUBLISH=1
+a1-picture: $(RESULTS)/6_final.def
+	@test "$(STEPPING)" = A1 || { echo "a1-picture: give STEPPING=A1"; exit 1; }
+	@mkdir -p $(IMAGES)
+	QT_QPA_PLATFORM=offscreen TPCC_DEF=$< TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
+	    TPCC_NETS=$(A1_DIR)/eco$(TRIAL)/nets.txt TPCC_BITS=$(A1_DIR)/eco$(TRIAL)/bits.tsv \
+	    TPCC_IMAGE=$(IMAGES)/tpcc_a1_eco.png TPCC_ZOOM_IMAGE=$(IMAGES)/tpcc_a1_eco_zoom.png \
+	    openroad -gui -no_init $(ROOT)/flow/a1_picture.tcl
+	@if [ "$(PUBLISH)" = 1 ]; then mkdir -p $(ROOT)/doc/images && \
+	    cp $(IMAGES)/tpcc_a1_eco.png $(IMAGES)/tpcc_a1_eco_zoom.png $(ROOT)/doc/images/ && \
+	    echo "a1-picture: copied to doc/images"; fi
+
 # Flow checks for CI, through global placement
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	@mkdir -p $(CHECKS)
@@ -512,6 +608,10 @@ ci-early: $(RESULTS)/3_3_place_gp.def
 ci-signoff:
 	cd $(ROOT) && signoff run signoff/tpcc.toml --only lock,design,bench,coverage,mutants
 
+# Sign-off checks of stepping A1's patched sources
+ci-signoff-a1: a1-sources
+	cd $(ROOT) && signoff run signoff/tpcc_a1.toml --only lock,design,bench --out $(BUILD)/signoff/tpcc_a1_ci
+
 # Unit tests of each block against its model, and the model's own checks
 UNIT_TESTS := tests/unit/symwin/test_symwin.py tests/unit/shaper/run.py tests/unit/mpk/run_mpk.py \
     tests/unit/nco/run_nco.py tests/unit/rls/run_rls.py tests/unit/ring/run.py tests/model/run_model_checks.py
@@ -525,12 +625,12 @@ ci-fpcheck: $(RESULTS)/3_3_place_gp.def
 	    --config $(ROOT)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)
 
 # Everything that CI runs
-ci: unit-tests test-checks ci-signoff ci-flow ci-fpcheck ci-scan four-state four-state-selftest equiv ci-early
+ci: unit-tests test-checks ci-signoff ci-signoff-a1 ci-flow ci-fpcheck ci-scan four-state four-state-selftest equiv ci-early
 
 # Scan shift of the globally placed netlist, whose chains are stitched
 ci-scan: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) scan-netlist SCAN_ODB=$<
-	$(MAKE) scan-shift-selftest SCAN_NETLIST=$(BUILD)/scan/3_3_place_gp.v
+	$(MAKE) scan-shift-selftest SCAN_NETLIST=$(SCAN_DIR)/3_3_place_gp.v
 
 # Constraints and taps of the placed design, by sign-off
 early: $(RESULTS)/3_place.def
@@ -546,7 +646,8 @@ fpcheck: $(RESULTS)/3_place.def
 fpcheck-final: $(RESULTS)/6_final.def
 	$(PYTHON) $(ROOT)/flow/check_floorplan.py --def $< --plan $(FLOORPLAN)/floorplan.json \
 	    --config $(ROOT)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF) \
-	    $(if $(filter B0,$(STEPPING)),--reference-def $(FLOW_DIR)/results/sky130hd/tpcc/A0$(A0_TRIAL)/6_final.def)
+	    $(if $(filter B0,$(STEPPING)),--reference-def $(FLOW_DIR)/results/sky130hd/tpcc/A0$(A0_TRIAL)/6_final.def) \
+	    $(if $(filter A1,$(STEPPING)),--used-spares $(A1_DIR)/eco$(TRIAL)/bits.tsv)
 
 # Equivalence of the last CI netlist with the RTL
 equiv: $(RESULTS)/3_3_place_gp.odb

@@ -491,7 +491,7 @@ def check_ports(layout, cells, failures):
             print(f"check_floorplan: {port} feeds no placed cell, {wire}")
 
 
-def check_spares(layout, cells, failures):
+def check_spares(layout, cells, failures, used=()):
     components = layout["components"]
     pin_nets = layout["pin_nets"]
     clusters = {}
@@ -531,7 +531,7 @@ def check_spares(layout, cells, failures):
                 listed = ", ".join(f"{inst} {pin}" for inst, pin in drivers) or "nothing"
                 ties.append(f"net {net} is driven by {listed}, not {tie} {tie_pin}")
         for kind, name in sorted(members.items()):
-            if kind == "tie":
+            if kind == "tie" or name in used:
                 continue
             for pin, info in sorted(cells.get(components[name]["master"], {}).get("pins", {}).items()):
                 net = pin_nets.get((name, pin))
@@ -559,11 +559,33 @@ def check_spares(layout, cells, failures):
     report(failures, "spares", "spare inputs are not tied through their cluster's tie cell", ties)
     report(failures, "spares", "spare outputs are not open", outputs)
 
+    # A metal-only change takes spares into the logic: each must exist and
+    # drive a load, and it no longer counts as a spare
+    if used:
+        missing = sorted(name for name in used if name not in components)
+        report(failures, "spares", "used spares named by the change are not in the layout", missing)
+        idle = []
+        for name in sorted(used):
+            if name not in components:
+                continue
+            driven = [net for (inst, pin), net in pin_nets.items() if inst == name and
+                      pin_direction(layout, cells, inst, pin) == "OUTPUT" and
+                      any(other != (name, pin) for other in layout["nets"].get(net, []))]
+            if not driven:
+                idle.append(f"{name} drives no load")
+        report(failures, "spares", "used spares are not wired into the logic", idle)
+        for index, members in sorted(clusters.items()):
+            taken = sorted(kind for kind, name in members.items() if name in used)
+            if taken:
+                print(f"check_floorplan: cluster {index} gives {len(taken)} spares to the change: {', '.join(taken)}")
+        print(f"check_floorplan: {len(used)} spares used by the change, no longer counted as spares")
+
     # Count the spare logic cells against the logic cells
     logic = [name for name, component in components.items() if not name.startswith("spare_")
              and cells.get(component["master"], {}).get("class") != "BLOCK"
              and not any(word in component["master"] for word in NOT_LOGIC)]
-    spare_logic = sum(1 for members in clusters.values() for kind in members if kind != "tie")
+    spare_logic = sum(1 for members in clusters.values() for kind, name in members.items()
+                      if kind != "tie" and name not in used)
     share = spare_logic / len(logic) if logic else 0.0
     print(f"check_floorplan: {len(clusters)} spare clusters, {spare_logic} spare logic cells and "
           f"{sum(1 for members in clusters.values() if 'tie' in members)} tie cells, "
@@ -771,7 +793,7 @@ def check_scan(layout, cells, failures):
     print(f"check_floorplan: chain lengths {lengths}")
 
 
-def check(def_path, plan, settings, cells, reference_path=None):
+def check(def_path, plan, settings, cells, reference_path=None, used=()):
     failures = []
     layout = read_def(def_path)
     reference = read_def(reference_path) if reference_path else None
@@ -782,7 +804,7 @@ def check(def_path, plan, settings, cells, reference_path=None):
     check_layers(settings, failures)
     index_nets(layout)
     check_ports(layout, cells, failures)
-    check_spares(layout, cells, failures)
+    check_spares(layout, cells, failures, used)
     check_scan(layout, cells, failures)
     return failures
 
@@ -794,11 +816,20 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--reference-def", help="A0 layout whose pins a B0 layout must keep")
+    parser.add_argument("--used-spares", help="table of a metal-only change, whose spare column names used spares")
     args = parser.parse_args()
+
+    used = set()
+    if args.used_spares:
+        rows = Path(args.used_spares).read_text().splitlines()
+        column = rows[0].split("\t").index("spare")
+        used = {row.split("\t")[column] for row in rows[1:] if row.strip()}
+        if not used:
+            sys.exit(f"check_floorplan: {args.used_spares} names no spare")
 
     print(f"check_floorplan: {args.def_path}")
     plan = json.loads(Path(args.plan).read_text())
-    failures = check(args.def_path, plan, read_config(args.config), read_lef(args.lef), args.reference_def)
+    failures = check(args.def_path, plan, read_config(args.config), read_lef(args.lef), args.reference_def, used)
     for failure in failures:
         print(f"check_floorplan: FAIL {failure}")
     print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} findings)")
