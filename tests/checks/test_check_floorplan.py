@@ -401,13 +401,21 @@ def main():
              "spare_05_nand2 is sky130_fd_sc_hd__nand2_1, not sky130_fd_sc_hd__nand2_2"),
             ("stray cell named as a port cell", {"edit": stray_port_cell}, {},
              "port_rx_tvalid_2 is named as a port cell"),
+            ("spare taken into the logic by a change",
+             {"extra_nets": {"n_spare_out": [("spare_03_inv", "Y"), (fill, "A")]}, "used": {"spare_03_inv"}},
+             {}, None),
+            ("spare taken by a change but driving nothing", {"used": {"spare_03_inv"}}, {},
+             "spare_03_inv drives no load"),
+            ("change names a spare that is not there", {"used": {"spare_99_inv"}}, {},
+             "spares: spare_99_inv"),
         ]
         for name, layout_change, setting_change, expected in cases:
             chains = layout_change.pop("chains", chain_flops())
             case_plan = layout_change.pop("plan", plan)
+            used = layout_change.pop("used", ())
             def_path = work / "case.def"
             write_def(def_path, case_plan, count, chains, cells, **layout_change)
-            failures = checker.check(def_path, case_plan, {**settings, **setting_change}, cells)
+            failures = checker.check(def_path, case_plan, {**settings, **setting_change}, cells, used=used)
             found = [failure for failure in failures if expected and expected in failure]
             if (expected is None and not failures) or found:
                 passed += 1
