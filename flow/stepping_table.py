@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Table of the two steppings side by side
+# Table of the steppings side by side
 
 import argparse
 import json
@@ -10,7 +10,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 STEPPINGS = ("A0", "B0")
-SIGNOFF_NAMES = {"A0": "tpcc", "B0": "tpcc_b0"}
+SIGNOFF_NAMES = {"A0": "tpcc", "B0": "tpcc_b0", "A1": "tpcc_a1"}
+# A1 is laid out on A0's floorplan and keeps A0's global route
+FLOORPLAN_OF = {"A0": "A0", "B0": "B0", "A1": "A0"}
+# What A1's sign-off must find unchanged against A0 for A0's pin rows to hold
+A1_PINS_KEPT = ("pins", "pin_order", "outline")
 WHOLE_VERDICTS = ("PASS", "OPEN", "FAIL")
 MODES = ("func", "shift")
 CORNERS = (("ss", "ss_100C_1v60", "slow"), ("ff", "ff_n40C_1v95", "fast"))
@@ -92,6 +96,21 @@ def figure(report, name, stepping):
 def failed_checks(report):
     return sorted(f"{name} {check.get('status')}" for name, check in report["checks"].items()
                   if check.get("status") not in ("pass", "n/a"))
+
+
+def frozen_items(report, stepping):
+    check = report["checks"].get("frozen")
+    if not isinstance(check, dict) or check.get("status") in (None, "n/a"):
+        raise InputError(f"{stepping} sign-off report has no frozen check that ran")
+    items = check.get("items") or []
+    if not items:
+        raise InputError(f"{stepping} sign-off report's frozen check has no items")
+    return {item.get("name"): item for item in items}
+
+
+def frozen_text(items, names=None):
+    return "; ".join(f"{name} {item.get('status')} ({item.get('text')})" for name, item in items.items()
+                     if names is None or name in names)
 
 
 # Clock reports
@@ -222,14 +241,15 @@ def box_of(value, where):
 
 def read_floorplan(path, stepping):
     where = f"{stepping} floorplan {shown(path)}"
+    owner = FLOORPLAN_OF[stepping]
     try:
         plan = json.loads(read_text(path, f"{stepping} floorplan"))
     except json.JSONDecodeError as error:
         raise InputError(f"{where}: {error}")
     if not isinstance(plan, dict):
         raise InputError(f"{where}: not an object")
-    if plan.get("stepping") != stepping:
-        raise InputError(f"{where}: of stepping {plan.get('stepping')}")
+    if plan.get("stepping") != owner:
+        raise InputError(f"{where}: of stepping {plan.get('stepping')}, expected {owner}")
     if plan.get("failures"):
         raise InputError(f"{where}: the floorplan has failures: {plan['failures'][0]}")
     for key in ("utilization", "strip_um", "macro_size_um", "channels_x_um", "channels_y_um", "south_band_um"):
@@ -292,10 +312,19 @@ def and_list(values):
     return texts[0] if len(texts) == 1 else ", ".join(texts[:-1]) + " and " + texts[-1]
 
 
+def named_runs(runs):
+    named = [f"{run} ({stepping})" for stepping, run in runs.items()]
+    return named[0] if len(named) == 1 else f"{', '.join(named[:-1])} and {named[-1]}"
+
+
 def runs_text(runs, source):
-    if runs["A0"] == runs["B0"]:
-        return f"{source}, run {runs['A0']}"
-    return f"{source}, runs {runs['A0']} (A0) and {runs['B0']} (B0)"
+    if len(set(runs.values())) == 1:
+        return f"{source}, run {next(iter(runs.values()))}"
+    return f"{source}, runs {named_runs(runs)}"
+
+
+def base_runs(runs):
+    return {stepping: runs[stepping] for stepping in STEPPINGS}
 
 
 def list_table(title, header, rows, widths=None):
@@ -318,7 +347,7 @@ def list_table(title, header, rows, widths=None):
 def outline_rows(reports, plans, runs):
     rows = []
     source = runs_text(runs, "sign-off ``placement``")
-    for stepping in STEPPINGS:
+    for stepping in runs:
         for part in ("die", "core"):
             box = plans[stepping][part]
             for axis, size in (("width", box[2] - box[0]), ("height", box[3] - box[1])):
@@ -328,7 +357,7 @@ def outline_rows(reports, plans, runs):
                                      f"{size:.2f} um")
     for part in ("die", "core"):
         cells = []
-        for stepping in STEPPINGS:
+        for stepping in runs:
             report = reports[stepping]
             width = figure(report, f"{part}_width_um", stepping)
             height = figure(report, f"{part}_height_um", stepping)
@@ -336,7 +365,7 @@ def outline_rows(reports, plans, runs):
             cells.append(f"{grouped(width, 2)} x {grouped(height, 2)} um ({area / 1e6:.3f} mm2)")
         rows.append([part.capitalize(), *cells, source])
     rows.append(["Die aspect (width over height)",
-                 *[f"{figure(reports[s], 'die_aspect', s):.4f}" for s in STEPPINGS], source])
+                 *[f"{figure(reports[s], 'die_aspect', s):.4f}" for s in runs], source])
 
     # The strip, from the outlines and the floorplan
     strip = plans["A0"]["die"][2] - plans["B0"]["die"][2]
@@ -345,32 +374,42 @@ def outline_rows(reports, plans, runs):
                          f"{plans['B0']['strip_um']} um")
     if plans["A0"]["die"][:2] + plans["A0"]["die"][3:] != plans["B0"]["die"][:2] + plans["B0"]["die"][3:]:
         raise InputError("B0's die is not A0's narrowed at the east edge")
-    rows.append(["Strip taken from the east edge", "none", f"{grouped(strip, 2)} um",
-                 runs_text(runs, "floorplans")])
+    strips = {"A0": "none", "B0": f"{grouped(strip, 2)} um", "A1": "none"}
+    rows.append(["Strip taken from the east edge", *[strips[s] for s in runs], runs_text(runs, "floorplans")])
 
     gaps = []
-    for stepping in STEPPINGS:
+    for stepping in runs:
         plan = plans[stepping]
         east = max(x for x, _, _ in plan["macros"].values()) + plan["macro_size"][0]
         gaps.append(f"{grouped(plan['core'][2] - east, 2)} um")
     rows.append(["East gap beside the third column", *gaps, runs_text(runs, "floorplans")])
     rows.append(["Channels between SRAMs",
                  *[f"{and_list(plans[s]['channels_x'])} um between columns, {and_list(plans[s]['channels_y'])} um "
-                   "between rows" for s in STEPPINGS], runs_text(runs, "floorplans")])
+                   "between rows" for s in runs], runs_text(runs, "floorplans")])
     rows.append(["Planned utilization (cells with scan over the free area)",
-                 *[f"{plans[s]['utilization'] * 100:.1f}%" for s in STEPPINGS], runs_text(runs, "floorplans")])
+                 *[f"{plans[s]['utilization'] * 100:.1f}%" for s in runs], runs_text(runs, "floorplans")])
     rows.append(["Utilization at sign-off (cells, taps and macros over the core)",
-                 *[f"{figure(reports[s], 'utilisation_pct', s):.1f}%" for s in STEPPINGS], source])
+                 *[f"{figure(reports[s], 'utilisation_pct', s):.1f}%" for s in runs], source])
     rows.append(["Placed cells (no fill, decap or tap)",
-                 *[grouped(figure(reports[s], "placed_cells", s), 0) for s in STEPPINGS], source])
+                 *[grouped(figure(reports[s], "placed_cells", s), 0) for s in runs], source])
     rows.append(["Cell area",
-                 *[f"{figure(reports[s], 'cell_area_um2', s) / 1e6:.3f} mm2" for s in STEPPINGS], source])
+                 *[f"{figure(reports[s], 'cell_area_um2', s) / 1e6:.3f} mm2" for s in runs], source])
     return rows
 
 
-def pin_rows(pins, plans, runs):
+def pin_rows(pins, reports, plans, runs):
     rows = []
-    source = runs_text(runs, "pin comparison")
+    source = runs_text(base_runs(runs), "pin comparison")
+    a1 = "A1" in runs
+    if a1:
+        # An A1 that changes a pin gets no table: the note gives A0's pin tables for it
+        items = frozen_items(reports["A1"], "A1")
+        for name in A1_PINS_KEPT:
+            item = items.get(name)
+            if item is None or item.get("status") != "pass":
+                found = f"{item.get('status')} ({item.get('text')})" if item else "not checked"
+                raise InputError(f"A1 breaks the pin rule: its frozen check's {name} item is {found}")
+        source += "; " + runs_text({"A1": runs["A1"]}, "sign-off ``frozen``")
     strip = plans["B0"]["strip_um"]
     for side in SIDES:
         row = pins["sides"][side]
@@ -378,9 +417,10 @@ def pin_rows(pins, plans, runs):
             b0 = f"{row['pins']}, each moved west by {strip:.2f} um in A0's order, {row['misses']} misses"
         else:
             b0 = f"{row['pins']}, each at A0's place and layer, {row['misses']} misses"
-        rows.append([f"{side.capitalize()} pins", str(row["pins"]), b0, source])
-    rows.append(["Supply pins, compared by name and use", str(pins["supply"]), f"{pins['supply']}, 0 misses",
-                 source])
+        cells = [str(row["pins"]), b0] + ([f"{row['pins']}, A0's shapes and order"] if a1 else [])
+        rows.append([f"{side.capitalize()} pins", *cells, source])
+    cells = [str(pins["supply"]), f"{pins['supply']}, 0 misses"] + ([f"{pins['supply']}, A0's shapes"] if a1 else [])
+    rows.append(["Supply pins, compared by name and use", *cells, source])
     return rows
 
 
@@ -397,9 +437,23 @@ def macro_rows(reports, plans, runs):
         b0_text = "differs: " + "; ".join(details)
     else:
         b0_text = f"the same {len(b0)} origins and orientations"
-    rows = [["SRAM origins and orientations", f"{len(a0)} SRAMs", b0_text, runs_text(runs, "floorplans")]]
+    cells = [f"{len(a0)} SRAMs", b0_text]
+    source = runs_text(base_runs(runs), "floorplans")
+
+    # A1 has A0's floorplan, so only its frozen check shows whether an SRAM moved
+    if "A1" in runs:
+        items = frozen_items(reports["A1"], "A1")
+        for name in ("placement", "base_layers"):
+            if name not in items:
+                raise InputError(f"A1 sign-off report's frozen check has no {name} item")
+        if all(items[name].get("status") == "pass" for name in ("placement", "base_layers")):
+            cells.append(f"the same {len(a0)} origins and orientations")
+        else:
+            cells.append("differs: " + frozen_text(items, ("placement", "base_layers")))
+        source += "; " + runs_text({"A1": runs["A1"]}, "sign-off ``frozen``")
+    rows = [["SRAM origins and orientations", *cells, source]]
     rows.append(["Macro area",
-                 *[f"{figure(reports[s], 'macro_area_um2', s) / 1e6:.3f} mm2" for s in STEPPINGS],
+                 *[f"{figure(reports[s], 'macro_area_um2', s) / 1e6:.3f} mm2" for s in runs],
                  runs_text(runs, "sign-off ``placement``")])
     return rows
 
@@ -424,7 +478,7 @@ def region_rows(plans, runs):
             change = "moved or resized"
         rows.append([f"``{name}``", "; ".join(box_text(box) for box in before) if before else "none",
                      "; ".join(box_text(box) for box in after) if after else "none", change,
-                     runs_text(runs, "floorplans")])
+                     runs_text(base_runs(runs), "floorplans")])
     return rows
 
 
@@ -434,19 +488,19 @@ def clock_rows(reports, clocks, runs):
     for label, _, corner in CORNERS:
         for name in CLOCKS:
             cells = []
-            for stepping in STEPPINGS:
+            for stepping in runs:
                 tree = clocks[stepping][corner]["clocks"][name]
                 cells.append(f"{tree['min']:.3f} / {tree['mean']:.3f} / {tree['max']:.3f} ns, skew "
                              f"{tree['skew']:.3f} ns, {grouped(tree['sinks'], 0)} sinks")
             rows.append([f"``{name}`` insertion delay min / mean / max at {label}", *cells, source])
         for port in ("clk0", "clk1"):
             cells = []
-            for stepping in STEPPINGS:
+            for stepping in runs:
                 times = [pin["arrival"] for pin in clocks[stepping][corner]["macro"].values() if pin["port"] == port]
                 cells.append(f"{min(times):.3f} to {max(times):.3f} ns")
             rows.append([f"SRAM ``{port}`` pins at {label}", *cells, source])
         cells = []
-        for stepping in STEPPINGS:
+        for stepping in runs:
             read = clocks[stepping][corner]["read"]
             least = min(read, key=lambda bank: read[bank]["ahead"])
             most = max(read, key=lambda bank: read[bank]["ahead"])
@@ -456,28 +510,23 @@ def clock_rows(reports, clocks, runs):
 
     source = runs_text(runs, "sign-off ``clocks``")
     rows.append(["Clock latency at ss (sign-off, ``clk``)",
-                 *[f"{figure(reports[s], 'clock_latency_ns', s):.3f} ns" for s in STEPPINGS], source])
-    rows.append(["Clock skew (sign-off)", *[f"{figure(reports[s], 'clock_skew_ns', s):.3f} ns" for s in STEPPINGS],
+                 *[f"{figure(reports[s], 'clock_latency_ns', s):.3f} ns" for s in runs], source])
+    rows.append(["Clock skew (sign-off)", *[f"{figure(reports[s], 'clock_skew_ns', s):.3f} ns" for s in runs],
                  source])
     rows.append(["Port register skew (sign-off, worst)",
-                 *[f"{figure(reports[s], 'port_skew_ns', s):.3f} ns" for s in STEPPINGS], source])
+                 *[f"{figure(reports[s], 'port_skew_ns', s):.3f} ns" for s in runs], source])
     rows.append(["Clock slew at tt (sign-off, worst)",
-                 *[f"{figure(reports[s], 'clock_slew_ps', s):.1f} ps" for s in STEPPINGS], source])
+                 *[f"{figure(reports[s], 'clock_slew_ps', s):.1f} ps" for s in runs], source])
     return rows
 
 
 def frozen_rows(reports, runs):
+    changed = [stepping for stepping in runs if stepping != "A0"]
     source = runs_text(runs, "sign-off ``frozen``")
-    check = reports["B0"]["checks"].get("frozen")
-    if not isinstance(check, dict) or check.get("status") in (None, "n/a"):
-        raise InputError("B0 sign-off report has no frozen check that ran")
-    items = check.get("items") or []
-    if not items:
-        raise InputError("B0 sign-off report's frozen check has no items")
-    status = "; ".join(f"{item.get('name')} {item.get('status')} ({item.get('text')})" for item in items)
-    rows = [["Frozen against A0's final layout", "start layout", status, source]]
+    items = {stepping: frozen_items(reports[stepping], stepping) for stepping in changed}
+    rows = [["Frozen against A0's final layout", "start layout", *[frozen_text(items[s]) for s in changed], source]]
     for name, label in FROZEN_FIGURES:
-        rows.append([label, "start layout", grouped(figure(reports["B0"], name, "B0"), 0), source])
+        rows.append([label, "start layout", *[grouped(figure(reports[s], name, s), 0) for s in changed], source])
     return rows
 
 
@@ -489,38 +538,40 @@ def timing_rows(reports, runs):
             for label, corner, _ in CORNERS:
                 name = f"{check}_slack_{mode}_{corner}_ns"
                 rows.append([f"{check.capitalize()} slack, ``{mode}`` at {label}",
-                             *[f"{signed(figure(reports[s], name, s))} ns" for s in STEPPINGS], source])
+                             *[f"{signed(figure(reports[s], name, s))} ns" for s in runs], source])
     return rows
 
 
 def layout_rows(reports, overflow, runs):
     rows = []
-    rows.append(["Power on the workload", *[f"{figure(reports[s], 'power_mw', s):.2f} mW" for s in STEPPINGS],
+    rows.append(["Power on the workload", *[f"{figure(reports[s], 'power_mw', s):.2f} mW" for s in runs],
                  runs_text(runs, "sign-off ``power``")])
-    rows.append(["Clock power", *[f"{figure(reports[s], 'clock_power_mw', s):.2f} mW" for s in STEPPINGS],
+    rows.append(["Clock power", *[f"{figure(reports[s], 'clock_power_mw', s):.2f} mW" for s in runs],
                  runs_text(runs, "sign-off ``power``")])
     rows.append(["Static IR drop, worst", *[f"{figure(reports[s], 'ir_drop_pct', s):.3f}% "
-                                             f"({figure(reports[s], 'ir_drop_mv', s):.2f} mV)" for s in STEPPINGS],
+                                             f"({figure(reports[s], 'ir_drop_mv', s):.2f} mV)" for s in runs],
                  runs_text(runs, "sign-off ``ir``")])
     source = runs_text(runs, "sign-off ``routing``")
-    rows.append(["Wire length", *[f"{figure(reports[s], 'wire_length_um', s) / 1e6:.3f} m" for s in STEPPINGS],
+    rows.append(["Wire length", *[f"{figure(reports[s], 'wire_length_um', s) / 1e6:.3f} m" for s in runs],
                  source])
     for layer in LAYERS:
         name = f"wire_length_{layer}_um"
-        present = [name in reports[s]["figures"] for s in STEPPINGS]
+        present = [name in reports[s]["figures"] for s in runs]
         if not any(present):
             continue
         rows.append([f"Wire length on {layer}",
-                     *[f"{figure(reports[s], name, s) / 1e6:.3f} m" for s in STEPPINGS], source])
-    rows.append(["Vias", *[grouped(figure(reports[s], "vias", s), 0) for s in STEPPINGS], source])
-    rows.append(["Router violations", *[grouped(figure(reports[s], "router_violations", s), 0) for s in STEPPINGS],
+                     *[f"{figure(reports[s], name, s) / 1e6:.3f} m" for s in runs], source])
+    rows.append(["Vias", *[grouped(figure(reports[s], "vias", s), 0) for s in runs], source])
+    rows.append(["Router violations", *[grouped(figure(reports[s], "router_violations", s), 0) for s in runs],
                  source])
-    rows.append(["Global route overflow (tracks)", *[grouped(overflow[s], 0) for s in STEPPINGS],
-                 runs_text(runs, "global route log")])
-    rows.append(["DRC violations", *[grouped(figure(reports[s], "drc_violations", s), 0) for s in STEPPINGS],
+    cells = [grouped(overflow[s], 0) for s in STEPPINGS]
+    if "A1" in runs:
+        cells.append("A0's (only the changed nets are routed again)")
+    rows.append(["Global route overflow (tracks)", *cells, runs_text(base_runs(runs), "global route log")])
+    rows.append(["DRC violations", *[grouped(figure(reports[s], "drc_violations", s), 0) for s in runs],
                  runs_text(runs, "sign-off ``drc``")])
     verdicts = []
-    for stepping in STEPPINGS:
+    for stepping in runs:
         report = reports[stepping]
         failed = failed_checks(report)
         verdicts.append(report["verdict"] + (f" ({', '.join(failed)})" if failed else ""))
@@ -531,16 +582,20 @@ def layout_rows(reports, overflow, runs):
 # Output
 
 def write_rst(out, inputs, runs, tables, clocks):
-    lines = [f".. Generated by flow/stepping_table.py; do not edit. Runs {runs['A0']} (A0) and {runs['B0']} (B0).",
-             ".. Inputs:"]
+    lines = [f".. Generated by flow/stepping_table.py; do not edit. Runs {named_runs(runs)}.", ".. Inputs:"]
     lines += [f"..   {name}: {path}" for name, path in inputs]
-    lines += ["", f"Generated by ``flow/stepping_table.py`` from the sign-off runs {runs['A0']} (A0) and "
-              f"{runs['B0']} (B0), their floorplans, clock reports and global routes, and the pin comparison.", ""]
+    lines += ["", f"Generated by ``flow/stepping_table.py`` from the sign-off runs {named_runs(runs)}, their "
+              "floorplans, clock reports and global routes, and the pin comparison."]
+    if "A1" in runs:
+        lines += ["A1 is laid out on A0's floorplan and keeps A0's wiring outside the changed nets, so its "
+                  "floorplan rows are A0's, and its pins and SRAM places come from its sign-off ``frozen`` check "
+                  "against A0. The unit regions compare A0 and B0 only."]
+    lines.append("")
     for title, header, rows, widths in tables:
         lines += list_table(title, header, rows, widths)
-    rows = [[f"``clocks_{kind}.txt`` at {label}", *[f"``{shown(clocks[stepping][kind]['wires'])}``" for stepping in STEPPINGS]]
+    rows = [[f"``clocks_{kind}.txt`` at {label}", *[f"``{shown(clocks[stepping][kind]['wires'])}``" for stepping in runs]]
             for label, _, kind in CORNERS]
-    lines += list_table("Extracted parasitics of the clock reports, mode func", ["Report", "A0", "B0"], rows)
+    lines += list_table("Extracted parasitics of the clock reports, mode func", ["Report", *runs], rows)
     out.parent.mkdir(parents=True, exist_ok=True)
     temporary = out.with_name(out.name + ".tmp")
     temporary.write_text("\n".join(lines))
@@ -548,47 +603,59 @@ def write_rst(out, inputs, runs, tables, clocks):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the table of steppings A0 and B0 as reStructuredText.")
+    parser = argparse.ArgumentParser(description="Write the table of steppings A0, B0 and, given its run, A1 "
+                                                 "as reStructuredText.")
     parser.add_argument("--run-a0", required=True, help="run label of A0's figures")
     parser.add_argument("--run-b0", required=True, help="run label of B0's figures")
+    parser.add_argument("--run-a1", help="run label of A1's figures; without it the table has no A1 column")
     parser.add_argument("--build", type=Path, default=ROOT / "build", help="build folder with the usual layout")
     parser.add_argument("--out", type=Path, default=ROOT / "doc" / "steppings_table.rst")
-    for stepping in ("a0", "b0"):
+    for stepping in ("a0", "b0", "a1"):
         parser.add_argument(f"--report-{stepping}", type=Path, help="sign-off report.json")
         parser.add_argument(f"--clocks-{stepping}", type=Path, help="folder of clocks_slow.txt and clocks_fast.txt")
-        parser.add_argument(f"--floorplan-{stepping}", type=Path, help="floorplan.json")
-        parser.add_argument(f"--grt-{stepping}", type=Path, help="log of the global route")
+        parser.add_argument(f"--floorplan-{stepping}", type=Path,
+                            help="floorplan.json" + (" (A0's by default)" if stepping == "a1" else ""))
+        if stepping != "a1":
+            parser.add_argument(f"--grt-{stepping}", type=Path, help="log of the global route")
     parser.add_argument("--pins", type=Path, help="pin comparison report")
     args = parser.parse_args()
 
     runs = {"A0": args.run_a0, "B0": args.run_b0}
+    if args.run_a1:
+        runs["A1"] = args.run_a1
     build = args.build
     paths = {}
-    for stepping in STEPPINGS:
+    for stepping in runs:
         low = stepping.lower()
+        owner = FLOORPLAN_OF[stepping]
         clocks = getattr(args, f"clocks_{low}") or build / "flow" / "checks" / stepping
         paths[stepping] = {
             "report": getattr(args, f"report_{low}") or build / "signoff" / SIGNOFF_NAMES[stepping] / "report.json",
             "slow": clocks / "clocks_slow.txt",
             "fast": clocks / "clocks_fast.txt",
-            "floorplan": getattr(args, f"floorplan_{low}") or build / "flow" / "floorplan" / stepping / "floorplan.json",
-            "grt": getattr(args, f"grt_{low}") or build / "flow" / "logs" / "sky130hd" / "tpcc" / stepping
-            / "5_1_grt.log",
+            "floorplan": getattr(args, f"floorplan_{low}")
+            or (paths[owner]["floorplan"] if owner != stepping else
+                build / "flow" / "floorplan" / stepping / "floorplan.json"),
         }
+        if stepping in STEPPINGS:
+            paths[stepping]["grt"] = getattr(args, f"grt_{low}") or build / "flow" / "logs" / "sky130hd" / "tpcc" \
+                / stepping / "5_1_grt.log"
     pins_path = args.pins or build / "compare_pins.txt"
     kinds = {"report": "sign-off report", "slow": "clock report at ss", "fast": "clock report at ff",
              "floorplan": "floorplan", "grt": "global route log"}
-    inputs = [(f"{stepping} {kinds[kind]}", shown(path)) for stepping in STEPPINGS
+    inputs = [(f"{stepping} {kinds[kind]}", shown(path)) for stepping in runs
               for kind, path in paths[stepping].items()]
     inputs.append(("pin comparison", shown(pins_path)))
 
     # Read every input and keep each failure
     errors = []
     reports, clocks, plans, overflow = {}, {}, {}, {}
-    for stepping in STEPPINGS:
+    for stepping in runs:
         for kind, reader in (("report", lambda path: read_report(path, stepping)),
                              ("floorplan", lambda path: read_floorplan(path, stepping)),
                              ("grt", lambda path: read_route_overflow(path, stepping))):
+            if kind not in paths[stepping]:
+                continue
             log(f"reading {stepping} {kind} {shown(paths[stepping][kind])}")
             try:
                 value = reader(paths[stepping][kind])
@@ -616,16 +683,17 @@ def main():
 
     # Build the tables; a missing figure stops the script
     try:
-        header = ["Figure", "A0", "B0", "From"]
-        widths = [30, 25, 25, 20]
+        header = ["Figure", *runs, "From"]
+        widths = [30, 25, 25, 20] if len(runs) == 2 else [28, 18, 18, 18, 18]
+        changes = "Changes of B0 and A1 against their start" if "A1" in runs else "Changes of B0 against its start"
         tables = [
             ("Outline and utilization", header, outline_rows(reports, plans, runs), widths),
-            ("Pins", header, pin_rows(pins, plans, runs), widths),
+            ("Pins", header, pin_rows(pins, reports, plans, runs), widths),
             ("Macro placement", header, macro_rows(reports, plans, runs), widths),
             ("Unit regions (um), which guide global placement only", ["Region", "A0", "B0", "Change", "From"],
              region_rows(plans, runs), [14, 26, 26, 14, 20]),
             ("Clock trees", header, clock_rows(reports, clocks, runs), widths),
-            ("Changes of B0 against its start", header, frozen_rows(reports, runs), widths),
+            (changes, header, frozen_rows(reports, runs), widths),
             ("Timing", header, timing_rows(reports, runs), widths),
             ("Power, wires and checks", header, layout_rows(reports, overflow, runs), widths),
         ]

@@ -12,12 +12,15 @@ SCRIPT = ROOT / "flow" / "stepping_table.py"
 STRIP = 10.0
 MODES = ("func", "shift")
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
+SIGNOFF_NAMES = {"A0": "tpcc", "B0": "tpcc_b0", "A1": "tpcc_a1"}
+A1_KEPT = ("base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline")
+SETUP_SLACK = {"A0": 0.321, "B0": 0.123, "A1": 0.299}
 
 
 # Fake inputs of a small block
 
 def figures(stepping):
-    width = 200.0 if stepping == "A0" else 200.0 - STRIP
+    width = 200.0 - STRIP if stepping == "B0" else 200.0
     values = {
         "die_width_um": width, "die_height_um": 100.0, "die_area_um2": width * 100.0,
         "core_width_um": width - 20.0, "core_height_um": 80.0, "core_area_um2": (width - 20.0) * 80.0,
@@ -31,10 +34,12 @@ def figures(stepping):
     }
     for mode in MODES:
         for corner in CORNERS:
-            values[f"setup_slack_{mode}_{corner}_ns"] = 0.321 if stepping == "A0" else 0.123
+            values[f"setup_slack_{mode}_{corner}_ns"] = SETUP_SLACK[stepping]
             values[f"hold_slack_{mode}_{corner}_ns"] = 0.111
     if stepping == "B0":
         values.update(cells_added=71, cells_removed=72, cells_resized=73, cells_moved=74, nets_rerouted=75)
+    if stepping == "A1":
+        values.update(cells_added=0, cells_removed=0, cells_resized=0, cells_moved=0, nets_rerouted=26)
     return values
 
 
@@ -43,12 +48,15 @@ def report(stepping):
     if stepping == "B0":
         frozen = {"status": "pass", "items": [{"name": "logic", "status": "pass", "text": "0 changes"}],
                   "notes": []}
-    return {"name": "tpcc" if stepping == "A0" else "tpcc_b0", "top": "tpcc", "verdict": "PASS", "not_run": [],
+    if stepping == "A1":
+        frozen = {"status": "pass", "notes": [],
+                  "items": [{"name": name, "status": "pass", "text": "0 changes"} for name in A1_KEPT]}
+    return {"name": SIGNOFF_NAMES[stepping], "top": "tpcc", "verdict": "PASS", "not_run": [],
             "figures": figures(stepping), "checks": {"frozen": frozen, "slack": {"status": "pass", "items": []}}}
 
 
 def clock_report(stepping, corner, read_table=True, wires="extracted /fake/parasitics/ss.spef", unreached=False):
-    base = 1.0 if corner == "slow" else 0.5
+    base = (1.0 if corner == "slow" else 0.5) + (0.01 if stepping == "A1" else 0.0)
     lines = [f"clock tree of 6_final.odb, mode func, corner {corner}, {wires}",
              "arrivals of rising edges at sink clock pins (ns)", "",
              f"clk: 100 sinks, insertion delay min {base:.3f} mean {base + 0.1:.3f} max {base + 0.2:.3f}, skew 0.200",
@@ -110,7 +118,7 @@ def route_log(overflow=321):
     ]) + "\n"
 
 
-def write_build(build, change=None):
+def write_build(build, change=None, a1=False):
     inputs = {}
     for stepping in ("A0", "B0"):
         name = "tpcc" if stepping == "A0" else "tpcc_b0"
@@ -120,6 +128,12 @@ def write_build(build, change=None):
         inputs[f"flow/floorplan/{stepping}/floorplan.json"] = json.dumps(floorplan(stepping))
         inputs[f"flow/logs/sky130hd/tpcc/{stepping}/5_1_grt.log"] = route_log(321 if stepping == "A0" else 456)
     inputs["compare_pins.txt"] = pin_report()
+
+    # A1 has no floorplan or global route of its own
+    if a1:
+        inputs["signoff/tpcc_a1/report.json"] = json.dumps(report("A1"))
+        for corner in ("slow", "fast"):
+            inputs[f"flow/checks/A1/clocks_{corner}.txt"] = clock_report("A1", corner)
     if change:
         change(inputs)
     for relative, text in inputs.items():
@@ -130,11 +144,14 @@ def write_build(build, change=None):
         path.write_text(text)
 
 
-def run(build, out):
+def run(build, out, a1=False, extra=()):
     if out.exists():
         out.unlink()
-    result = subprocess.run([sys.executable, str(SCRIPT), "--run-a0", "901", "--run-b0", "902", "--build", str(build),
-                             "--out", str(out)], capture_output=True, text=True)
+    command = [sys.executable, str(SCRIPT), "--run-a0", "901", "--run-b0", "902", "--build", str(build),
+               "--out", str(out)]
+    if a1:
+        command += ["--run-a1", "903"]
+    result = subprocess.run(command + list(extra), capture_output=True, text=True)
     return result.returncode, out.read_text() if out.exists() else "", result.stdout + result.stderr
 
 
@@ -156,6 +173,27 @@ def set_text(relative, text):
 
 def move_bank(data):
     data["macros"][2]["x"] += 1.0
+
+
+def set_frozen_item(name, status, text):
+    def edit(data):
+        for item in data["checks"]["frozen"]["items"]:
+            if item["name"] == name:
+                item.update(status=status, text=text)
+    return edit
+
+
+def drop_frozen_item(name):
+    def edit(data):
+        items = data["checks"]["frozen"]["items"]
+        items[:] = [item for item in items if item["name"] != name]
+    return edit
+
+
+def clear(build):
+    if build.exists():
+        for path in sorted(build.rglob("*"), reverse=True):
+            path.unlink() if path.is_file() else path.rmdir()
 
 
 def main():
@@ -185,9 +223,35 @@ def check(work):
               "``clocks_fast.txt`` at ff", "``/fake/parasitics/ss.spef``"]
     missing = [item for item in wanted if item not in text]
     empty = [line for line in text.splitlines() if line.strip() in ("* -", "-")]
-    if status != 0 or missing or empty:
-        failures.append(f"good input: status {status}, missing {missing}, {len(empty)} empty cells\n{log}")
+    if status != 0 or missing or empty or "A1" in text:
+        failures.append(f"good input: status {status}, missing {missing}, {len(empty)} empty cells, "
+                        f"A1 {'shown' if 'A1' in text else 'not shown'}\n{log}")
     print(f"test_stepping_table: good input {'passes' if not failures else 'FAILS'}")
+
+    # Correct input with A1
+    count = len(failures)
+    build = work / "good_a1"
+    write_build(build, a1=True)
+    status, text, log = run(build, out, a1=True)
+    wanted = ["Runs 901 (A0), 902 (B0) and 903 (A1)", "signoff/tpcc_a1/report.json", "flow/checks/A1/clocks_fast.txt",
+              "A1 floorplan: " + str(build / "flow/floorplan/A0/floorplan.json"), "   :widths: 28 18 18 18 18",
+              "   * - Figure\n     - A0\n     - B0\n     - A1\n     - From",
+              "     - 6, A0's shapes and order\n", "     - 2, A0's shapes\n",
+              "pin comparison, runs 901 (A0) and 902 (B0); sign-off ``frozen``, run 903",
+              "Changes of B0 and A1 against their start", "base_layers pass (0 changes)", "outline pass (0 changes)",
+              "   * - Cells moved\n     - start layout\n     - 74\n     - 0\n",
+              "   * - Nets routed again\n     - start layout\n     - 75\n     - 26\n",
+              "+0.299 ns", "1.010 / 1.110 / 1.210 ns, skew 0.200 ns, 100 sinks",
+              "   * - Strip taken from the east edge\n     - none\n     - 10.00 um\n     - none\n",
+              "     - 321\n     - 456\n     - A0's (only the changed nets are routed again)\n",
+              "sign-off ``slack``, runs 901 (A0), 902 (B0) and 903 (A1)",
+              "   * - SRAM origins and orientations\n     - 8 SRAMs\n     - the same 8 origins and orientations\n"
+              "     - the same 8 origins and orientations\n"]
+    missing = [item for item in wanted if item not in text]
+    empty = [line for line in text.splitlines() if line.strip() in ("* -", "-")]
+    if status != 0 or missing or empty:
+        failures.append(f"good input with A1: status {status}, missing {missing}, {len(empty)} empty cells\n{log}")
+    print(f"test_stepping_table: good input with A1 {'passes' if len(failures) == count else 'FAILS'}")
 
     # A moved SRAM is a result that the table must show
     write_build(work / "moved", edit_json("flow/floorplan/B0/floorplan.json", move_bank))
@@ -196,6 +260,15 @@ def check(work):
     if not shown:
         failures.append(f"moved SRAM: status {status}, not shown in the table\n{log}")
     print(f"test_stepping_table: moved SRAM {'is shown' if shown else 'IS NOT SHOWN'}")
+
+    # So must an SRAM that A1's frozen check finds moved
+    write_build(work / "moved_a1", edit_json("signoff/tpcc_a1/report.json",
+                                             set_frozen_item("placement", "fail", "1 cell moved: bank 2")), a1=True)
+    status, text, log = run(work / "moved_a1", out, a1=True)
+    shown = status == 0 and "differs: base_layers pass (0 changes); placement fail (1 cell moved: bank 2)" in text
+    if not shown:
+        failures.append(f"moved SRAM in A1: status {status}, not shown in the table\n{log}")
+    print(f"test_stepping_table: moved SRAM in A1 {'is shown' if shown else 'IS NOT SHOWN'}")
 
     # Bad input, each of which must fail and write nothing
     b0 = "signoff/tpcc_b0/report.json"
@@ -242,13 +315,46 @@ def check(work):
         "sign-off outline unlike the floorplan": (
             edit_json(b0, lambda data: data["figures"].update(die_width_um=191.0)), "not the floorplan's"),
     }
-    for case, (change, message) in bad.items():
+
+    # Bad input of A1, given its run
+    a1 = "signoff/tpcc_a1/report.json"
+    a1_clocks = "flow/checks/A1/clocks_fast.txt"
+    bad_a1 = {
+        "A1 report missing": (set_text(a1, None), "A1 sign-off report"),
+        "A1 report of A0's configuration": (edit_json(a1, lambda data: data.update(name="tpcc")),
+                                            "is of tpcc, not tpcc_a1"),
+        "A1 report of a run with --only": (edit_json(a1, lambda data: data.update(not_run=["drc", "lvs"])),
+                                           "not of a whole run"),
+        "A1 report without a frozen check": (edit_json(a1, lambda data: data["checks"].pop("frozen")),
+                                             "A1 sign-off report has no frozen check that ran"),
+        "A1 frozen check with a changed pin": (edit_json(a1, set_frozen_item("pins", "fail", "1 pin changed")),
+                                               "A1 breaks the pin rule"),
+        "A1 frozen check without the pin order": (edit_json(a1, drop_frozen_item("pin_order")),
+                                                  "pin_order item is not checked"),
+        "A1 frozen check without the placement": (edit_json(a1, drop_frozen_item("placement")),
+                                                  "no placement item"),
+        "A1 report without nets_rerouted": (edit_json(a1, lambda data: data["figures"].pop("nets_rerouted")),
+                                            "no figure nets_rerouted"),
+        "A1 report without the func setup slack at ss": (
+            edit_json(a1, lambda data: data["figures"].pop("setup_slack_func_ss_100C_1v60_ns")),
+            "no figure setup_slack_func_ss_100C_1v60_ns"),
+        "A1 outline unlike A0's floorplan": (
+            edit_json(a1, lambda data: data["figures"].update(die_width_um=190.0)), "not the floorplan's"),
+        "A1 slow clock report missing": (set_text("flow/checks/A1/clocks_slow.txt", None), "A1 clock report"),
+        "A1 clock report of the other corner": (set_text(a1_clocks, clock_report("A1", "slow")),
+                                                "expected func at fast"),
+    }
+    for case, (change, message) in bad_a1.items():
+        bad[case] = (change, message, True, ())
+    bad["A1 on B0's floorplan"] = (None, "of stepping B0, expected A0", True,
+                                   ("--floorplan-a1", "{build}/flow/floorplan/B0/floorplan.json"))
+
+    for case, entry in bad.items():
+        change, message, with_a1, extra = entry if len(entry) == 4 else (*entry, False, ())
         build = work / "bad"
-        if build.exists():
-            for path in sorted(build.rglob("*"), reverse=True):
-                path.unlink() if path.is_file() else path.rmdir()
-        write_build(build, change)
-        status, text, log = run(build, out)
+        clear(build)
+        write_build(build, change, a1=with_a1)
+        status, text, log = run(build, out, a1=with_a1, extra=[value.format(build=build) for value in extra])
         refused = status != 0 and not text and "FAIL" in log and message in log
         if not refused:
             failures.append(f"bad input not refused as expected: {case} (status {status}, "

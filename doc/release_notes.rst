@@ -1,0 +1,291 @@
+Tanganyika-PCC release notes
+============================
+
+``tpcc`` is released as one RTL laid out in steppings. A0 is the base
+outline, and B0 is A0's final database on an outline narrowed by 104.42 um at
+the east edge. From release 1.2, A1 is a metal-only revision of A0. Each
+release below says what it changes, which runs sign it off and which commit
+it is. Runs are recorded in ``runs/``, with excerpts of the sign-off reports
+in ``runs/signoff/``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds stepping A1 and leaves A0 and B0 as they are in release 1.1.
+A1 keeps A0's cells, their places and the fill, and only the wiring layers
+change. Its one functional change is the reset value of the two loop gain
+registers, which now reset to the tuned loop gains:
+
+.. list-table:: Reset values of the loop gains
+   :header-rows: 1
+
+   * - Register
+     - A0 and B0
+     - A1
+   * - ``CAR_GAIN``
+     - 0x0C06
+     - 0x130A
+   * - ``DLL_GAIN``
+     - 0x0E08
+     - 0x1205
+
+The two values differ in 13 register bits. A scripted ECO stage on A0's final
+database realizes each of them on spare inverting gates and routes the
+changed nets again below met4 (``flow/a1_rewire.tcl``, ``flow/a1_route.tcl``,
+``flow/a1_splice.py`` and ``flow/a1_finish.tcl``). The *Tanganyika-PCC
+steppings* document, section How A1 is built, describes the stage.
+
+A0's RTL and testbench are not edited. The RTL change and the bench's check
+of the new reset values are patches (``eco/a1_rtl.patch`` and
+``eco/a1_bench.patch``), which ``make a1-sources`` applies to a copy of the
+sources under ``build/a1``. A1 is signed off with ``signoff/tpcc_a1.toml``.
+Its ``frozen`` check compares A1's final layout with A0's, and its goals
+allow no cell to be added, removed, moved or resized. CI runs
+``signoff run signoff/tpcc_a1.toml --only lock,design,bench`` on the patched
+copy, and ``make signoff`` builds and signs off A0, B0 and A1.
+
+A0 and B0 are unchanged from release 1.1: ``make layout-inputs-diff
+BASE=b0a3711`` passes.
+
+A1 is not yet signed off. Its figures and the commit of release 1.2 will be
+added here from the sign-off run of this release.
+
+Release 1.1
+-----------
+
+Release 1.1 is signed off on both steppings. It lays both steppings out again
+with the RTL, outline and pins of release 1.0.1 and corrects what the top
+level or a later change would meet. One ``make signoff`` from a clean checkout
+(run 046, layouts of commit ``665616d``, views committed in ``9dd792c``) ended
+``SIGNOFF PASS tpcc: 29 passed`` and ``SIGNOFF PASS tpcc_b0: 30 passed``.
+Every project check passed on both layouts:
+
+- the floorplan and scan check of the placed and final layouts, port cells
+  and spares included
+- the four-state bench and the scan shift
+- the clock report
+- the view check, 64 of 64 each, with the ``driven`` comparison held to the
+  bound
+- the parasitics correlation, 288 of 288 figures each
+- the pin comparison of B0 with A0 (125 pins, 0 misses)
+
+At commit ``b0a3711``, which adds run 046's figures, ``signoff run
+--release`` passed for both configurations on those layouts (``SIGNOFF PASS
+tpcc: 30 passed`` and ``SIGNOFF PASS tpcc_b0: 31 passed``, run 047), with
+``record`` 18 of 18 and ``rebuilt`` 16 of 16 each, and only the project's own
+rows in ``signoff/pending``. Release 1.1 is commit ``b0a3711``.
+
+The first such run (run 044) failed A0 on one recovery path, from the core
+reset synchronizer to the slot phase register ``unit_ph[2]``, by 0.284 ns in
+mode ``func`` at ss_100C_1v60. The repairs after global routing had strung
+the reset net's far end through 55 slew buffers, and no repair after routing
+timed mode ``func``. The ECO stage now has a second session in mode ``func``
+(``flow/eco_func.tcl``) that sizes the setup and recovery paths under 0.1 ns
+on sign-off's extraction. On A0 it sized 11 cells, and sign-off gives the path
++0.165 ns. B0 failed run 044 on one ECO split buffer placed on a macro, which
+run 045 mended.
+
+What release 1.1 changes:
+
+- Port cells. Every data and control port has one ``sky130_fd_sc_hd__buf_4``
+  of its own, fixed at most 18.2 um from its pin before global placement
+  (``flow/port_cells.tcl``). The timing models therefore agree with sign-off
+  with sign-off's own input drivers as well, and the view check's ``driven``
+  comparison is now a check, which both steppings pass in both modes at three
+  corners (run 046). Before, the models were up to 151 ps optimistic there.
+- Spare cells. There are 61 clusters of twelve spares (inverter, buffer,
+  ``nand2``, ``nor2``, ``and2``, ``or2``, ``a21oi``, ``o21ai``, ``mux2``,
+  ``xor2``, and flops with reset and with set) and a tie cell. The 732 spares
+  are 1.01% of the final logic cells, and every logic cell lies within 200 um
+  of a cluster (at most 174.5 um in A0 and 181.0 um in B0). B0 keeps A0's
+  clusters (*Tanganyika-PCC integration notes*, section Spare cells).
+- Clock slew at tt_025C_1v80 is 112 ps (A0) and 104 ps (B0), against 147 and
+  116 ps, because the tree's leaves now aim at 140 ps at the slow corner.
+- Global route. Detailed routing starts from 278 (A0) and 735 (B0) tracks of
+  overflow, against 32,706 and 17,390. The layer adjustments that held back
+  up to half of met1 and met2 are gone, and placement leaves room for routes.
+  Zero was not reached in four attempts on A0 (run 043).
+- Flow parasitics. The ECO stage extracts with sign-off's extractor, so its
+  parasitics equal sign-off's and its timing lies within 3.2 ps of sign-off's
+  (runs 042 and 046). Its repairs aim 5% under the limits, not 13%, and it
+  routes the nets around any routing violation again until none is left.
+  After its session in mode ``shift`` it sizes the late paths of mode
+  ``func``, as above.
+- Records. The divider mutant is proved to change no port of ``tpcc``
+  (run 041), and the model's depth is given for each option set
+  (*Tanganyika-PCC reference model*, section Cancellation depth).
+
+The figures of releases 1.0.1 and 1.1 side by side are in
+``runs/046_release_a0.rst`` and ``runs/046_release_b0.rst`` (``make
+release-table``). The clock trees, from the clock reports of runs 035 and 039
+and of run 046:
+
+.. list-table:: Clock trees of releases 1.0.1 and 1.1
+   :header-rows: 1
+
+   * - Clock, corner
+     - A0 1.0.1
+     - A0 1.1
+     - B0 1.0.1
+     - B0 1.1
+   * - ``clk`` at ss, insertion and skew
+     - 3.485 to 4.045 ns, 0.560
+     - 3.760 to 4.198 ns, 0.437
+     - 3.515 to 4.005 ns, 0.489
+     - 3.701 to 4.186 ns, 0.485
+   * - ``clk`` at tt, insertion and skew
+     - 1.897 to 2.257 ns, 0.360
+     - 2.116 to 2.385 ns, 0.269
+     - 1.966 to 2.234 ns, 0.267
+     - 2.087 to 2.347 ns, 0.260
+   * - ``ring_clk`` at ss, insertion and skew
+     - 1.112 to 1.156 ns, 0.045
+     - 1.547 to 1.583 ns, 0.035
+     - 1.127 to 1.148 ns, 0.021
+     - 1.211 to 1.233 ns, 0.022
+   * - ``ring_clk`` at tt, insertion and skew
+     - 0.644 to 0.671 ns, 0.027
+     - 0.888 to 0.908 ns, 0.021
+     - 0.644 to 0.657 ns, 0.013
+     - 0.693 to 0.706 ns, 0.013
+   * - Clock slew at tt (limit 150 ps)
+     - 147 ps
+     - 112 ps
+     - 116 ps
+     - 104 ps
+
+The tighter slew aim adds tree levels, so the insertion delays and the clock
+power rose (+3.9 mW on A0, +3.5 mW on B0). A0's skew fell by 0.08 to 0.12 ns,
+and B0's stayed within 7 ps. A0's worst setup path lost 0.190 ns against
+release 1.0.1 (+0.137 ns at ss), and B0's gained 0.313 ns.
+
+The timing models of release 1.1 are compared with sign-off at the check's
+ideal drive and with sign-off's ``sky130_fd_sc_hd__buf_4`` drivers in
+``runs/046_model_agreement.rst`` and ``runs/046_model_groups.rst``. Of the 464
+worst figures of run 046 none is beyond the bound, and the worst are 4.8 ps
+optimistic and 39.1 ps pessimistic.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 keeps the layouts of 1.0 and renews the timing models and the
+tests. One ``make signoff`` from a clean checkout of commit ``93e288a``
+(run 039) rebuilt both layouts equal to run 035's and ended ``SIGNOFF PASS
+tpcc: 30 passed`` and ``SIGNOFF PASS tpcc_b0: 31 passed``, with ``record``
+18 of 18 against run 035's figures and the committed views rebuilt equal.
+``make layout-inputs-diff BASE=60e3763`` passes. Release 1.0.1 is commit
+``eade2db``. On run 039's layouts, ``signoff run --release`` passed for both
+configurations at that commit (``SIGNOFF PASS tpcc: 30 passed`` and
+``SIGNOFF PASS tpcc_b0: 31 passed``, run 040), with ``record`` 18 of 18 and
+``rebuilt`` 16 of 16 each, and only the project's own rows in
+``signoff/pending``. Release 1.0.1 stays buildable from its commit.
+
+What release 1.0.1 changes:
+
+- Views. Each stepping has six timing models (three corners, modes ``func``
+  and ``shift``), timed on parasitics equal to sign-off's, with the block's
+  derates in every arc. The ports under a path delay exception (``rst_n``,
+  ``ring_rst_n``, and ``scan_in`` in ``func``) have no arc and reach the top
+  as bounds in the integration notes (``handoff/tpcc_<s>_exceptions.rst``).
+  The cause of 1.0's difference was the router's extraction (run 037).
+- Tests. The view check holds every model figure to 2% of its path or 20 ps
+  against sign-off's timer on sign-off's parasitics, per clock. The RLS unit
+  test carries a checker of the divider's 23 quotient steps and held
+  quotient. ``make kernel-mutant`` and ``make divider-mutant`` show the two
+  surviving mutants caught (run 038).
+- Documents. The hand-off guide, the integration notes (derates, exception
+  bounds, clock report at tt), the RLS engine section of the specification,
+  verification, and runs 037 to 040.
+
+The worst difference of the models from sign-off, from the view check of
+run 039 at the check's ideal drive, is given below. Every figure of both
+modes lies within the bound.
+
+.. list-table:: Worst model difference from sign-off, release 1.0.1
+   :header-rows: 1
+
+   * - Corner
+     - A0 worst optimistic
+     - A0 worst pessimistic
+     - B0 worst optimistic
+     - B0 worst pessimistic
+   * - ss_100C_1v60
+     - 3.6 ps (``scan_out[1]`` early, shift)
+     - 8.2 ps (``ring_in_data[4]`` hold)
+     - 1.8 ps (``ring_out_data[3]`` early)
+     - 34.3 ps (``rx_tvalid`` hold, 0.71%)
+   * - tt_025C_1v80
+     - 1.6 ps (``can_tdata[13]`` early)
+     - 6.1 ps (``ring_in_data[4]`` hold)
+     - 1.9 ps (``can_tdata[5]`` late)
+     - 19.0 ps (``rx_tvalid`` hold)
+   * - ff_n40C_1v95
+     - 1.0 ps (``scan_out[1]`` early, shift)
+     - 4.4 ps (``ring_in_data[4]`` hold)
+     - 1.9 ps (``scan_out[7]`` late, shift)
+     - 10.6 ps (``rx_tvalid`` hold)
+
+The release 1.0 models lay up to 0.35 ns from sign-off (run 037). The full
+tables are in ``runs/039_model_agreement.rst`` and
+``runs/039_model_groups.rst``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first sign-off of both steppings. One ``make signoff``
+from a clean checkout at commit ``8406a49`` rebuilt A0 from the sources and
+B0 from A0's final database. The whole sign-off run of each, in modes
+``func`` and ``shift`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, ended
+``SIGNOFF PASS tpcc: 29 passed`` and ``SIGNOFF PASS tpcc_b0: 30 passed``
+(run 035), with no sign-off item pending. Release 1.0 is commit ``60e3763``.
+On run 035's layouts, ``signoff run --release`` passed for both
+configurations (``SIGNOFF PASS tpcc: 30 passed`` and ``SIGNOFF PASS tpcc_b0:
+31 passed``, run 036), with run 035's record compared and an empty pending
+list.
+
+.. list-table:: Main figures of release 1.0 (run 036)
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - Setup, ``func`` at ss
+     - +0.327 ns
+     - +0.161 ns
+   * - Hold, ``func`` at ff
+     - +0.137 ns
+     - +0.137 ns
+   * - Power on the workload
+     - 139.02 mW
+     - 136.16 mW
+
+The RTL is frozen as of commit ``9c7aab6``, unchanged since ``fcfd7c6``. B0
+keeps A0's logic exactly, which its sign-off's ``frozen`` check confirms
+against A0's final layout. The outline was fixed with the freeze:
+
+.. list-table:: Outline of A0 and B0
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - Die
+     - 2,464.68 x 1,653.76 um (4.076 mm2), aspect 1.490
+     - 2,360.26 x 1,653.76 um (3.903 mm2), aspect 1.427
+   * - Core
+     - 2,444.44 x 1,632.00 um (3.989 mm2)
+     - 2,340.02 x 1,632.00 um (3.819 mm2)
+   * - Starting utilization (cells with scan over the free area)
+     - 42.9%
+     - 47.6%
+   * - Channels
+     - 50.14 and 49.68 um between columns, 52.66 um between rows
+     - the same
+   * - Strip taken from the east edge
+     - none
+     - 104.42 um
+
+The first outline rule took A0's width from the macro array, which holds only
+up to about 0.53 mm2 of cells. At the measured 0.734 mm2 the outline is
+derived at aspect 1.5 instead, with the array as the least width of B0
+(run 008).
