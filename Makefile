@@ -79,7 +79,7 @@ FLOW_ENV = FLOW_HOME=$(FLOW_HOME) TPCC_ROOT=$(ROOT) TPCC_SDC=$(SDC) TPCC_RESULTS
     TPCC_LEFS="$(TECH_LEF) $(CELL_LEF) $(VIEWS_LEF)" \
     TPCC_SLOW_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_FAST_LIBS="$(FAST_LIB) $(VIEWS_LIB)"
 
-.PHONY: layout-inputs-diff all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping sram-slacks compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture a1-picture ci ci-signoff-a1 lef-pins-a1 ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck fpcheck-final lef-pins release-table \
+.PHONY: layout-inputs-diff all synth views floorplan global_place place cts grt route eco final gds clocks timing picture power-sources signoff signoff-stepping sram-slacks a1-paths compare-pins pin-table steppings-table mutant-proofs mutant-proofs-selftest congestion congestion-selftest ci-scan routed-picture a1-picture ci ci-signoff-a1 lef-pins-a1 ci-flow ci-early ci-fpcheck ci-signoff unit-tests early fpcheck fpcheck-final lef-pins release-table \
     equiv test-checks FORCE
 FORCE:
 
@@ -259,6 +259,7 @@ $(START_ODB): start-database
 
 $(A1_ECO_STAMP): FORCE $(START_ODB) $(NETLIST) $(A1_NETLIST)
 	$(STAMP) $@ $(START_DEF) $(START_RESULTS)/6_final.sdc $(NETLIST) $(A1_NETLIST) $(ROOT)/flow/reset_changes.py \
+	    $(SLOW_LIB) $(VIEWS_LIB) $(SDC) \
 	    $(ROOT)/flow/a1_rewire.tcl $(ROOT)/flow/a1_route.tcl $(ROOT)/flow/a1_splice.py $(ROOT)/flow/a1_finish.tcl \
 	    "=$(A1_SPARE_REACH) $(A1_ECO_LAYERS) $(A1_ALLOWED_LAYERS)"
 
@@ -269,8 +270,9 @@ $(RESULTS)/6_1_fill.odb: $(A1_ECO_STAMP)
 	@mkdir -p $(A1_ECO) $(RESULTS) $(LOGS) $(REPORTS)
 	$(PYTHON) $(ROOT)/flow/reset_changes.py --before $(NETLIST) --after $(A1_NETLIST) --out $(A1_ECO)/changes.tsv
 	TPCC_START_ODB=$(START_ODB) TPCC_SPARE_REACH=$(A1_SPARE_REACH) TPCC_CHANGES=$(A1_ECO)/changes.tsv \
+	    TPCC_LIBS="$(SLOW_LIB) $(VIEWS_LIB)" TPCC_SDC=$(SDC) \
 	    TPCC_TABLE=$(A1_ECO)/bits.tsv TPCC_NETS=$(A1_ECO)/nets.txt TPCC_OUT_ODB=$(A1_ECO)/rewired.odb \
-	    TPCC_OUT_DEF=$(A1_ECO)/patched.def $(ROUTER) $(ROOT)/flow/a1_rewire.tcl > $(LOGS)/6_0_a1_rewire.log 2>&1 \
+	    TPCC_OUT_DEF=$(A1_ECO)/patched.def TPCC_REMOVED=$(A1_ECO)/removed.txt $(ROUTER) $(ROOT)/flow/a1_rewire.tcl > $(LOGS)/6_0_a1_rewire.log 2>&1 \
 	    || { tail -20 $(LOGS)/6_0_a1_rewire.log; exit 1; }
 	@grep '^a1_rewire:' $(LOGS)/6_0_a1_rewire.log
 	$(FLOW_ENV) TPCC_PATCHED_DEF=$(A1_ECO)/patched.def TPCC_NETS=$(A1_ECO)/nets.txt TPCC_HOLD_MARGIN=100000 \
@@ -279,7 +281,8 @@ $(RESULTS)/6_1_fill.odb: $(A1_ECO_STAMP)
 	    $(ROUTER) $(ROOT)/flow/a1_route.tcl > $(LOGS)/6_0_a1_route.log 2>&1 || { tail -20 $(LOGS)/6_0_a1_route.log; exit 1; }
 	@grep '^a1_route:\|Number of violations' $(LOGS)/6_0_a1_route.log | tail -4
 	$(PYTHON) $(ROOT)/flow/a1_splice.py --start-def $(START_DEF) --patched-def $(A1_ECO)/patched.def \
-	    --routed-def $(A1_ECO)/routed.def --nets $(A1_ECO)/nets.txt --allowed $(A1_ALLOWED_LAYERS) \
+	    --routed-def $(A1_ECO)/routed.def --nets $(A1_ECO)/nets.txt --removed $(A1_ECO)/removed.txt \
+	    --allowed $(A1_ALLOWED_LAYERS) \
 	    --out $(A1_ECO)/spliced.def --layers-out $(A1_ECO)/layers.tsv
 	$(FLOW_ENV) TPCC_SPLICED_DEF=$(A1_ECO)/spliced.def TPCC_CHECK_DRC=$(A1_ECO)/check_drc.rpt \
 	    TPCC_CHECK_ANTENNAS=$(A1_ECO)/check_antennas.rpt TPCC_OUT_ODB=$(A1_ECO)/6_1_fill.odb \
@@ -502,6 +505,22 @@ sram-slacks:
 	        TPCC_SRAM_CELL=$(SRAM) TPCC_SRAM_OUT=$(CHECKS)/sram_slacks_$$corner.txt \
 	        $(ROUTER) $(ROOT)/flow/sram_slacks.tcl || exit 1; \
 	done
+
+# Worst paths into and out of the register bits that A1 changes, in both
+# modes at ss and ff on the stepping's sign-off parasitics; on A0 the same
+# registers before the change (flow/a1_paths.tcl)
+A1_CHANGES ?= $(A1_DIR)/eco/changes.tsv
+a1-paths:
+	@mkdir -p $(CHECKS)
+	@test -f $(A1_CHANGES) || { echo "a1-paths: no $(A1_CHANGES)"; exit 1; }
+	for mode in func shift; do for corner in $(SRAM_SLACK_CORNERS); do \
+	    case $$corner in ss_*) libs="$(SLOW_LIB) $(VIEWS_LIB)" ;; *) libs="$(FAST_LIB) $(VIEWS_LIB)" ;; esac; \
+	    spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "a1-paths: no $$spef"; exit 1; }; \
+	    SIGNOFF_MODE=$$mode TPCC_ODB=$(RESULTS)/6_final.odb TPCC_LIBS="$$libs" TPCC_SPEF=$$spef TPCC_SDC=$(SDC) \
+	        TPCC_CHANGES=$(A1_CHANGES) TPCC_PATHS_OUT=$(CHECKS)/a1_paths_$${mode}_$$corner.txt \
+	        $(ROUTER) $(ROOT)/flow/a1_paths.tcl || exit 1; \
+	done; done
 
 # Parasitics and timing of the flow's extraction against sign-off's (run 042)
 CORRELATION := $(BUILD)/correlation/$(VARIANT)

@@ -141,14 +141,25 @@ inversion. The nets that the change touches lose their old wires and are
 routed again on met1 to met3, with li1 and contacts where the router reaches
 the cells' pins. Every other net keeps its wires exactly.
 
+The nearest spare clusters lie 120 to 200 um from these registers, so every
+spare adds wire to the nets it joins. The stage therefore chooses the spares
+by the load that each new net puts on its driver and by the register's slack
+in A0: the output sides of the carrier loop's integral gain, which have the
+least slack, get inverters and NAND gates close to their loads. Two data
+inputs are driven by an ``o21ai_0`` too weak for any spare's wire. For these
+the stage builds the inverted data ``(A1 | A2) & B1`` from the gate's own
+inputs on two spares of one cluster, a spare OR and AND for one bit and a
+spare ``o21ai`` and inverter for the other, and leaves the ``o21ai_0``
+unconnected at its output.
+
 .. list-table:: What A1 keeps and what it redoes
    :header-rows: 1
 
    * - Part of the layout
      - In A1
    * - Logic
-     - kept, except that each changed register bit is connected through two
-       spare inverters
+     - kept, except that each changed register bit is connected through
+       spare gates on its data input and its output
    * - Cells, with taps, antenna diodes, fill and decap cells
      - kept. No cell is added, removed, moved or resized.
    * - Placement and orientation of every cell and SRAM
@@ -173,8 +184,9 @@ the cells' pins. Every other net keeps its wires exactly.
      - the changed nets routed again, every other net kept
 
 A1's sign-off compares its final layout with A0's and fails when a cell is
-added, removed, moved or resized, or when a layer changes that its
-configuration does not name: li1, mcon, met1 to met4, and via to via3.
+added, removed, moved or resized, or when met5 or via4 changes. Its
+configuration names these two as the layers held, so li1, mcon, met1 to met4
+and via to via3 may change.
 
 What A1 changes for you
 -----------------------

@@ -31,7 +31,11 @@ close $stream
 set area {}
 foreach row $rows {
     lassign [split $row "\t"] register before after side spare
-    foreach {name group} [list $spare 1 $register 2] {
+    set marked [list $register 2]
+    foreach name [split $spare +] {
+        lappend marked $name 1
+    }
+    foreach {name group} $marked {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             error "a1_picture: no cell $name"
@@ -46,13 +50,13 @@ foreach row $rows {
             [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
     }
 }
-puts "a1_picture: [llength $nets] nets, [llength $rows] spare and register pairs highlighted"
+puts "a1_picture: [llength $nets] nets, [llength $rows] sides of changed registers highlighted"
 
 # Name the spare clusters that the change draws on
 set clusters {}
 foreach row $rows {
     regexp {^spare_(\d+)_} [lindex [split $row "\t"] 4] -> cluster
-    dict lappend clusters $cluster [[$block findInst [lindex [split $row "\t"] 4]] getBBox]
+    dict lappend clusters $cluster [[$block findInst [lindex [split [lindex [split $row "\t"] 4] +] 0]] getBBox]
 }
 dict for {cluster boxes} $clusters {
     set box [lindex $boxes 0]

@@ -68,6 +68,14 @@ foreach inst [$block getInsts] {
 }
 puts "a1_rewire: [llength $spares] unused inverting spare gates"
 
+# Unused spare OR and AND gates by cluster, for data inputs rebuilt below
+set plain {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(or2|and2)$} [$inst getName] -> cluster kind]} continue
+    if {[[iterm $inst X] getNet] ne "NULL"} continue
+    dict set plain $cluster $kind $inst
+}
+
 # Read the changed register bits
 set stream [open $::env(TPCC_CHANGES)]
 set changes {}
@@ -83,59 +91,375 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "a1_rewire: [llength $changes] register bits change their reset value"
 
-# Pair each side of each bit with a free spare within the reach: the most
-# constrained side first, each trying its nearest spares first, and a side
-# that finds all of them taken moves an earlier side to another spare
-set adjacent {}
+# Time A0's layout in mode func at the slow corner on placement estimates,
+# to rank the output sides by their slack
+foreach lib $::env(TPCC_LIBS) {
+    read_liberty $lib
+}
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(TPCC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc output_slack {flop} {
+    set pin [get_pins -quiet "[$flop getName]/CLK"]
+    if {[llength $pin] != 1} {
+        error "a1_rewire: no clock pin on [$flop getName] for the timer"
+    }
+    set ends [find_timing_paths -from $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        error "a1_rewire: no timed path from [$flop getName]"
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    if {![string is double -strict $slack]} {
+        error "a1_rewire: slack from [$flop getName] unreadable: $slack"
+    }
+    return $slack
+}
+
+# Least-cost assignment of rows to distinct columns (Kuhn-Munkres); a pair
+# without a cost is never taken
+proc assign_least_cost {costs rows columns} {
+    set high 1e15
+    for {set j 0} {$j <= $columns} {incr j} {
+        set owner($j) 0
+        set way($j) 0
+        set column_potential($j) 0.0
+    }
+    for {set i 0} {$i <= $rows} {incr i} {
+        set row_potential($i) 0.0
+    }
+    for {set i 1} {$i <= $rows} {incr i} {
+        set owner(0) $i
+        set j0 0
+        for {set j 0} {$j <= $columns} {incr j} {
+            set least($j) [expr {10 * $high}]
+            set used($j) 0
+        }
+        while 1 {
+            set used($j0) 1
+            set i0 $owner($j0)
+            set delta [expr {10 * $high}]
+            set j1 -1
+            for {set j 1} {$j <= $columns} {incr j} {
+                if {$used($j)} continue
+                set cost [expr {[dict exists $costs $i0,$j] ? [dict get $costs $i0,$j] : $high}]
+                set reduced [expr {$cost - $row_potential($i0) - $column_potential($j)}]
+                if {$reduced < $least($j)} {
+                    set least($j) $reduced
+                    set way($j) $j0
+                }
+                if {$least($j) < $delta} {
+                    set delta $least($j)
+                    set j1 $j
+                }
+            }
+            for {set j 0} {$j <= $columns} {incr j} {
+                if {$used($j)} {
+                    set row_potential($owner($j)) [expr {$row_potential($owner($j)) + $delta}]
+                    set column_potential($j) [expr {$column_potential($j) - $delta}]
+                } else {
+                    set least($j) [expr {$least($j) - $delta}]
+                }
+            }
+            set j0 $j1
+            if {$owner($j0) == 0} break
+        }
+        while {$j0 != 0} {
+            set j1 $way($j0)
+            set owner($j0) $owner($j1)
+            set j0 $j1
+        }
+    }
+    set result {}
+    for {set j 1} {$j <= $columns} {incr j} {
+        if {$owner($j) != 0 && [dict exists $costs $owner($j),$j]} {
+            dict set result $owner($j) $j
+        }
+    }
+    return $result
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Input pins of a net other than the one given, as centres with their box
+proc other_loads {net skip} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal] || $term eq $skip} continue
+        lappend found [centre [$term getInst]]
+    }
+    return $found
+}
+
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    error "a1_rewire: net [$net getName] has no driving cell"
+}
+
+# Wire from a point to a group of pins: over to their box, then across it
+proc wire_to {from points} {
+    if {[llength $points] == 0} {
+        return 0.0
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x1 [tcl::mathfunc::min {*}$xs]
+    set x2 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::min {*}$ys]
+    set y2 [tcl::mathfunc::max {*}$ys]
+    lassign $from x y
+    set gap [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
+    return [expr {$gap + ($x2 - $x1) + ($y2 - $y1)}]
+}
+
+# Output load limits at the slow corner, read from the cell library
+set library_text {}
+foreach lib $::env(TPCC_LIBS) {
+    set stream [open $lib]
+    append library_text [read $stream]
+    close $stream
+}
+set limits {}
+proc max_load {master} {
+    global library_text limits
+    if {![dict exists $limits $master]} {
+        set start [string first "cell (\"$master\")" $library_text]
+        if {$start < 0} {
+            error "a1_rewire: $master is not in the cell library"
+        }
+        set next [string first "cell (\"" $library_text [expr {$start + 10}]]
+        set body [string range $library_text $start [expr {$next < 0 ? "end" : $next}]]
+        if {![regexp {max_capacitance\s*:\s*([0-9.]+)} $body -> farads]} {
+            error "a1_rewire: no output load limit for $master"
+        }
+        dict set limits $master [expr {$farads * 1000.0}]
+    }
+    return [dict get $limits $master]
+}
+
+# Every side of every bit gets its own spare, by a least-cost assignment.
+# A side's cost is the load of each net it creates, estimated at 0.2 fF/um
+# of wire and 2.5 fF a pin, over the load limit of the net's driver, plus
+# the spare gate's own delay in the same terms. Output sides are weighted by
+# the register's slack in A0, because their spare drives the functional
+# loads. A pairing that loads a driver past 75% of its limit is not taken:
+# the margin covers detours of the routed wire.
+set wire_ff [expr {0.2 / $dbu}]
+set pin_ff 2.5
+set share 0.75
+set intrinsic {inv 0.0 nand2 0.08 nor2 0.15 o21ai 0.15 a21oi 0.15 xor2 0.25 mux2 0.25}
+set input_ff {inv 4.5 nand2 4.4 nor2 4.4 o21ai 4.8 a21oi 4.4 xor2 9.1 mux2 3.1}
+
+set sides {}
 foreach change $changes {
     set flop [lindex $change 0]
+    set slack [output_slack $flop]
+    lappend sides [list $flop d $slack] [list $flop q $slack]
+}
+set costs {}
+set row 0
+foreach item $sides {
+    incr row
+    lassign $item flop side slack
     set position [centre $flop]
-    foreach side {d q} {
-        set options {}
+    set flop_limit [max_load [[$flop getMaster] getName]]
+    set column 0
+    foreach spare $spares {
+        incr column
+        lassign $spare inst cluster kind
+        set place [centre $inst]
+        if {[distance $position $place] > $reach} continue
+        set spare_limit [max_load [[$inst getMaster] getName]]
+        if {$side eq "q"} {
+            # The flop drives the spare and its scan data pin; the spare drives the loads
+            set net [[iterm $flop Q] getNet]
+            set loads [other_loads $net NULL]
+            set flop_load [expr {$wire_ff * [manhattan $position $place] + 2 * $pin_ff}]
+            set spare_load [expr {$wire_ff * [wire_to $place $loads] + $pin_ff * [llength $loads]}]
+            if {$flop_load > $share * $flop_limit || $spare_load > $share * $spare_limit} continue
+            set weight [expr {1.0 + pow(2.0 / max($slack, 0.25), 2)}]
+            set cost [expr {$weight * ($flop_load / $flop_limit + $spare_load / $spare_limit + [dict get $intrinsic $kind])}]
+        } else {
+            # The old data net's driver drives the spare; the spare drives the flop's data pin
+            set data_term [iterm $flop D]
+            set net [$data_term getNet]
+            set driver [driver_of $net]
+            set driver_limit [max_load [[$driver getMaster] getName]]
+            set others [other_loads $net $data_term]
+            set driver_load [expr {$wire_ff * [wire_to [centre $driver] [concat $others [list $place]]] + \
+                $pin_ff * [llength $others] + [dict get $input_ff $kind]}]
+            set spare_load [expr {$wire_ff * [manhattan $place $position] + $pin_ff}]
+            if {$driver_load > $share * $driver_limit || $spare_load > $share * $spare_limit} continue
+            set cost [expr {$driver_load / $driver_limit + $spare_load / $spare_limit + [dict get $intrinsic $kind]}]
+        }
+        dict set costs $row,$column [expr {round($cost * 1e6)}]
+    }
+}
+set row 0
+foreach item $sides {
+    incr row
+    set count 0
+    for {set column 1} {$column <= [llength $spares]} {incr column} {
+        if {[dict exists $costs $row,$column]} {
+            incr count
+        }
+    }
+    puts "a1_rewire: [[lindex $item 0] getName] [lindex $item 1] side, $count usable spares"
+}
+# A data side that no inverting spare can serve is rebuilt instead, when
+# its driver is an o21ai: the flop's inverted data (A1 | A2) & B1 comes from
+# a spare OR and a spare AND fed by the driver's own inputs, whose drivers are
+# strong enough for the wire. The driver keeps its inputs and loses its load.
+set rebuilt {}
+set chosen_rebuilt {}
+set row 0
+set kept_sides {}
+set kept_costs {}
+set kept_row 0
+foreach item $sides {
+    incr row
+    lassign $item flop side slack
+    set count 0
+    for {set column 1} {$column <= [llength $spares]} {incr column} {
+        if {[dict exists $costs $row,$column]} {
+            incr count
+        }
+    }
+    if {$side eq "d" && $count == 0} {
+        set driver [driver_of [[iterm $flop D] getNet]]
+        if {[regexp {__o21ai_\d+$} [[$driver getMaster] getName]]} {
+            dict set rebuilt [$flop getName] $driver
+            puts "a1_rewire: [$flop getName] data side rebuilt, its driver [$driver getName] reaches no spare"
+            continue
+        }
+    }
+    incr kept_row
+    lappend kept_sides $item
+    for {set column 1} {$column <= [llength $spares]} {incr column} {
+        if {[dict exists $costs $row,$column]} {
+            dict set kept_costs $kept_row,$column [dict get $costs $row,$column]
+        }
+    }
+}
+# Each rebuilt data side takes a cluster within the reach whose spares can
+# form the gate pair: a spare OR and AND, or else a spare o21ai and inverter.
+# The loads that earlier rebuilds added to the shared input nets count too.
+set forms {{or2 and2 plain} {o21ai inv inverting}}
+set reserved {}
+set extra {}
+set recipes {}
+proc free_pair {cluster form} {
+    global plain spares reserved
+    lassign $form first second pool
+    if {$pool eq "plain"} {
+        if {[dict exists $plain $cluster $first] && [dict exists $plain $cluster $second]} {
+            return [list [dict get $plain $cluster $first] [dict get $plain $cluster $second]]
+        }
+        return {}
+    }
+    set found {}
+    foreach kind [list $first $second] {
+        set match ""
         foreach spare $spares {
-            lassign $spare inst cluster kind
-            set gap [distance $position [centre $inst]]
-            if {$gap <= $reach} {
-                lappend options [list $gap [lsearch $kinds $kind] $inst]
+            lassign $spare inst spare_cluster spare_kind
+            if {$spare_cluster eq $cluster && $spare_kind eq $kind && ![dict exists $reserved [$inst getName]]} {
+                set match $inst
             }
         }
-        set options [lsort -real -index 0 [lsort -integer -index 1 $options]]
-        dict set adjacent "[$flop getName]/$side" $options
+        if {$match eq ""} {
+            return {}
+        }
+        lappend found $match
     }
+    return $found
 }
-
-proc assign {key} {
-    global adjacent holder visited chosen
-    foreach option [dict get $adjacent $key] {
-        set spare [[lindex $option 2] getName]
-        if {[dict exists $visited $spare]} continue
-        dict set visited $spare 1
-        if {![dict exists $holder $spare] || [assign [dict get $holder $spare]]} {
-            dict set holder $spare $key
-            dict set chosen $key [list [lindex $option 2] [lindex $option 0]]
-            return 1
+set clusters [lsort -unique [concat [dict keys $plain] [lmap spare $spares {lindex $spare 1}]]]
+dict for {name driver} $rebuilt {
+    set flop [$block findInst $name]
+    set position [centre $flop]
+    set inputs [lmap pin {A1 A2 B1} {[iterm $driver $pin] getNet}]
+    set best {}
+    foreach cluster $clusters {
+        foreach form $forms {
+            set pair [free_pair $cluster $form]
+            if {$pair eq ""} continue
+            set place [centre [lindex $pair 1]]
+            if {[distance $position $place] > $reach} continue
+            set worst 0.0
+            foreach net $inputs {
+                set source [driver_of $net]
+                set added [expr {[dict exists $extra [$net getName]] ? [dict get $extra [$net getName]] : {}}]
+                set points [concat [other_loads $net NULL] $added [list $place]]
+                set load [expr {($wire_ff * [wire_to [centre $source] $points] + $pin_ff * [llength $points]) / \
+                    [max_load [[$source getMaster] getName]]}]
+                set worst [expr {max($worst, $load)}]
+            }
+            set out_load [expr {($wire_ff * [manhattan $place $position] + $pin_ff) / \
+                [max_load [[[lindex $pair 1] getMaster] getName]]}]
+            set worst [expr {max($worst, $out_load)}]
+            if {$worst > $share} continue
+            if {$best eq "" || $worst < [lindex $best 0]} {
+                set best [list $worst $cluster $form $pair $place]
+            }
         }
     }
-    return 0
+    if {$best eq ""} {
+        error "a1_rewire: no spare gate pair within reach can rebuild the data input of $name"
+    }
+    lassign $best worst cluster form pair place
+    lassign $form first second pool
+    if {$pool eq "plain"} {
+        dict unset plain $cluster
+    } else {
+        foreach inst $pair {
+            dict set reserved [$inst getName] 1
+        }
+    }
+    foreach net $inputs {
+        dict lappend extra [$net getName] $place
+    }
+    dict set recipes $name [list $first $second]
+    dict set chosen_rebuilt "$name/d" [list {*}$pair [distance $position $place]]
+    puts [format "a1_rewire: %s data side on %s and %s, worst load %.2f of a limit" \
+        $name [[lindex $pair 0] getName] [[lindex $pair 1] getName] $worst]
 }
 
-set holder {}
+# Take the reserved spares out of the assignment
+set column 0
+foreach spare $spares {
+    incr column
+    if {![dict exists $reserved [[lindex $spare 0] getName]]} continue
+    for {set row 1} {$row <= [llength $kept_sides]} {incr row} {
+        dict unset kept_costs $row,$column
+    }
+}
+set sides $kept_sides
+set costs $kept_costs
+set pairs [assign_least_cost $costs [llength $sides] [llength $spares]]
 set chosen {}
-set order {}
-dict for {key options} $adjacent {
-    lappend order [list [llength $options] $key]
+set row 0
+foreach item $sides {
+    incr row
+    lassign $item flop side slack
+    if {![dict exists $pairs $row]} continue
+    set column [dict get $pairs $row]
+    set inst [lindex [lindex $spares [expr {$column - 1}]] 0]
+    dict set chosen "[$flop getName]/$side" [list $inst [distance [centre $flop] [centre $inst]]]
+    puts [format "a1_rewire: %s %s side on %s, cost %.3f, slack %.3f ns in A0 on placement estimates" \
+        [$flop getName] $side [$inst getName] [expr {[dict get $costs $row,$column] / 1e6}] $slack]
 }
-foreach item [lsort -integer -index 0 $order] {
-    set visited {}
-    assign [lindex $item 1]
+dict for {key value} $chosen_rebuilt {
+    dict set chosen $key $value
 }
-# A side moved by a later one keeps only its last spare
-set assigned {}
-dict for {spare key} $holder {
-    dict set assigned $key [dict get $chosen $key]
-}
-set chosen $assigned
-set needed [expr {2 * [llength $changes]}]
+set needed [expr {2 * [llength $changes] - [dict size $rebuilt]}]
 set found 0
 foreach spare $spares {
     foreach change $changes {
@@ -145,8 +469,8 @@ foreach spare $spares {
         }
     }
 }
-puts "a1_rewire: $needed spare gates needed, $found free within [expr {$reach / $dbu}] um of a changed bit"
-if {[dict size $chosen] < $needed} {
+puts "a1_rewire: $needed inverting spare gates needed, $found free within [expr {$reach / $dbu}] um of a changed bit"
+if {[dict size $chosen] < 2 * [llength $changes]} {
     foreach change $changes {
         foreach side {d q} {
             set key "[[lindex $change 0] getName]/$side"
@@ -155,7 +479,7 @@ if {[dict size $chosen] < $needed} {
             }
         }
     }
-    error "a1_rewire: [expr {$needed - [dict size $chosen]}] of $needed sides found no usable spare"
+    error "a1_rewire: [expr {2 * [llength $changes] - [dict size $chosen]}] of [expr {2 * [llength $changes]}] sides found no usable spare"
 }
 
 # Wire a spare as an inverter from one net to another
@@ -217,27 +541,86 @@ proc scan_loads {net} {
     return $found
 }
 
+# Rebuild a data input as (A1 | A2) & B1 of its o21ai driver on a spare OR
+# and a spare AND; the driver's output is left open and its old net removed
+proc rebuild_data {driver recipe either both data_term data_net inverted_data middle_name} {
+    global block removed
+    regexp {^spare_(\d+)_} [$either getName] -> cluster
+    set touched {}
+    foreach inst [list $either $both] {
+        $inst setDoNotTouch 0
+    }
+    foreach level {lo hi} {
+        [$block findNet "spare_${cluster}_$level"] setDoNotTouch 0
+    }
+    set middle [odb::dbNet_create $block $middle_name]
+    set a1 [[iterm $driver A1] getNet]
+    set a2 [[iterm $driver A2] getNet]
+    set b1 [[iterm $driver B1] getNet]
+    if {$recipe eq {or2 and2}} {
+        set wiring [list $either A $a1 $either B $a2 $both A $middle $both B $b1]
+        set outputs {X X}
+    } else {
+        set wiring [list $either A1 $a1 $either A2 $a2 $either B1 $b1 $both A $middle]
+        set outputs {Y Y}
+    }
+    foreach {inst pin net} $wiring {
+        set term [iterm $inst $pin]
+        lappend touched [[$term getNet] getName] [$net getName]
+        $term disconnect
+        $term connect $net
+    }
+    [iterm $either [lindex $outputs 0]] connect $middle
+    [iterm $both [lindex $outputs 1]] connect $inverted_data
+    $data_term disconnect
+    $data_term connect $inverted_data
+    [iterm $driver Y] disconnect
+    if {[llength [$data_net getITerms]] != 0 || [llength [$data_net getBTerms]] != 0} {
+        error "a1_rewire: [$data_net getName] still has pins after the rebuild"
+    }
+    lappend removed [$data_net getName]
+    odb::dbNet_destroy $data_net
+    foreach inst [list $either $both] {
+        $inst setDoNotTouch 1
+    }
+    foreach level {lo hi} {
+        [$block findNet "spare_${cluster}_$level"] setDoNotTouch 1
+    }
+    lappend touched [$middle getName] [$inverted_data getName]
+    return [lsort -unique $touched]
+}
+
 # Apply the change bit by bit
 set table [open $::env(TPCC_TABLE) w]
 puts $table "register\tbefore\tafter\tside\tspare\tkind\tdistance_um\tnets"
 set rerouted {}
+set removed {}
 foreach change $changes {
     lassign $change flop before after
     set name [$flop getName]
     set stem "eco_a1_[string trim [regsub -all {[^A-Za-z0-9]+} [regsub {\$_\w+_$} [string map {\\ {}} $name] {}] _] _]"
 
     # Data input: the old data net drives the spare, a new net feeds the flop
-    lassign [dict get $chosen "$name/d"] inst gap
-    regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind
     set data_term [iterm $flop D]
     set data_net [$data_term getNet]
     set inverted_data [odb::dbNet_create $block "${stem}_d"]
-    $data_term disconnect
-    set touched [wire_inverter $inst $kind $data_net $inverted_data]
-    $data_term connect $inverted_data
-    set nets [lsort -unique [concat [list [$data_net getName] [$inverted_data getName]] $touched]]
-    puts $table [format "%s\t%s\t%s\td\t%s\t%s\t%.1f\t%s" $name $before $after [$inst getName] $kind \
-        [expr {$gap / $dbu}] [join $nets ,]]
+    if {[dict exists $rebuilt $name]} {
+        lassign [dict get $chosen "$name/d"] either both gap
+        set recipe [dict get $recipes $name]
+        set nets [rebuild_data [dict get $rebuilt $name] $recipe $either $both $data_term $data_net $inverted_data \
+            "${stem}_m"]
+        puts $table [format "%s\t%s\t%s\td\t%s+%s\t%s\t%.1f\t%s" $name $before $after [$either getName] \
+            [$both getName] [join $recipe +] [expr {$gap / $dbu}] [join $nets ,]]
+    } else {
+        lassign [dict get $chosen "$name/d"] inst gap
+        regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind
+        $data_term disconnect
+        set touched [wire_inverter $inst $kind $data_net $inverted_data]
+        $data_term connect $inverted_data
+        set nets [lsort -unique [concat [list [$data_net getName] [$inverted_data getName]] $touched]]
+        puts $table [format "%s\t%s\t%s\td\t%s\t%s\t%.1f\t%s" $name $before $after [$inst getName] $kind \
+            [expr {$gap / $dbu}] [join $nets ,]]
+    }
     lappend rerouted {*}$nets
 
     # Output: the flop and its scan chain move to a new net, the functional
@@ -274,6 +657,10 @@ set stream [open $::env(TPCC_NETS) w]
 puts $stream [join $rerouted "\n"]
 close $stream
 puts "a1_rewire: [llength $rerouted] nets change their pins"
+set stream [open $::env(TPCC_REMOVED) w]
+puts -nonewline $stream [join $removed "\n"]
+close $stream
+puts "a1_rewire: [llength $removed] nets removed"
 
 # The changed nets keep their old wires here. The router draws each of them
 # again, so their old pieces on met4 and via3 go as well.

@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--patched-def", required=True, help="DEF after the edit, without the changed nets' wires")
     parser.add_argument("--routed-def", required=True, help="DEF with the changed nets routed")
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
+    parser.add_argument("--removed", required=True, help="nets that the change takes away, one a line")
     parser.add_argument("--allowed", required=True, help="layers that may change, separated by commas")
     parser.add_argument("--out", required=True)
     parser.add_argument("--layers-out", required=True, help="table of the layers that changed")
@@ -103,6 +104,7 @@ def main():
 
     order_key = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
     changed = [line.strip() for line in Path(args.nets).read_text().splitlines() if line.strip()]
+    removed_nets = [line.strip() for line in Path(args.removed).read_text().splitlines() if line.strip()]
     allowed = set(args.allowed.split(","))
     _, start, start_order, _ = split_def(args.start_def)
     head, patched, order, tail = split_def(args.patched_def)
@@ -110,11 +112,16 @@ def main():
     print(f"a1_splice: {len(start)} nets at the start, {len(patched)} patched, {len(changed)} changed")
 
     # Every held net must be the start's, word for word
-    differing = [name for name in start_order if name not in changed and patched.get(name) != start[name]]
+    gone = [name for name in removed_nets if name not in start or name in patched or name in changed]
+    if gone:
+        sys.exit(f"a1_splice: removed nets not at the start, still patched or also changed: {gone}")
+    differing = [name for name in start_order if name not in changed and name not in removed_nets
+                 and patched.get(name) != start[name]]
     added = [name for name in order if name not in start and name not in changed]
     if differing or added:
         sys.exit(f"a1_splice: nets outside the change differ from the start: {(differing + added)[:10]}")
-    print(f"a1_splice: {len(start_order) - len([n for n in changed if n in start])} held nets equal to the start")
+    print(f"a1_splice: {len(start_order) - len([n for n in changed if n in start]) - len(removed_nets)} "
+          f"held nets equal to the start, {len(removed_nets)} removed")
 
     # Take each changed net's routing from the routed file
     rows = []
@@ -140,6 +147,15 @@ def main():
                     count[layer] = count.get(layer, 0) + 1
         changed_layers |= removed | drawn
         rows.append((name, len(before & after), sorted(removed), sorted(drawn)))
+
+    for name in removed_nets:
+        before = shapes_of(start[name])
+        for shape in before:
+            for layer in layers_of(shape):
+                removed_count[layer] = removed_count.get(layer, 0) + 1
+        removed = set().union(*[layers_of(shape) for shape in before])
+        changed_layers |= removed
+        rows.append((name, 0, sorted(removed), []))
 
     body = "\n".join(patched[name] for name in order)
     Path(args.out).write_text(head + re.search(r"^NETS \d+ ;\n", Path(args.patched_def).read_text(), re.M).group(0)

@@ -823,7 +823,7 @@ def main():
     if args.used_spares:
         rows = Path(args.used_spares).read_text().splitlines()
         column = rows[0].split("\t").index("spare")
-        used = {row.split("\t")[column] for row in rows[1:] if row.strip()}
+        used = {name for row in rows[1:] if row.strip() for name in row.split("\t")[column].split("+")}
         if not used:
             sys.exit(f"check_floorplan: {args.used_spares} names no spare")
 

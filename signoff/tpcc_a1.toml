@@ -2,12 +2,14 @@ include = ["signoff/tpcc.limits.toml", "signoff/power_sources.toml"]
 design = "build/a1/design.json"
 
 # Stepping A1: A0's final layout with the tuned loop gains as reset values,
-# made on A0's spare cells in the wiring layers alone
+# made on A0's spare cells in the wiring layers alone. The layers named
+# under layers are held unchanged; li1 to met4 with their contacts and vias
+# may change.
 [frozen]
 start = "build/flow/results/sky130hd/tpcc/A0/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4"]
-reason = "A1 is a metal-only revision of A0: the cells, their places and the fill stay, and only the changed nets are routed again, on li1 to met3; their old wires on via3 and met4 are taken away with the rest of each changed net, and nothing is drawn there; met5 and via4 stay as they are"
+layers = ["via4", "met5"]
+reason = "A1 is a metal-only revision of A0: the cells, their places and the fill stay, and only the changed nets are routed again, on li1 to met3; their old wires on via3 and met4 go with the rest of each changed net and nothing is drawn there, so met5 and via4 are the wiring layers held exactly"
 
 # A metal-only revision adds no cell: the changed bits use A0's spare cells
 [[goal]]
@@ -29,13 +31,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the patch needs: each of the 13 changed bits splits its data
-# input net and its output net in two around a spare inverting gate (52 nets),
-# 5 of the bits move a scan buffer's input, and the spares' inputs leave the
-# tie nets of their 4 clusters (8 nets)
+# The nets that the patch needs, as the ECO stage lists them: for each of the
+# 13 changed bits its data and output nets split around spare gates (13 old
+# data and output nets each, less 2 data nets that are removed, and 28 new
+# nets), 5 scan buffer nets whose chain moves, the 5 input nets of the two
+# rebuilt data inputs, the tie nets of the 4 clusters used (8), and the 2
+# removed nets
 [[goal]]
 figure = "nets_rerouted"
-max = 65
+max = 72
 
 [files]
 synth = "build/a1/synth/tpcc.v"
