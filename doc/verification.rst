@@ -557,6 +557,129 @@ is, in 80 to 100 s. Naming ``power`` or ``quotient_count`` in the first
 command runs the neighbouring bits. The divider mutant has its verdict from
 the divider proof instead, and ``make mutant-proofs`` still fails on it.
 
+Stepping A1
+-----------
+
+A1's testbench is A0's with one patch, ``eco/a1_bench.patch``, and A1's RTL
+is A0's with ``eco/a1_rtl.patch``. ``make a1-sources`` copies ``rtl/`` and
+``tb/`` to ``build/a1/src``, applies both patches and writes
+``build/a1/design.json`` for the copy, so A0's sources stay as they are. You
+run A1's bench with::
+
+    make a1-sources
+    signoff run signoff/tpcc_a1.toml --only design,bench
+
+The patch makes four changes to the bench:
+
+1. ``CAR_GAIN`` and ``DLL_GAIN`` reset to A1's values, 0x130A and 0x1205
+   (*Tanganyika-PCC interface*, Registers). Every check against a reset value
+   uses them.
+2. Both gains are read after every reset, as the table below shows.
+3. The ``workload`` case leaves out its writes of both gains.
+4. Each step of the reset sweep writes a random ``CAR_GAIN`` as well as a
+   random ``DLL_GAIN``, so a core reset there must change both.
+
+.. list-table:: Reads of the gains after each reset
+   :header-rows: 1
+
+   * - Reset
+     - Reads that follow
+   * - Power-on reset of every run
+     - Both gains at their reset values once the copies are refreshed (added)
+   * - Reset of both domains before every vector case and directed run
+     - Both gains at their reset values (added)
+   * - Core reset in the ``ring`` run, core and both resets of the ``reset``
+       run, test-mode reset
+     - Every configuration register at its reset value
+   * - Core and both resets of the reset sweep
+     - The swept register and both gains at their reset values (``CAR_GAIN``
+       added)
+   * - Ring reset alone, in the ``reset`` run and its sweep
+     - Every configuration register at the value written before, because the
+       configuration is held in the core domain
+
+The added reads and writes lengthen each run by about 9 us of simulated
+time, and the ``reset`` run by 111 us.
+
+Workload on the reset gains
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``workload`` case writes ``CAR_GAIN`` 0x130A and ``DLL_GAIN`` 0x1205, the
+default register values of the *Tanganyika-PCC reference model* (Default
+register values), which are A1's reset values. The model applies every write
+of a case before cycle 0, so a block that starts from A1's reset values
+without those two writes must give the same outputs. In A1's bench the case
+skips both writes, and the run fails if the case gives any other value. The
+read-back after the writes still reads both gains, and every cancelled sample
+must equal the case as before.
+
+After the case the run prints the cancellation depth as the *Tanganyika-PCC
+reference model* defines it (Cancellation depth). The case files hold the
+composite and the cancelled samples, but not the own carrier, the distant
+carrier and the noise apart. The bench therefore takes the distant carrier
+and the noise at the link's levels (an own carrier of 360 LSB rms, the
+distant carrier 6 dB and the noise 25 dB below it, from Link settings), and
+subtracts their power from the power of the cancelled samples that the block
+gave. The link scales the own and distant carriers to exactly these levels
+over the whole case, so the figure over every output is the close one. Over
+the last quarter, where the model measures, the products of the residual, the
+distant carrier and the noise do not average out, and the bench's figure
+comes out low. When every output equals the case, the line also gives the model's own
+figure for the last quarter (``depth_centi_db`` of the case), which then
+applies to the block's outputs as well.
+
+The ``workload`` run of A1's bench in the sign-off run of A1 (run 048)
+printed::
+
+    case workload: cancellation depth 15.90 dB over all 29900 outputs and
+    22.27 dB over the last 7475, with the distant carrier and noise at the
+    link's levels; the model gives 22.93 dB over the last 7475 for these outputs
+
+(one line in the log). The figure over all outputs includes the first 382
+outputs, which equal their received samples, and the convergence of the RLS
+engine, so it says little about the depth reached. That is the 22.93 dB of
+the last quarter, which the model gives for the same outputs.
+
+Bench on A0's RTL
+^^^^^^^^^^^^^^^^^
+
+A1's bench must fail on A0's RTL, at the reset values of the gains. You check
+this with::
+
+    make a1-bench-on-a0
+
+It runs ``eco/bench_on_a0.py``, which copies ``rtl/`` and ``tb/`` to
+``build/a1/bench_on_a0``, applies only the bench patch, and runs sign-off's
+design and bench checks on the copy with a copy of ``signoff/tpcc_a1.toml``
+that points at it. It passes only when the design check passes, the bench
+check fails, each of the twelve runs fails, and each run's first error is a
+read of ``CAR_GAIN`` or ``DLL_GAIN`` that returns A0's reset value where A1's
+is expected, with both gains among the errors. It then runs A0's bench on
+A0's RTL, which must pass. The whole check takes about 3 minutes. With
+``--with-rtl-patch`` the copy gets A1's RTL as well, the bench passes, and
+the check must fail.
+
+The check and its run with ``--with-rtl-patch`` gave these results at commit
+``d4295d5``.
+
+.. list-table:: Results of the check
+   :header-rows: 1
+
+   * - Bench and RTL
+     - Result
+   * - A1's bench, A0's RTL
+     - 12 of 12 runs fail. Each first reads ``CAR_GAIN`` as 0x0C06 and
+       ``DLL_GAIN`` as 0x0E08 after the power-on reset. The ``workload`` run
+       stops after 400 errors, because its outputs differ from the case at
+       A0's gains.
+   * - A0's bench, A0's RTL
+     - 12 of 12 runs pass
+   * - A1's bench, A1's RTL (``--with-rtl-patch``)
+     - 12 of 12 runs pass, so the check fails, as it must
+
+In run 048 all 12 runs of A1's bench passed on A1's RTL (16 of 16 items of
+sign-off's ``bench`` check), the ``workload`` run at 37.501 Msample/s.
+
 What is not covered
 -------------------
 
