@@ -360,8 +360,9 @@ power-sources: $(RESULTS)/6_final.def
 # All three steppings from the sources to GDS and their hand-off views, then
 # their whole sign-off runs, the project's own checks of each layout and the
 # pin comparisons; outside CI. The configurations compare the views with the
-# committed ones, so all are built first. The three sign-off runs go side by
-# side, each in a make of its own with its own folders.
+# committed ones, so all are built first. A0's and B0's sign-off runs go side
+# by side, each in a make of its own with its own folders, and A1's follows:
+# three at once ran out of memory on a 47 GB machine (run 050).
 # SIGNOFF_ARGS=--record writes each run's main figures to runs/signoff.csv.
 signoff:
 	status=0; \
@@ -370,8 +371,8 @@ signoff:
 	    $(MAKE) --no-print-directory handoff-all; } || status=1; \
 	$(MAKE) --no-print-directory signoff-stepping STEPPING=A0 > $(BUILD)/signoff-A0.log 2>&1 & a0=$$!; \
 	$(MAKE) --no-print-directory signoff-stepping STEPPING=B0 > $(BUILD)/signoff-B0.log 2>&1 & b0=$$!; \
-	$(MAKE) --no-print-directory signoff-stepping STEPPING=A1 > $(BUILD)/signoff-A1.log 2>&1 & a1=$$!; \
-	for job in $$a0 $$b0 $$a1; do wait $$job || status=1; done; \
+	for job in $$a0 $$b0; do wait $$job || status=1; done; \
+	$(MAKE) --no-print-directory signoff-stepping STEPPING=A1 > $(BUILD)/signoff-A1.log 2>&1 || status=1; \
 	for stepping in A0 B0 A1; do echo "signoff: stepping $$stepping"; grep -E '^SIGNOFF|: (PASS|FAIL)' \
 	    $(BUILD)/signoff-$$stepping.log | sed 's/^/    /'; done; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \
