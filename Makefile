@@ -407,6 +407,14 @@ steppings-table:
 	$(PYTHON) $(ROOT)/flow/stepping_table.py --run-a0 $(RUN_A0) --run-b0 $(RUN_B0) \
 	    $(if $(RUN_A1),--run-a1 $(RUN_A1)) --build $(BUILD) --out $(STEPPINGS_TABLE)
 
+# Figures of the integration notes and the hand-off guide, from the whole
+# make signoff of run RUN in BUILD (all three steppings)
+INTEGRATION_FIGURES ?= $(ROOT)/doc/integration_figures.rst
+.PHONY: integration-figures
+integration-figures:
+	@test -n "$(RUN)" || { echo "integration-figures: give RUN, the run that made $(BUILD)"; exit 1; }
+	$(PYTHON) $(ROOT)/flow/integration_figures.py --build $(BUILD) --run $(RUN) --out $(INTEGRATION_FIGURES)
+
 # Surviving mutants against the RTL (about 28 minutes; undecided fails)
 mutant-proofs: $(VIEWS_LIB)
 	$(MUTANTS_RUN)
@@ -687,3 +695,4 @@ test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_parasitics_correlation.py
 	$(PYTHON) $(ROOT)/tests/checks/test_check_views.py
 	$(PYTHON) $(ROOT)/tests/checks/test_stepping_table.py
+	$(PYTHON) $(ROOT)/tests/checks/test_integration_figures.py
