@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-STEPPINGS = {"tpcc": "A0", "tpcc_b0": "B0"}
+STEPPINGS = {"tpcc": "A0", "tpcc_b0": "B0", "tpcc_a1": "A1"}
 WHOLE_VERDICTS = ("PASS", "OPEN", "FAIL")
 MODES = ("func", "shift")
 CORNERS = (("ss", "ss_100C_1v60", "slow"), ("tt", "tt_025C_1v80", "typical"), ("ff", "ff_n40C_1v95", "fast"))
@@ -282,6 +282,8 @@ def main():
     parser.add_argument("--clocks-after", type=Path, action="append", default=[],
                         help="clock report of the new run, once per corner")
     parser.add_argument("--optional", action="append", default=[], help="figure that may be missing on a side")
+    parser.add_argument("--across", action="store_true",
+                        help="compare two steppings' reports, such as A1 against A0, rather than two releases")
     parser.add_argument("--out", type=Path, required=True, help="reStructuredText file to write")
     args = parser.parse_args()
     command = shlex.join(["flow/release_table.py"] + [shown(arg) if os.sep in arg else arg for arg in sys.argv[1:]])
@@ -301,7 +303,7 @@ def main():
             reports[side] = read_report(path, side)
         except InputError as error:
             errors.append(str(error))
-    if len(reports) == 2 and reports["before"]["name"] != reports["after"]["name"]:
+    if len(reports) == 2 and not args.across and reports["before"]["name"] != reports["after"]["name"]:
         errors.append(f"the reports are of {reports['before']['name']} before and {reports['after']['name']} after")
     pairs = []
     try:
@@ -323,6 +325,8 @@ def main():
         log(f"FAIL {error}; {shown(args.out)} is not written")
         return 1
     stepping = STEPPINGS[reports["before"]["name"]]
+    if args.across:
+        stepping = f"{STEPPINGS[reports['after']['name']]} against {stepping}"
     inputs = [("before sign-off report", shown(args.before)), ("after sign-off report", shown(args.after))]
     for (mode, corner), old, new in pairs:
         inputs += [(f"before clock report, {mode} at {corner}", shown(old["path"])),
