@@ -446,6 +446,44 @@ The spares are kept from sizing, buffering and removal in the block's flow,
 and sign-off's equivalence and structure checks see them as unread logic.
 The scan check expects them to be on no chain.
 
+A1's change took 28 spares from the four clusters next to the configuration
+registers, so these clusters have little left. Every other cluster still
+holds its twelve spares (run 051, floorplan check and the ECO stage's table
+``runs/051_a1_eco.rst``).
+
+.. list-table:: Spares left after A1 (run 051)
+   :header-rows: 1
+
+   * - Cluster
+     - Used by A1
+     - Left
+   * - 40
+     - ``a21oi``, ``inv``, ``mux2``, ``nand2``, ``nor2``
+     - ``and2``, ``buf``, ``o21ai``, ``or2``, ``xor2``, ``dfrtp``, ``dfstp``
+   * - 45
+     - every inverting gate (``inv``, ``nand2``, ``nor2``, ``a21oi``,
+       ``o21ai``, ``mux2``, ``xor2``)
+     - ``and2``, ``buf``, ``or2``, ``dfrtp``, ``dfstp``
+   * - 48
+     - every inverting gate
+     - ``and2``, ``buf``, ``or2``, ``dfrtp``, ``dfstp``
+   * - 50
+     - every inverting gate, ``and2`` and ``or2``
+     - ``buf``, ``dfrtp``, ``dfstp``
+   * - The other 57
+     - none
+     - all twelve
+
+In A1, 704 spares are left, 0.97% of the logic cells. The next metal-only
+change near the register file must therefore reach 250 um or more for an
+inverting gate, to clusters 43, 51 and 52, or build its function from the
+non-inverting gates that clusters 40, 45 and 48 still hold. Plan it on the
+slack of the paths that it joins. The spares lie 120 to 200 um from the
+registers, so each spare adds wire to its nets: the first A1 layout, which
+took the nearest spares regardless of load, missed setup by 1.353 ns and the
+slew and load limits (run 048). ``flow/a1_rewire.tcl`` shows how A1 chose its
+spares by the load on each driver and the register's slack.
+
 Routing over the block
 ----------------------
 
