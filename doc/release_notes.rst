@@ -30,9 +30,16 @@ registers, which now reset to the tuned loop gains:
      - 0x1205
 
 The two values differ in 13 register bits. A scripted ECO stage on A0's final
-database realizes each of them on spare inverting gates and routes the
-changed nets again below met4 (``flow/a1_rewire.tcl``, ``flow/a1_route.tcl``,
-``flow/a1_splice.py`` and ``flow/a1_finish.tcl``). The *Tanganyika-PCC
+database realizes each of them on spare gates, one on the register's data
+input and one on its output, so the flop stores the inverse and keeps its
+place in the scan chain. It chooses the 28 spares of four clusters by the
+load each new net puts on its driver and by the register's slack in A0, and
+rebuilds two data inputs whose ``o21ai_0`` driver is too weak for any
+spare's wire. The 70 changed nets are routed again on met1 to met3 with every
+other wire held, and two nets are removed (``flow/a1_rewire.tcl``,
+``flow/a1_route.tcl``, ``flow/a1_splice.py`` and ``flow/a1_finish.tcl``).
+The first such layout, which took the nearest spares, missed setup by
+1.353 ns and the slew and load limits (run 048). The *Tanganyika-PCC
 steppings* document, section How A1 is built, describes the stage.
 
 A0's RTL and testbench are not edited. The RTL change and the bench's check
@@ -47,8 +54,65 @@ copy, and ``make signoff`` builds and signs off A0, B0 and A1.
 A0 and B0 are unchanged from release 1.1: ``make layout-inputs-diff
 BASE=b0a3711`` passes.
 
-A1 is not yet signed off. Its figures and the commit of release 1.2 will be
-added here from the sign-off run of this release.
+One ``make signoff`` (run 051, commit ``4bc3793``, in the clone that run 050
+built from empty at ``7e66e8f``) ended ``SIGNOFF PASS tpcc: 29 passed``,
+``SIGNOFF PASS tpcc_b0: 30 passed`` and ``SIGNOFF PASS tpcc_a1: 30 passed``,
+with every project check passing on all three layouts: the floorplan check
+(A1 with its 28 used spares listed and not counted), the four-state bench (A1
+on its patched RTL), the scan shift through every chain of the routed
+netlists, the clock report, the view check (64 of 64 each), the parasitics
+correlation (288 of 288 each), the pin comparison of B0 with A0 and the pins
+of A1's abstract against A0's (127 of 127). Run 050, the same run at
+``7e66e8f`` with the three sign-off runs side by side, lost B0's to the
+machine's memory.
+
+At commit ``a57c1ff``, which adds run 051's figures, ``signoff run
+--release`` passed for all three configurations on those layouts
+(``SIGNOFF PASS tpcc: 30 passed``, ``SIGNOFF PASS tpcc_b0: 31 passed``,
+``SIGNOFF PASS tpcc_a1: 31 passed``, run 052). Release 1.2 is commit
+``a57c1ff``.
+
+.. list-table:: A1 against A0 (run 051)
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - A1
+   * - Setup, func at ss
+     - +0.137 ns
+     - +0.086 ns, out of ``cfg_car_ki[0]`` through its spare
+   * - Setup, shift at ss
+     - +5.278 ns
+     - +3.627 ns
+   * - Hold, func and shift at ff
+     - +0.132 ns
+     - +0.132 ns
+   * - Worst setup out of the changed bits, func at ss
+     - +1.207 ns
+     - +0.085 ns
+   * - Worst hold out of the changed bits, func at ff
+     - +0.357 ns
+     - +0.300 ns
+   * - Power at tt, IR drop
+     - 142.80 mW, 0.354%
+     - 142.49 mW, 0.353%
+   * - Clock trees, slew at tt
+     - ``clk`` 3.760 to 4.198 ns at ss, 112.1 ps
+     - the same
+   * - Cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     -
+     - 72 (70 changed, 2 removed)
+   * - Spares
+     - 732
+     - 704 left, 28 used
+
+The whole comparison is ``runs/051_a1_against_a0.rst``, and the bits, spares
+and paths of the change ``runs/051_a1_eco.rst``. The change's nets lost their
+old wires on met4 and via3 (84 and 40 shapes) and were drawn on li1 to met3;
+met5 and via4 are unchanged.
 
 Release 1.1
 -----------

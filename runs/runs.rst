@@ -399,3 +399,43 @@ router's own violations.
      - 278 A0, 735 B0
      - 0 router, 0 DRC markers
      - 0.818 A0, 0.820 B0
+   * - 048 A1's first whole sign-off (layout of ``0ff03d4``, nearest spares)
+     - SIGNOFF FAIL tpcc_a1 (28 passed): setup of the changed ``cfg_car_ki`` bits, slew and load on spare-driven nets, frozen layers named the wrong way
+     - -1.353 A1, func ss
+     - -5.83 A1
+     - +0.132 A1, func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.818 A1
+   * - 049 A1 spare choice by load and slack (trials 1 to 3, ``--only`` checks)
+     - trial 3 passes slack, electrical, frozen, structure and equiv; committed as ``a25ab65``
+     - +0.086 A1, func ss
+     - 0.0
+     - +0.132 A1, func ff
+     -
+     - 0 router
+     - 0.818 A1
+   * - 050 release 1.2, ``make signoff`` from a clean checkout (``7e66e8f``)
+     - SIGNOFF PASS tpcc (29 passed) and tpcc_a1 (30 passed), every project check passed; tpcc_b0 killed for memory with three sign-off runs at once
+     - +0.137 A0, +0.086 A1, func ss
+     - 0.0
+     - +0.132 A0, +0.132 A1, func ff
+     - 278 A0, 735 B0
+     - 0 router, 0 DRC markers
+     - 0.818 A0, 0.818 A1
+   * - 051 release 1.2, ``make signoff`` at ``4bc3793`` in run 050's clone (A0 and B0 side by side, then A1)
+     - SIGNOFF PASS tpcc (29 passed), tpcc_b0 (30 passed) and tpcc_a1 (30 passed); every project check passed
+     - +0.137 A0, +0.474 B0, +0.086 A1, func ss
+     - 0.0
+     - +0.132 A0, +0.113 B0, +0.132 A1, func ff
+     - 278 A0, 735 B0
+     - 0 router, 0 DRC markers
+     - 0.818 A0, 0.820 B0, 0.818 A1
+   * - 052 release 1.2 (``signoff run --release`` on the three configurations, commit ``a57c1ff``, run 051's layouts)
+     - SIGNOFF PASS tpcc (30 passed), tpcc_b0 (31 passed) and tpcc_a1 (31 passed); record 18 of 18 each
+     - +0.137 A0, +0.474 B0, +0.086 A1, func ss
+     - 0.0
+     - +0.132 A0, +0.113 B0, +0.132 A1, func ff
+     - 278 A0, 735 B0
+     - 0 router, 0 DRC markers
+     - 0.818 A0, 0.820 B0, 0.818 A1

@@ -17,12 +17,12 @@ window SRAMs in the north-west and the RLS engine in the south band.
 
 ## Targets and results
 
-The A0 and B0 figures are those of release 1.1, commit `b0a3711`. They come
-from run 046 where the row names it, and otherwise from run 035 at commit
-`8406a49`, which run 039 reproduced for release 1.0.1. The A1 column will be
-filled from the sign-off run of release 1.2, which has not been made yet. The
-state is that of A0 and B0. Runs are recorded in `runs/`, with short excerpts
-of the sign-off reports in `runs/signoff/`.
+All three steppings come from run 051, one `make signoff` at commit
+`4bc3793` in a clone built from empty at `7e66e8f` (run 050, whose B0
+sign-off ran out of memory). A0's and B0's layouts and sign-off figures are
+those of release 1.1 (run 046) exactly. Rows that name another run come from
+that run. Runs are recorded in `runs/`, with short excerpts of the sign-off
+reports in `runs/signoff/`.
 
 Figures marked (est.) rest on the SRAM's typical-only timing and power view,
 which sign-off derates by 10% at ss and ff. The SRAM read paths' slack at ss
@@ -32,50 +32,56 @@ values.
 
 | Target | Required | A0 | B0 | A1 | Run | State |
 | --- | --- | --- | --- | --- | --- | --- |
-| Throughput, sustained workload | at least 37.5 Msample/s | 37.501 Msample/s | the same RTL | pending | sign-off `bench`, run 035 | met |
-| Testbench on the RTL | 12 runs at most, under 40 s, all pass | 12 runs, 16 items, all pass | the same | pending | run 035 | met |
-| Coverage | 90% of lines and branches | 98.5% of lines, 97.8% of branches | the same | pending | run 035 | met, in CI |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 20 of 20; the divider survivor proved to change no port (run 041), the kernel survivor caught at `NTERMS` 8 | the same | pending | runs 046, 041, 038 | met, kernel survivor open |
-| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | 24 of 24 | pending | run 035 | met |
-| Cells | sign-off's bound of 114,000 logic cells | 62,552 logic cells; 73,384 placed, 732 spares and 61 tie cells among them | 62,552 logic cells; 73,244 placed | pending | run 046 | met |
-| Die area | A0 at most 4,076,000 um2, B0 at most its outline | 4,075,989 um2 | 3,903,304 um2 | pending | sign-off `goals`, run 046 | met |
-| Die aspect | 1.4 to 1.6 | 1.490 | 1.427 | pending | sign-off `goals`, run 046 | met |
-| Equivalence, RTL match, structure, crossings | pass | pass | pass | pending | run 035 | met |
-| Frozen logic, ports and pin order of B0 against A0 | no change |  | 0 changes | pending | sign-off `frozen`, run 046 | met |
-| Pin locations of B0 against A0, and of both against release 1.0.1 | N, S, W exact; E moved by the strip in order; LEF pins equal |  | B0 against A0 125 pins, 0 misses; LEF pins 127 of 127 equal in both | pending | `make compare-pins`, `flow/compare_lef_pins.py` against `eade2db`, run 046 | met |
-| Clock trees | built, SRAM pins at the flops' latency | `clk` 3.760 to 4.198 ns at ss, skew 0.437 ns | `clk` 3.701 to 4.186 ns at ss, skew 0.485 ns | pending | `make clocks`, run 046 | met |
-| Clock slew at tt, port skew of `clk` at ss | at most 140 ps (this release's aim; sign-off's limit 150 ps), 0.5 ns | 112.1 ps, 0.263 ns | 103.7 ps, 0.295 ns | pending | sign-off `clocks`, run 046 | met |
-| Setup and recovery, both modes | not negative at every corner | func +0.137 ns at ss, +4.378 at ff; shift +5.278 at ss | func +0.474 ns at ss, +4.308 at ff; shift +5.706 at ss | pending | run 046 | met |
-| Hold, both modes | not negative at every corner | +0.132 ns at ff, +0.518 at ss (est., on an SRAM input) | +0.113 ns at ff, +0.450 at ss (est.) | pending | run 046 | met |
-| SRAM read paths (`dout1` to the read registers), setup | not negative | +4.986 ns at ss, +5.601 at ff (est.) | +4.690 ns at ss, +5.396 at ff (est.) | pending | `make sram-slacks` on sign-off's parasitics, run 046 (`runs/sram/`) | met |
-| Routing, antennas, DRC, LVS | no violation | none | none | pending | run 046 | met |
-| Slew, load, port buffers | within limits, every port buffered | within limits | within limits | pending | run 046 | met |
-| Taps | every cell within 15 um of a tap | worst 13.8 um | worst 13.8 um | pending | sign-off `placement`, run 046 | met |
-| Port cells | every data and control port's one cell within 50 um of its pin | 123, at most 18.2 um | 123, at most 18.2 um | pending | floorplan check, run 046 | met |
-| Spare cells | about 1% of the logic cells, every logic cell within 200 um of a cluster | 61 clusters, 732 spares (1.01%), at most 174.5 um | the same clusters, at most 181.0 um | pending | floorplan check, run 046 | met |
-| Global route where detailed routing starts | 0 tracks of overflow | 278 tracks | 735 tracks | pending | congestion report, runs 043, 046 | not met |
-| Flow parasitics against sign-off | C and R within 2% on the 100 longest nets; slacks and 20 worst slews within 20 ps or 5% | all within, timers 3.2 ps apart | all within | pending | `make parasitics-correlation`, runs 042, 046 | met |
-| Static IR drop, fed at both ends of every met5 strap | at most 3% | 0.354% (6.37 mV) at 142.80 mW (SRAM power est.) | 0.319% (5.74 mV) at 140.16 mW (SRAM power est.) | pending | run 046 | met |
-| Scan shift through every chain, routed netlist | every bit | 12,476 bits, no error | 12,476 bits, no error | pending | `make scan-shift`, run 046 | met |
-| Four-state, control outputs after reset | never X | none in either reset order | the same RTL | pending | `make four-state`, run 046 | met |
-| Hand-off views | built, consistent, committed views rebuilt | 64 of 64 checks; views rebuilt equal (16 of 16) | 64 of 64 checks; views rebuilt equal | pending | `make handoff`, `make check-views`, run 046 | met |
-| Timing models against sign-off, ideal and sign-off's drivers | every figure within 2% of the path or 20 ps, never optimistic beyond | within the bound; with sign-off's drivers worst optimistic 4.8 ps, pessimistic 38.8 ps | within the bound; with sign-off's drivers worst optimistic 2.7 ps, pessimistic 39.1 ps | pending | view check `timing` and `driven`, run 046 | met |
-| Clock report at tt_025C_1v80 | per register and SRAM pin | `clk` 2.116 to 2.385 ns, skew 0.269 | `clk` 2.087 to 2.347 ns, skew 0.260 | pending | `make clocks`, run 046 | met |
-| Cancellation depth (model) | aim of 25 dB | 21.6 dB with the link 0.3 sample late (`--fit`), 25.5 dB on time, 26.2 dB 0.3 sample early | the same | pending | `model/run_link.py`, commit `4e15331` | below the aim |
+| Throughput, sustained workload | at least 37.5 Msample/s | 37.501 Msample/s | the same RTL | 37.501 Msample/s, patched RTL | sign-off `bench` | met |
+| Testbench on the RTL | 12 runs at most, under 40 s, all pass | 12 runs, 16 items, all pass | the same | 12 runs, 16 items, all pass; the workload case on the reset gains | sign-off `bench` | met |
+| Reset values of `CAR_GAIN`, `DLL_GAIN` | A0 and B0 0x0C06, 0x0E08; A1 0x130A, 0x1205 | read after every reset | the same RTL | read after every reset; A1's bench fails on A0's RTL (`make a1-bench-on-a0`) | sign-off `bench` | met |
+| Coverage | 90% of lines and branches | 98.5% of lines, 97.8% of branches | the same | 98.5%, 97.8% | sign-off `coverage` | met, in CI |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 20 of 20; the divider survivor proved to change no port (run 041), the kernel survivor caught at `NTERMS` 8 | the same | 28 of 30, 20 of 20 | sign-off `mutants`, runs 041, 038 | met, kernel survivor open |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | sign-off `gatesim` | met |
+| Cells | sign-off's bound of 114,000 logic cells | 62,552 logic cells; 73,384 placed, 732 spares and 61 tie cells among them | 62,552; 73,244 placed | 63,186 logic cells; 73,384 placed, the same cells as A0 | sign-off `size` | met |
+| A1 against A0's layout | no cell added, removed, moved or resized; met5 and via4 held; at most 72 nets rerouted |  |  | 0, 0, 0, 0; held; 72 | sign-off `frozen`, `goals` | met |
+| Die area | A0 and A1 at most 4,076,000 um2, B0 at most its outline | 4,075,989 um2 | 3,903,304 um2 | 4,075,989 um2 | sign-off `goals` | met |
+| Die aspect | 1.4 to 1.6 | 1.490 | 1.427 | 1.490 | sign-off `goals` | met |
+| Equivalence, RTL match, structure, crossings | pass | pass | pass | pass, against the resynthesized patched RTL | sign-off | met |
+| Frozen logic, ports and pin order of B0 against A0 | no change |  | 0 changes |  | sign-off `frozen` | met |
+| Pins | B0: N, S, W exact, E moved by the strip in order; A1: A0's | | B0 against A0 125 pins, 0 misses | LEF pins 127 of 127 equal to A0's | `make compare-pins`, `make lef-pins-a1` | met |
+| Clock trees | built, SRAM pins at the flops' latency | `clk` 3.760 to 4.198 ns at ss, skew 0.437 ns | `clk` 3.701 to 4.186 ns at ss, skew 0.485 ns | A0's tree: 3.760 to 4.198 ns, skew 0.437 ns | `make clocks` | met |
+| Clock slew at tt, port skew of `clk` at ss | at most 140 ps (this release's aim; sign-off's limit 150 ps), 0.5 ns | 112.1 ps, 0.263 ns | 103.7 ps, 0.295 ns | 112.1 ps, 0.263 ns | sign-off `clocks` | met |
+| Setup and recovery, both modes | not negative at every corner | func +0.137 ns at ss, +4.378 at ff; shift +5.278 at ss | func +0.474 ns at ss, +4.308 at ff; shift +5.706 at ss | func +0.086 ns at ss (out of `cfg_car_ki[0]`), +4.378 at ff; shift +3.627 at ss | sign-off `slack` | met |
+| Hold, both modes | not negative at every corner | +0.132 ns at ff, +0.518 at ss (est., on an SRAM input) | +0.113 ns at ff, +0.450 at ss (est.) | +0.132 ns at ff, +0.518 at ss (est.) | sign-off `slack` | met |
+| SRAM read paths (`dout1` to the read registers), setup | not negative | +4.986 ns at ss, +5.601 at ff (est.) | +4.690 ns at ss, +5.396 at ff (est.) | +4.986 ns at ss, +5.601 at ff (est.) | `make sram-slacks` on sign-off's parasitics | met |
+| Routing, antennas, DRC, LVS | no violation | none | none | none | sign-off | met |
+| Slew, load, port buffers | within limits, every port buffered | within limits | within limits | within limits | sign-off `electrical` | met |
+| Taps | every cell within 15 um of a tap | worst 13.8 um | worst 13.8 um | A0's cells | sign-off `placement` | met |
+| Port cells | every data and control port's one cell within 50 um of its pin | 123, at most 18.2 um | 123, at most 18.2 um | 123, at most 18.2 um | floorplan check | met |
+| Spare cells | about 1% of the logic cells, every logic cell within 200 um of a cluster | 61 clusters, 732 spares (1.01%), at most 174.5 um | the same clusters, at most 181.0 um | 28 spares used, 704 left (0.97%), at most 174.5 um | floorplan check | met |
+| Global route where detailed routing starts | 0 tracks of overflow | 278 tracks | 735 tracks | A0's route, the changed nets routed on their own | congestion report, runs 043, 046 | not met |
+| Flow parasitics against sign-off | C and R within 2% on the 100 longest nets; slacks and 20 worst slews within 20 ps or 5% | all within | all within | all within | `make parasitics-correlation`, 288 of 288 each | met |
+| Static IR drop, fed at both ends of every met5 strap | at most 3% | 0.354% (6.37 mV) at 142.80 mW (SRAM power est.) | 0.319% (5.74 mV) at 140.16 mW (SRAM power est.) | 0.353% (6.35 mV) at 142.49 mW (SRAM power est.) | sign-off `ir`, `power` | met |
+| Scan shift through every chain, routed netlist | every bit | 12,476 bits, no error | 12,476 bits, no error | 12,476 bits, no error | `make scan-shift` | met |
+| Four-state, control outputs after reset | never X | none in either reset order | the same RTL | none in either order, patched RTL | `make four-state` | met |
+| Hand-off views | built, consistent, committed views rebuilt | 64 of 64 checks; views rebuilt equal (16 of 16) | 64 of 64; rebuilt equal (16 of 16) | 64 of 64; rebuilt equal (8 of 8) | `make check-views`, sign-off `rebuilt` | met |
+| Timing models against sign-off, ideal and sign-off's drivers | every figure within 2% of the path or 20 ps, never optimistic beyond | within the bound; with sign-off's drivers worst optimistic 4.8 ps, pessimistic 38.8 ps | within; 1.5 ps, 39.1 ps | within; 4.8 ps, 38.8 ps | view check, `runs/051_model_agreement.rst` | met |
+| Clock report at tt_025C_1v80 | per register and SRAM pin | `clk` 2.116 to 2.385 ns, skew 0.269 | `clk` 2.087 to 2.347 ns, skew 0.260 | as A0 | `make clocks` | met |
+| Cancellation depth (model) | aim of 25 dB | 18.0 dB at the reset gains, 21.6 dB once the tuned gains are written (link 0.3 sample late) | the same | 21.6 dB from reset | `model/run_link.py`, commit `47a7eec` | below the aim |
+
+A1 against A0, the change's register bits, spares and worst paths are in
+`runs/051_a1_against_a0.rst` and `runs/051_a1_eco.rst`, and the picture of
+the change in [doc/images/tpcc_a1_eco.png](doc/images/tpcc_a1_eco.png).
 
 ## Status
 
-Release 1.1 (commit `b0a3711`) is signed off on A0 and B0. One `make
-signoff` from a clean checkout (run 046) ended `SIGNOFF PASS tpcc: 29 passed`
-and `SIGNOFF PASS tpcc_b0: 30 passed` with every project check passing. At
-`b0a3711`, `signoff run --release` passed for both configurations on those
+Release 1.2 adds stepping A1 and is signed off on A0, B0 and A1. One `make
+signoff` (run 051, commit `4bc3793`) ended `SIGNOFF PASS tpcc: 29 passed`,
+`SIGNOFF PASS tpcc_b0: 30 passed` and `SIGNOFF PASS tpcc_a1: 30 passed`,
+with every project check passing on all three layouts. At `a57c1ff`, `signoff run --release` passed for all three on those
 layouts (`SIGNOFF PASS tpcc: 30 passed`, `SIGNOFF PASS tpcc_b0: 31 passed`,
-run 047). Release 1.0.1 (commit `eade2db`) stays buildable from its commit.
-What each release changed, with its runs, is in the
-[release notes](doc/release_notes.rst).
-
-Release 1.2 adds stepping A1 and leaves A0 and B0 as they are in release 1.1
-(`make layout-inputs-diff BASE=b0a3711` passes).
+`SIGNOFF PASS tpcc_a1: 31 passed`, run 052). Release 1.2 is commit
+`a57c1ff`.
+Release 1.1 (commit `b0a3711`) stays buildable from its commit, and A0 and B0
+are unchanged from it (`make layout-inputs-diff BASE=b0a3711` passes, and
+A0's sign-off figures equal run 046's row by row). What each release changed,
+with its runs, is in the [release notes](doc/release_notes.rst).
 
 The RTL of A0 and B0 is frozen as of commit `9c7aab6`, unchanged since
 `fcfd7c6`. B0 keeps A0's logic exactly, which its sign-off's `frozen` check
@@ -86,18 +92,17 @@ Closed: the specification, interface document and review table; the bit-true
 model; the RTL at full size with `NTERMS` = 6, frozen; the testbench with
 coverage and mutants; the constraints for both modes; synthesis; the
 floorplan with port cells and spare clusters; placement, scan stitching,
-clock trees, routing, the ECO stage and the GDS of both steppings; B0 as a
-late change on A0's database with its logic kept; the hand-off views and
-their consistency check; the integration notes and the note on what moved
-between the steppings. Releases 1.0.1 and 1.1 are signed off.
+clock trees, routing, the ECO stage and the GDS of all steppings; B0 as a
+late change on A0's database with its logic kept; A1 as a metal-only ECO on
+A0's spares; the hand-off views and their consistency check; the integration
+notes and the note on what moved between the steppings.
 
 Open, as `signoff/pending` lists:
 
 - The global route where detailed routing starts still overflows, by 278
   (A0) and 735 (B0) tracks, beside the macro corners where the channels meet
   and at the north row's write pins (`grt-overflow`, runs 043 and 046).
-  Detailed routing clears it. B0's figure was 5 in run 045: it moves with
-  small changes of A0's final database, here 11 sized cells.
+  Detailed routing clears it.
 - The model's cancellation depth is 21.6 dB with the link 0.3 sample late,
   below the 25 dB aim (`model-depth`).
 - Two mutants survive sign-off's bench, 28 of 30 caught. The RLS divider's
@@ -106,16 +111,17 @@ Open, as `signoff/pending` lists:
   order-7 term, so the kernel unit test catches it at `NTERMS` 8 but not at
   the `NTERMS` 6 that the bench runs.
 
-Also open: A1 of release 1.2 has not been signed off, and every figure of its
-column is pending until that run.
+Also open for A1: its changed nets' old wires on met4 and via3 are removed
+with the rest of each net (84 and 40 shapes), so met4 and via3 change by
+removal. Met5 and via4 are held.
 
-Margins: A0's worst setup path has +0.137 ns at ss_100C_1v60 in run 046, the
-ECO stage's aim being 0.1 ns; the worst tap distance of both is 13.8 um
-against 15 um. Both layouts close only through the ECO stage after routing,
-which reads sign-off's extraction; its session in mode `func` is not followed
-by a timing of mode `shift` in the flow, which only sign-off then times
-(hold +0.132 ns A0, +0.113 ns B0 at ff, run 046). Every figure marked (est.)
-rests on the SRAM's typical-only view.
+Margins: A1's worst setup path, out of `cfg_car_ki[0]` through its spare,
+has +0.086 ns at ss_100C_1v60 (A0 +1.207 ns on the same register), below
+the 0.1 ns that A0's ECO stage aims at; A0's worst is +0.137 ns. The worst
+tap distance is 13.8 um against 15 um. The layouts close only through the ECO
+stages after routing; A0's session in mode `func` is not followed by a timing
+of mode `shift` in the flow, which only sign-off then times. Every figure
+marked (est.) rests on the SRAM's typical-only view.
 
 ## What you need
 
@@ -164,11 +170,13 @@ feed points against the layout, runs the floorplan check of the final layout
 shift check on the routed netlist, the whole sign-off (`signoff/tpcc.toml`,
 `signoff/tpcc_b0.toml`, `signoff/tpcc_a1.toml`), the clock report at all
 three corners on sign-off's extracted parasitics, the view consistency check
-and the parasitics correlation with sign-off. The three sign-off runs go side
-by side, each with its log in `build/signoff-<stepping>.log`. Last it
+and the parasitics correlation with sign-off. A0's and B0's sign-off runs go side
+by side and A1's after them, each with its log in `build/signoff-<stepping>.log`. Last it
 compares B0's pins with A0's and the pins of A1's abstract with A0's. For A0
 and B0 alone, with the layouts built, this took about 63 minutes on 8 cores,
-and the layouts and views about 34 minutes more (run 046).
+and the layouts and views about 34 minutes more (run 046). With A1, the
+three sign-off runs and their checks took 57 minutes with the layouts built
+(run 051), and the layouts and views of all three about 30 minutes (run 050).
 `SIGNOFF_ARGS=--record` writes each run's main figures to `runs/signoff.csv`,
 against which a later run's `record` check compares.
 `make signoff-stepping STEPPING=B0` runs one stepping.
@@ -181,7 +189,8 @@ steppings), `make check-views`, `make compare-pins`, `make congestion`,
 `make pin-table`, `make sram-slacks`, `make steppings-table RUN=N` (with
 `RUN_A1=N` for A1's column), `make model-tables RUN=N`,
 `make layout-inputs-diff BASE=commit`, `make lef-pins BASE=commit`,
-`make lef-pins-a1`, `make release-table`, `make parasitics-correlation`,
+`make lef-pins-a1`, `make a1-paths`, `make a1-picture STEPPING=A1`,
+`make integration-figures RUN=N`, `make release-table`, `make parasitics-correlation`,
 `make fpcheck-final`, `make divider-proof`, `make divider-ports`,
 `make kernel-mutant`, `make divider-mutant`, and `make mutant-proofs` with
 `make mutant-proofs-selftest`. For A1 there are `make a1-sources`,
