@@ -259,8 +259,14 @@ module tpcc_ring_node #(
                 write_through <= 1'b1;
             end
 
-            if (!ring_in_valid || (byte_count >= 4'd7) || !core_ok) begin
+            // A read answer runs to the packet's last byte once READ_OK has
+            // gone out, because read_word no longer depends on the core. A
+            // write still being collected is dropped at a core reset.
+            if (!ring_in_valid || (byte_count >= 4'd7)) begin
                 read_ok <= 1'b0;
+                collecting <= 1'b0;
+            end
+            if (!core_ok) begin
                 collecting <= 1'b0;
             end
         end
