@@ -5,8 +5,9 @@
 # an incremental global route:
 #   - a buffer on every signal port that has none,
 #   - slew and load repair, with a margin under the limits,
-#   - hold repair at both corners, above all scan_en into the scan enables of
-#     clk registers, which mode layout does not hold against ring_clk,
+#   - hold repair at both corners on propagated clocks, above all scan_en into
+#     the scan enables of clk registers, which mode layout does not hold
+#     against ring_clk,
 #   - the nets of the router's last violations, whose wires are taken out.
 # Only new, resized and moved cells change place; every other cell stays
 # where it was. Changed nets lose their wires and are routed again.
@@ -34,6 +35,9 @@ read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 read_sdc $::env(TPCC_SDC)
+# Time the built trees, as sign-off does: the hold checks of scan_en depend on
+# the arrivals of both clocks at their registers.
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TPCC_ROOT)/flow/hooks/pre_global_route.tcl

@@ -124,7 +124,6 @@ proc settle_changes {before_cells before_nets extra_nets label} {
 
 # Route what changed and count the router's violations
 proc route_changes {tag} {
-    set_propagated_clock [all_clocks]
     set drc $::env(REPORTS_DIR)/5_4_${tag}_drc.rpt
     detailed_route -output_drc $drc -output_maze $::env(RESULTS_DIR)/maze_$tag.log {*}$::env(DETAILED_ROUTE_ARGS)
     set stream [open $drc]

@@ -4,6 +4,7 @@
 # count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(TPCC_SDC)
+set_propagated_clock [all_clocks]
 
 # Repair against the new budgets
 repair_timing_helper
