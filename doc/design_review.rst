@@ -71,7 +71,7 @@ First review
      - high
      - Each reset clears the other domain's half of the handshake. The node
        answers ``REJECTED`` while the core is in reset. Each reset lasts at least
-       120 ns.
+       120 ns and at least three cycles of the slower clock.
      - ``reset``
    * - 7
      - Unwritten or stale SRAM words reach the estimate after reset

@@ -330,8 +330,9 @@ Resets
 active low. You may assert either at any time without regard to the clocks.
 Each is released through a two-flop synchronizer in its own domain, so the
 domain leaves reset on its second clock edge after the pin rises. Hold each
-reset low for at least 120 ns, which is three ``ring_clk`` cycles and covers
-both clocks, the synchronizers in both directions and every pipeline.
+reset low for at least 120 ns and for at least three cycles of the slower
+clock, as the *Tanganyika-PCC interface* document, section Resets, requires.
+At the nominal clocks both give 120 ns.
 
 .. list-table::
    :header-rows: 1
@@ -341,14 +342,14 @@ both clocks, the synchronizers in both directions and every pipeline.
      - Leaves reset
      - First access after release
    * - ``rst_n``
-     - 120 ns
+     - 120 ns and three cycles of the slower clock
      - second ``clk`` edge after the pin rises
      - A sample offered in the first cycle is held until ``rx_tready`` rises
        in the third cycle and is then taken as sample 0. A symbol beat
        offered in the first cycle is taken in the second cycle as symbols 0
        to 7.
    * - ``ring_rst_n``
-     - 120 ns
+     - 120 ns and three cycles of the slower clock
      - second ``ring_clk`` edge after the pin rises
      - Ring bytes are forwarded from the first cycle. The node answers its
        own packets ``BUSY`` for a read and ``REJECTED`` for a write until
@@ -358,13 +359,15 @@ You may release the two resets in either order or together. The four-state
 check simulates the RTL in both orders, A1's patched copy for A1, and its
 result for each stepping in run 051 is in the sign-off table at the start of
 this guide. The copies are refreshed after the later of the two releases, so
-the node answers reads again within 294 ``ring_clk`` cycles (11.76 us) after
-the later domain has left reset. While only the core is in reset, the node
-keeps forwarding bytes and answers its own packets ``REJECTED``, from 2 or 3
-``ring_clk`` cycles after ``rst_n`` falls until 2 or 3 cycles after the core
-leaves reset. A register write that the core has not yet applied when a reset
-arrives is dropped, so write your configuration after both domains are out of
-reset and a read has been answered.
+at the nominal clocks the node answers reads again within 294 ``ring_clk``
+cycles (11.76 us) after the later domain has left reset. The interface
+document gives the time at other clocks (section Register copies). While only
+the core is in reset, the node keeps forwarding bytes and answers its own
+packets ``REJECTED``, from 2 or 3 ``ring_clk`` cycles after ``rst_n`` falls
+until 2 or 3 cycles after the core leaves reset. A register write that the
+core has not yet applied when a reset arrives is dropped, so write your
+configuration after both domains are out of reset and a read has been
+answered.
 
 Scan
 ----

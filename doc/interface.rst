@@ -132,10 +132,12 @@ net reaches the port. A sample is accepted in a cycle where ``rx_tvalid`` and
 reason, so a source that holds ``rx_tvalid`` high is served at 37.5 Msample/s.
 
 Every accepted sample gives exactly one cancelled sample, in order, a fixed
-number of cycles later. That latency is ``LATENCY`` cycles, measured from the
-accepting edge to the edge that raises ``can_tvalid``. ``can_tvalid`` is high
-for one cycle and ``can_tdata`` holds its value until the next cancelled
-sample. The demodulator takes every sample, so there is no ``can_tready``.
+number of cycles later. That latency, ``LATENCY``, is 41 cycles at every
+``NTERMS``, measured from the accepting edge to the edge that raises
+``can_tvalid``. It is ``2 RX_SLOTS + 1``, with ``RX_SLOTS`` = 20 from the
+*Tanganyika-PCC specification*, section Top level. ``can_tvalid`` is high for
+one cycle and ``can_tdata`` holds its value until the next cancelled sample.
+The demodulator takes every sample, so there is no ``can_tready``.
 
 While the canceller is disabled, or while a sample is not ``ok`` (see the
 specification's unit boundaries), the estimate is zero and the cancelled sample
@@ -147,10 +149,12 @@ Transmit symbols
 Symbols are numbered from the first beat accepted after the core reset. Beat
 ``b`` holds symbols ``8b`` to ``8b + 7``. The window keeps the last 32,768
 symbols written. The symbol read position follows the received samples. When
-the canceller is enabled, sample ``n`` lines up with symbol ``floor(n/2) -
-DELAY`` at the newest end of the shaper's span, where ``n`` counts accepted
-received samples since the core reset. The DLL moves this position by whole
-samples as the delay drifts. The timing of beats never moves it.
+``ENABLE`` rises, the read position is loaded so that sample ``n`` lines up
+with symbol ``floor(n/2) - DELAY`` at the newest end of the shaper's span,
+where ``n`` counts accepted received samples since the core reset. ``DELAY``
+is taken only then. A ``DELAY`` write while the canceller is enabled takes
+effect at the next enable. The DLL moves the position by whole samples as the
+delay drifts. The timing of beats never moves it.
 
 The read position R is the next symbol that the shaper will take, one past the
 newest symbol of its span. The write position W is the number of symbols
@@ -158,8 +162,12 @@ accepted on ``sym_*`` since the core reset. The fill is W - R, and its valid
 range is 24 to 32,744 symbols. ``FILL`` reads the fill, held at 0 when negative
 and at 65,535 when larger. ``STATUS`` bit 0 is set while the canceller is
 enabled and the fill is within the valid range. ``STATUS`` bit 1 is set when the
-shaper takes a symbol that is not valid, which happens in the first slots after
-every enable.
+shaper takes a symbol that is not valid. After an enable this happens when
+the shaper takes a symbol before the first word fetched after the enable has
+arrived, which is the case when a received sample is accepted in the slot
+that ends at the edge where ``ENABLE`` takes effect or in one of the three
+slots after it. A source that streams samples across the enable therefore
+sets the bit, and one whose first sample comes later does not.
 
 A symbol is valid for the estimate only if it was written since the core reset,
 its write had completed when its word was read from the SRAM, and it has not
@@ -192,7 +200,9 @@ lost.
 A packet is eight bytes on eight consecutive cycles with ``ring_in_valid``
 high. Packets are separated by at least one cycle with ``ring_in_valid`` low.
 A packet cut short by ``ring_in_valid`` going low is dropped, and bytes after
-the eighth pass unchanged.
+the eighth pass unchanged. After the ring domain leaves reset, the first byte
+with ``ring_in_valid`` high starts a packet, even inside a run of valid bytes
+that began during the reset.
 
 .. list-table:: Ring packet
    :header-rows: 1
@@ -269,8 +279,13 @@ updates its copy in the ``ring_clk`` cycle after its last byte, with the masks
 and limits of the register, so a read in the next packet returns the stored
 value. The core also refreshes every copy, writable registers included, by a
 toggle transfer that sweeps the addresses with a copy in turn, one register per
-transfer. A full sweep takes at most ``REFRESH_CYCLES`` ``ring_clk`` cycles,
-which is 7 cycles for each copy: 322 at ``NTERMS`` = 8 or 10 and 294 at 6.
+transfer. There are 42 copies at ``NTERMS`` = 6 and 46 at 8 or 10. A transfer
+takes at most 5 ``ring_clk`` cycles and 4 ``clk`` cycles, and a write that the
+node takes delays the sweep by at most one more ``ring_clk`` cycle. At the
+nominal clocks a sweep without writes therefore takes at most
+``REFRESH_CYCLES`` ``ring_clk`` cycles, which is 7 cycles for each copy: 294
+at ``NTERMS`` = 6 and 322 at 8 or 10. At other clocks use 5 ``ring_clk``
+cycles and 4 ``clk`` cycles for each copy.
 
 - A read returns a whole word as it stood in the core at one instant, never a
   mix of two values, because a copy is loaded in one cycle.
@@ -278,10 +293,11 @@ which is 7 cycles for each copy: 322 at ``NTERMS`` = 8 or 10 and 294 at 6.
   new value. Both are correct; the order is free.
 - A refresh never undoes a write. A refresh whose value was taken in the core
   before an accepted write to the same address was applied is discarded.
-- After either reset, the copies are refreshed by one full sweep. Until it ends,
-  reads are answered ``BUSY`` and writes ``REJECTED``. At the nominal clocks
-  reads are answered again within ``REFRESH_CYCLES`` after the later of the
-  two domains has left reset.
+- After either reset, the copies are refreshed by one full sweep, in which
+  no write is taken. Until it ends, reads are answered ``BUSY`` and writes
+  ``REJECTED``. Reads are answered again within the time of that sweep after
+  the later of the two domains has left reset, which is ``REFRESH_CYCLES`` at
+  the nominal clocks.
 
 Registers
 ~~~~~~~~~
@@ -310,8 +326,9 @@ All registers are 32 bits. Unused bits read as 0 and are ignored on a write.
      - ``CMD``
      - W
      - 0
-     - bit 0 ``P_RESET``: resets P and clears the RLS weights. bit 1
-       ``CLEAR``: clears the sticky status bits. Reads as 0.
+     - bit 0 ``P_RESET``: resets P, clears the RLS weights and restarts the
+       RLS capture count. bit 1 ``CLEAR``: clears the sticky status bits.
+       Reads as 0.
    * - 0x03
      - ``DELAY``
      - RW
@@ -351,7 +368,11 @@ All registers are 32 bits. Unused bits read as 0 and are ignored on a write.
      - RW
      - 0
      - 3:0 ``D``, P is reset to 2^(P_ONE - D) times the identity, with
-       ``P_ONE`` as given in the RLS engine section of the specification
+       ``P_ONE`` as given in the RLS engine section of the specification.
+       ``D`` takes effect at the next ``P_RESET`` or guard event. The core
+       reset resets P with ``D`` = 0, and an enable does not reset P, so
+       write ``RLS_PINIT`` and then ``CMD.P_RESET`` before you enable the
+       RLS engine.
    * - 0x10 to 0x1F
      - ``CONST0`` to ``CONST15``
      - RW
@@ -414,9 +435,13 @@ own domain, so the domain leaves reset on its second clock edge after the port
 rises. In test mode (``test_mode`` = 1) the synchronizers are bypassed and the
 reset ports drive the flops directly.
 
-Each reset must be held low for at least 120 ns (three ``ring_clk`` cycles).
-That covers both clocks, the synchronizers in both directions, and every
-pipeline, because the valid bits of every pipeline stage are reset directly.
+Each reset must be held low for at least 120 ns and for at least three cycles
+of the slower clock. At the nominal clocks both give 120 ns. The other domain
+then sees the reset through its synchronizer before the reset domain runs
+again, and every pipeline is emptied, because the valid bits of every pipeline
+stage are reset directly. A shorter reset can end before the other domain has
+seen it. The register handshakes can then fall out of step, so that copies stop
+following the core and a write that the reset dropped is applied later.
 
 The node sees the core reset through a two-flop synchronizer, so it answers
 ``REJECTED`` from 2 or 3 ``ring_clk`` cycles after ``rst_n`` falls until 2 or 3
@@ -482,8 +507,9 @@ Requests that meet
      - Port 0 writes and port 1 reads, so neither waits. A word whose write has
        not completed when its read is issued is marked not valid.
    * - ``CTRL.ENABLE`` rising
-     - The read position is loaded from the sample count, as given under
-       Transmit symbols. The shaper's span and the loops start empty.
+     - The read position is loaded from the sample count and ``DELAY``, as
+       given under Transmit symbols. The shaper's span and the loops start
+       empty. P and the RLS weights are kept.
    * - Sample offered in the first cycle after the core reset ends
      - Held by the source until ``rx_tready`` rises in the third cycle, then
        accepted as sample 0.

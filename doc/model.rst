@@ -166,7 +166,8 @@ interface* document, section Registers).
      - forgetting factor 1 - 2\ :sup:`-11`
    * - ``RLS_PINIT``
      - 4
-     - P starts at 2\ :sup:`-16` per square LSB of the basis
+     - P starts at 2\ :sup:`-16` per square LSB of the basis, from the
+       ``P_RESET`` that the link writes before the enable
    * - ``CAR_FREQ``
      - the expected offset
      - the vector cases program it 187.5 Hz away from the link's offset
@@ -185,61 +186,77 @@ Cancellation depth
 
 The depth is the own-carrier power in the composite over the power of what the
 canceller leaves of it, which is the cancelled output less the distant carrier
-and the noise. Every run below has 200,000 samples at ``NTERMS`` = 6, the
-value of ``tpcc``, and is measured over the last 50,000. The figures come from
-``model/run_link.py`` at commit ``4e15331``. The model has not changed since
-commit ``2bc155f``.
+and the noise. Every run below has 200,000 samples and is measured over the
+last 50,000. Each cell gives the depth and, after the slash, the least-squares
+floor. The column of ``NTERMS`` = 6, the value of ``tpcc``, comes from
+``model/run_link.py`` at commit ``4e15331``. The columns of 8 and 10 terms
+come from the same options with ``--nterms 8`` or ``--nterms 10`` added, at
+commit ``b5d4342``. Nothing under ``model/`` changed between the two commits.
 
-.. list-table::
+.. list-table:: Depth / least-squares floor (dB)
    :header-rows: 1
 
    * - Run
      - Options of ``model/run_link.py``
-     - Depth
-     - Least-squares floor
+     - ``NTERMS`` = 6
+     - 8
+     - 10
    * - Every loop on, link 0.3 sample late
      - none, or ``--fit``
-     - 21.6 dB
-     - 23.2 dB
+     - 21.6 / 23.2
+     - 18.4 / 19.3
+     - 17.2 / 18.2
    * - Every loop on, link 0.3 sample early
      - ``--fit --offset -0.3``
-     - 26.2 dB
-     - 31.4 dB
+     - 26.2 / 31.4
+     - 15.6 / 18.9
+     - 14.5 / 18.4
    * - Every loop on, link on time
      - ``--fit --offset 0``
-     - 25.5 dB
-     - 30.1 dB
+     - 25.5 / 30.1
+     - 15.8 / 17.2
+     - 17.5 / 20.2
    * - DLL switched on at sample 20,000, link 0.3 sample late
      - ``--fit --dll-from 20000``
-     - 21.4 dB
-     - 22.8 dB
+     - 21.4 / 22.8
+     - 19.4 / 20.7
+     - 17.8 / 19.2
    * - DLL switched on at sample 20,000, link on time
      - ``--fit --offset 0 --dll-from 20000``
-     - 26.6 dB
-     - 34.6 dB
+     - 26.6 / 34.6
+     - 24.6 / 28.0
+     - 21.6 / 24.0
    * - DLL off, link on time
      - ``--fit --offset 0 --set dll_en=0``
-     - 27.0 dB
-     - 37.1 dB
+     - 27.0 / 37.1
+     - 26.7 / 39.3
+     - 26.0 / 39.5
    * - RLS alone, link on time, no carrier offset
      - ``--fit --offset 0 --set dll_en=0 car_en=0 car_freq_error=0 --link frequency=0``
-     - 31.2 dB
-     - 37.1 dB
+     - 31.2 / 37.1
+     - 30.7 / 39.3
+     - 30.6 / 39.5
    * - ``CAR_GAIN`` at its A0 and B0 reset value, link 0.3 sample late
      - ``--fit --set car_kp=6 car_ki=12``
-     - 18.2 dB
-     - 24.2 dB
+     - 18.2 / 24.2
+     - 16.1 / 19.0
+     - 16.1 / 21.7
 
 ``--fit`` only adds the floor, so the default run and ``--fit`` give the same
 depth. The least-squares floor fits one set of weights to the basis vectors
 that the kernel saw over the same samples, so it shows what the reference
 allowed.
 
-Earlier editions of this table were measured at ``NTERMS`` = 8, which
-``--nterms 8`` selects. The same options then give 18.4 dB (floor 19.3 dB)
-for the default run, and 15.6, 15.8, 24.6, 26.7 and 30.7 dB for the next rows
-in the order above, without the late DLL on the late link. Those figures do
-not apply to ``tpcc``.
+On this link 8 and 10 terms cancel less than 6 in every row of the table,
+although their floors with the DLL off are higher, because the basis holds
+more terms. The DLL makes most of the difference. In the default run
+``DLL_POS`` ends at +0.12 sample at 8 terms and at +0.27 sample at 10, which
+is away from the late link, while at 6 terms it ends on the link's side. With
+the link on time it ends at +0.53 and at +0.70 sample. At the reset gains of
+A0 and B0 (the options under Depth at each stepping's reset gains) 8 terms
+give 14.8 dB (floor 17.4 dB). At 10 terms the DLL runs away to +185.8 samples
+and the depth falls to 0.0 dB over the measured quarter. ``--fit`` then stops
+with an error, because no ok sample is left to fit.
 
 With every loop on, the depth reaches the 25 dB that the block aims for when
 the link is on time or 0.3 sample early. With the link 0.3 sample late, the
@@ -267,12 +284,48 @@ forgetting memory, times the power of the distant carrier, which gives the
 31.2 dB of the RLS-alone row. The carrier loop's phase jitter costs 4 dB more.
 The floor of 37.1 dB is set by the basis: the shaper's span of 16 symbols
 against the link's 32, the 12-bit rounding and the terms left out at six
-terms (the floor is 39.3 dB at eight).
+terms, as the higher floors at 8 and 10 terms show.
 
-The depth does not depend on the link's phase at enable, because the shaper
-turns its timing detector by the quarter turn nearest to the phase of the
-linear weight. Without the quarter turn the DLL ran away whenever that phase
-was more than about 1 rad from zero.
+The shaper turns its timing detector by the quarter turn nearest to the
+phase of the linear weight, so the detector keeps its sign at any phase of
+the link's carrier at enable. Without the quarter turn the DLL ran away
+whenever that phase was more than about 1 rad from zero. The detector gain
+still falls to as little as 0.71 of its full value with that phase, and the
+depth changes with it. The table below repeats the default run with the
+carrier's start phase turned by quarter turns (``--fit --link phase=P``,
+with ``--nterms`` for 8 and 10 terms, at commit ``b5d4342``) and gives
+``DLL_POS`` at the end in samples.
+
+.. list-table:: Depth and final DLL position against the carrier's start phase
+   :header-rows: 1
+
+   * - ``P`` (rad)
+     - ``NTERMS`` = 6
+     - 8
+     - 10
+   * - 0.7, the default run
+     - 21.6 dB, -0.15
+     - 18.4 dB, +0.12
+     - 17.2 dB, +0.27
+   * - 2.2708
+     - 20.5 dB, -0.05
+     - 16.7 dB, +0.29
+     - 16.0 dB, +0.30
+   * - 3.8416
+     - 20.1 dB, -0.01
+     - 21.3 dB, -0.35
+     - 22.4 dB, -0.20
+   * - 5.4124
+     - 25.2 dB, -0.28
+     - 22.2 dB, -0.22
+     - 25.1 dB, -0.31
+
+At six terms the DLL ends on the side of the late link at each of the four
+phases, but takes up between 0.01 and 0.28 of the 0.3 sample, so the depth
+spans 20.1 to 25.2 dB. At 8 and 10 terms it ends on the wrong side at two of
+the four phases. Two other draws of the link at six terms and the default
+phase (``--fit --link seed=2`` and ``seed=3``) give 25.6 and 24.4 dB. A depth
+figure of this document therefore holds for its own draw and phase only.
 
 Short runs reach less. A run of 30,000 samples (``--fit --samples 30000``)
 gives 20.0 dB over its last 7,500 samples.

@@ -155,7 +155,11 @@ Sizes
 
 ``NTERMS`` sets the number of kernel terms (6, 8 or 10). It was set to 6 after
 the first synthesis, because that comes nearest the 38,000 cells that were
-estimated for the block. Throughput does not depend on it.
+estimated for the block. Throughput and ``LATENCY`` do not depend on it. Only
+``NTERMS`` = 6 is characterized on the RTL. The reference model cancels less
+at 8 and 10 terms than at 6 on its default link, and every depth figure that
+does not name ``NTERMS`` is for 6 terms (*Tanganyika-PCC reference model*,
+section Cancellation depth).
 
 .. list-table:: Synthesized sizes at ss_100C_1v60
    :header-rows: 1

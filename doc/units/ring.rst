@@ -190,11 +190,14 @@ crossed back, and by then any refresh taken before that acknowledge has
 already arrived, so one bit is enough.
 
 One transfer takes at most four ``ring_clk`` cycles for the request and three
-``clk`` cycles for the acknowledge, or 200 ns at the nominal clocks, plus one
-cycle on each side when a synchronizer resolves late. That is under 7
-``ring_clk`` cycles. ``REFRESH_CYCLES`` in the interface document is 7 cycles
-for each address, 322 at ``NTERMS`` = 8. The unit test measured 208 cycles for a
-sweep at the nominal clocks.
+``clk`` cycles for the acknowledge, plus one cycle on each side when a
+synchronizer resolves late. A write that reaches the node's copy in the cycle
+of a refresh holds that refresh back by one ``ring_clk`` cycle. At the nominal
+clocks a transfer takes at most 200 ns, or 253 ns with both synchronizers
+late. That is under 7 ``ring_clk`` cycles, so a sweep without writes stays
+within ``REFRESH_CYCLES`` (*Tanganyika-PCC interface*, section Register
+copies). In the unit test at ``NTERMS`` = 8 a sweep took at most 208
+``ring_clk`` cycles at the nominal clocks and 730 with ``clk`` at 211 ns.
 
 After either reset the node counts the transfers that it takes. The sweep is
 cyclic, so one transfer for each address in a row covers every copy, and the
@@ -303,10 +306,14 @@ decisions are these:
      - As for the core reset
      - As for the ring reset
 
-The shortest reset is 120 ns. The node needs at most three ``ring_clk`` edges
-to see a core reset, so it has seen the reset and dropped any write before the
-core runs again. The register file sees a ring reset within three ``clk``
-edges.
+Each reset is held low for at least 120 ns and at least three cycles of the
+slower clock (*Tanganyika-PCC interface*, section Resets). The node needs at
+most three ``ring_clk`` edges to see a core reset, so it has seen the reset
+and dropped any write before the core runs again. The register file needs at
+most three ``clk`` edges to see a ring reset, so it has seen the reset before
+the node runs again. Both hold at any ratio of the clocks, so these rules set
+no lower bound on ``clk``. A slower ``clk`` only lengthens the crossings and
+the sweep. The unit test runs ``clk`` from 7.1 ns to 211 ns.
 
 Top level
 ^^^^^^^^^
@@ -449,11 +456,12 @@ except for the status and read data of the node's own packets.
      - 40 ns
      - 13 of 13
 
-Away from the nominal clocks the resets are held for three cycles of the slower
-clock. The test was seen to fail when the expected ``CAR_GAIN`` reset value was
-changed, when the refresh discard was removed from the node, and when the
-register file applied writes without waiting for the first refresh after a
-reset.
+Each reset lasts 120 ns or three cycles of the slower clock, whichever is
+longer, plus an offset in some tests. The test was seen to fail when the
+expected ``CAR_GAIN`` reset value was changed, when the refresh discard was
+removed from the node, when the register file applied writes without waiting
+for the first refresh after a reset, and in ``ring_reset`` at ``slow_core``
+when every reset was cut to 120 ns.
 
 The simulation has no metastability, so the extra stage that lets a reset clear
 win over a false toggle is not exercised. It rests on the structure above and on

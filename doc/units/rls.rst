@@ -468,9 +468,10 @@ capture can reach the engine.
 
    * - Case
      - Outcome
-   * - ``P_RESET`` while a capture waits for its residual, or during an update
-     - The capture or update is abandoned, P and the weights are reset, zeros
-       are loaded at the next slot edge, and the count starts again
+   * - ``P_RESET`` at any time
+     - P and the weights are reset, zeros are loaded at the next slot edge,
+       and the capture count starts again from zero. A capture that waits
+       for its residual, or an update in progress, is abandoned.
    * - ``P_RESET`` in the cycle of the commit
      - The reset wins. The update is not counted and zeros are loaded.
    * - ``P_RESET`` after the commit and before the load
