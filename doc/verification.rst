@@ -146,7 +146,25 @@ Directed runs
   answered ``WRITE_OK``, by which time the core has applied it. Every other
   register must keep its value. The swept write goes to ``CAR_FREQ``,
   ``DELAY``, a ``CONST`` register or ``CTRL`` (with ``ENABLE`` clear) in
-  turn. Last, ``test_mode`` is set and both resets are applied for 120 ns.
+  turn.
+
+  Then ``rst_n`` alone is held low for 120 ns at 27 offsets, 0.375 ring
+  cycles apart, from one ring cycle before the node takes byte 0 of a read
+  to 1.75 cycles after it takes byte 7. The reads go to ``ID``, to
+  ``CAR_FREQ`` and to one ``CONST`` register chosen at random, each of the
+  last two written with a random value other than its reset value before
+  every read. The data bytes sent differ from the register's value in every
+  byte. A read answered ``READ_OK`` must carry that value in all four data
+  bytes, whatever the reset does after the status byte. The node sees the
+  core reset 2 or 3 ring cycles after ``rst_n`` falls, so a read must be
+  answered ``READ_OK`` when ``rst_n`` fell less than two cycles before the
+  edge that takes the status byte, and ``REJECTED`` when it fell more than
+  three cycles before it. The run prints how many ``READ_OK`` answers met
+  the reset during their data bytes, counting those where ``rst_n`` fell more
+  than three cycles before the edge that takes byte 7, and fails if there is
+  none. At the default seed ``+test=reset`` counts 24 of 81 reads.
+
+  Last, ``test_mode`` is set and both resets are applied for 120 ns.
   With the synchronizers bypassed both domains leave reset as the ports rise,
   and the checks in every run expect that. The copies must be refreshed, the
   configuration must read its reset values and ``SAMPLES`` the samples

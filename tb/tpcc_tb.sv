@@ -1700,6 +1700,133 @@ module tpcc_tb;
                      counts[1], counts[2]));
   endtask
 
+  // Core reset over read packets: first offset from the edge that takes byte 0, step and
+  // number of steps, in ring_clk cycles
+  localparam real READ_SWEEP_FIRST = -1.0;
+  localparam real READ_SWEEP_STEP = 0.375;
+  localparam int READ_SWEEP_STEPS = 27;
+
+  // Sweep a core reset over reads of ID, CAR_FREQ and one CONST register. A READ_OK answer must
+  // carry the whole word taken with its status byte, also when the node sees the reset during
+  // the data bytes, so the data bytes sent differ from that word in every byte.
+  task automatic reset_read_sweep();
+    logic [7:0] addresses[3];
+    logic [7:0] address;
+    logic [31:0] expected;
+    logic [31:0] sent;
+    logic [31:0] value;
+    ring_beat_t idle;
+    realtime first_edge;
+    realtime status_edge;
+    realtime last_edge;
+    realtime planned;
+    realtime asserted;
+    realtime lead;
+    int status;
+    int id;
+    int answered_ok;
+    int answered_rejected;
+    int during_data;
+    string text;
+    string when;
+
+    addresses = '{REG_ID, REG_CAR_FREQ, REG_CONST0 + 8'(rand32() % 16)};
+    idle = '{default: 0, id: -1};
+    during_data = 0;
+    foreach (addresses[index]) begin
+      address = addresses[index];
+      answered_ok = 0;
+      answered_rejected = 0;
+      note($sformatf("reset: rst_n swept over reads of %s in %0d steps of %.3f ring cycles",
+                     reg_name(address), READ_SWEEP_STEPS, READ_SWEEP_STEP));
+      for (int step = 0; step < READ_SWEEP_STEPS; step++) begin
+        text = $sformatf("read sweep %s step %0d", reg_name(address), step);
+
+        // Give a writable register a value other than its reset value
+        start_traffic();
+        ring_delay_ns = real'(rand32() % 13000) / 1000.0;
+        expected = ID_VALUE;
+        if (address != REG_ID) begin
+          do
+            value = rand32() & reg_mask(address);
+          while (value == reg_reset(address, min_interval));
+          config_write(address, value, text);
+          expected = shadow[address];
+        end
+        wait_ring(12);
+        while (ring_queue.size() > 0)
+          wait_ring(1);
+
+        // Send the read after two idle cycles, so its edges are known before byte 0 goes out
+        sent = expected ^ (rand32() | 32'h0101_0101);
+        first_edge = ring_rise_time + 4.0 * RING_PERIOD_NS;
+        status_edge = first_edge + 3.0 * RING_PERIOD_NS;
+        last_edge = first_edge + 7.0 * RING_PERIOD_NS;
+        planned = first_edge + (READ_SWEEP_FIRST + real'(step) * READ_SWEEP_STEP) * RING_PERIOD_NS +
+                  real'(rand32() % 1000) / 1000.0;
+        ring_queue.push_back(idle);
+        ring_queue.push_back(idle);
+        ring_send(NODE_ADDR, address, 8'h00, 8'h00, sent, 1, 1'b0, id);
+        fork
+          ring_wait(id, status, value);
+          begin
+            #(planned - $realtime);
+            assert_reset(RESET_CORE);
+            asserted = $realtime;
+            #(RESET_MIN_NS);
+            release_reset(RESET_CORE);
+          end
+        join
+        if (!packet_start.exists(id) || packet_start[id] < first_edge - RING_PERIOD_NS - 0.01 ||
+            packet_start[id] > first_edge - RING_PERIOD_NS + 0.01)
+          fail($sformatf("%s: byte 0 sent at %.3f ns, planned for %.3f ns", text,
+                         packet_start.exists(id) ? packet_start[id] : 0.0,
+                         first_edge - RING_PERIOD_NS));
+
+        // Judge the answer by the fall of rst_n against the edge that takes the status byte.
+        // The node sees the reset 2 or 3 ring cycles after the fall, so it must answer READ_OK
+        // to a fall less than 2 cycles before that edge and REJECTED to one more than 3 before.
+        lead = status_edge - asserted;
+        when = lead >= 0.0 ? $sformatf("%.1f ns before", lead) : $sformatf("%.1f ns after", -lead);
+        if (status == READ_OK) begin
+          answered_ok++;
+          if (asserted + 3.0 * RING_PERIOD_NS < last_edge)
+            during_data++;
+          if (value !== expected)
+            fail($sformatf("%s: READ_OK with data %h, expected %s = %h (data sent %h, rst_n fell %s the status byte's edge)",
+                           text, value, reg_name(address), expected, sent, when));
+          else
+            pass();
+          if (lead > 3.0 * RING_PERIOD_NS)
+            fail($sformatf("%s: READ_OK, but rst_n fell %s the status byte's edge", text, when));
+        end else if (status == REJECTED) begin
+          answered_rejected++;
+          if (lead < 2.0 * RING_PERIOD_NS)
+            fail($sformatf("%s: REJECTED, but rst_n fell %s the status byte's edge", text, when));
+          else
+            pass();
+        end else begin
+          fail($sformatf("%s: read of %s answered %s", text, reg_name(address),
+                         status_name(status)));
+        end
+
+        // Restore the copies and the shadow after the core reset
+        wait_refresh(text, -1);
+        shadow_reset();
+      end
+      note($sformatf("reset: reads of %s answered READ_OK %0d times and REJECTED %0d times",
+                     reg_name(address), answered_ok, answered_rejected));
+    end
+
+    // Fail a sweep that never reached the data bytes
+    note($sformatf("reset: %0d READ_OK answers with the core reset reaching the node before their last data byte",
+                   during_data));
+    if (during_data == 0)
+      fail("reset: no READ_OK answer met the core reset during its data bytes");
+    else
+      pass();
+  endtask
+
   task automatic test_reset();
     note("reset: start from a random configuration with traffic");
     restart("reset");
@@ -1718,6 +1845,7 @@ module tpcc_tb;
     reset_sweep(RESET_CORE, sweep_steps);
     reset_sweep(RESET_RING, sweep_steps);
     reset_sweep(RESET_BOTH, sweep_steps);
+    reset_read_sweep();
     stop_sources();
     drain_outputs();
     test_mode_episode();
