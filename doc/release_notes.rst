@@ -8,6 +8,39 @@ release below says what it changes, which runs sign it off and which commit
 it is. Runs are recorded in ``runs/``, with excerpts of the sign-off reports
 in ``runs/signoff/``.
 
+After release 1.2
+-----------------
+
+Not released. The changes below are on the main line and apply to every
+stepping; their layouts are not signed off.
+
+- Ring node (``rtl/tpcc_ring_node.sv``, commit ``8aeb24e``): once the node
+  has answered a read ``READ_OK``, its data bytes carry the word taken with
+  the status byte up to the packet's last byte. Before, a core reset that
+  the node saw during the data bytes ended the answer, so the last one or
+  two data bytes went out as they arrived, under ``READ_OK``. A core reset
+  still drops a write that is being collected. A1's RTL patch applies
+  unchanged on top.
+- Testbench (``+test=reset``): ``rst_n`` is swept over reads of ``ID``,
+  ``CAR_FREQ`` and a ``CONST`` register in 27 steps of 0.375 ring cycle, and
+  every ``READ_OK`` answer must carry the whole word. On the node before the
+  mend 24 of 81 reads failed; on the mended node all pass, and sign-off's
+  ``bench``, ``coverage`` and ``mutants`` pass as before (16 of 16 items,
+  98.51% of lines, 97.80% of branches, 28 of 30 and 20 of 20 mutants).
+- ECO stage (``flow/eco.tcl``): the clocks are propagated right after the
+  constraints are read, so the hold repair and the stage's timing lines time
+  the built trees, as sign-off does. The ECO stage's other sessions and the
+  A1 stage already did so; the post-tree hook now says it explicitly.
+- Documents: each reset's least low time is 120 ns and three cycles of the
+  slower clock; ``LATENCY``, ``STATUS`` bit 1, ``DELAY``, ``RLS_PINIT``,
+  ``P_RESET`` and the ring framing after a ring reset are stated where the
+  interface gives each register or rule; the model's depth at ``NTERMS`` 8
+  and 10 and its dependence on the carrier's start phase.
+
+The first layout of this RTL (run 053) is not closed: detailed routing of A0
+reached its time limit with 27 violations, and the ECO stage's reroutes
+left 24 to 27 shorts in one area. B0 and A1 have not been built from it.
+
 Release 1.2
 -----------
 

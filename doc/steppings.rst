@@ -13,6 +13,12 @@ the tuned loop gains, which cancel more deeply than A0's reset values (the
 *Tanganyika-PCC reference model* document, section Cancellation depth). A0 and
 B0 keep their reset values.
 
+All three steppings are built from one RTL, the ring node's mended read
+answer included, as the sections below describe. The pictures, tables and
+figures of this document are those of release 1.2's layouts (runs 046 and
+051), whose ring node predates that mend; no layout of the present RTL is
+signed off yet (*Tanganyika-PCC release notes*, section After release 1.2).
+
 How B0 is built
 ---------------
 

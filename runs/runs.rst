@@ -439,3 +439,11 @@ router's own violations.
      - 278 A0, 735 B0
      - 0 router, 0 DRC markers
      - 0.818 A0, 0.820 B0, 0.818 A1
+   * - 053 mended ring node, ``make gds STEPPING=A0`` from a clean checkout (``b5d4342``)
+     - ECO stage of A0; not signed off
+     - +5.253 shift ss, after the ECO stage's sizing
+     -
+     - +0.134 shift, after the ECO stage's sizing
+     -
+     - 27 router (shorts in one area)
+     -

@@ -17,11 +17,13 @@ window SRAMs in the north-west and the RLS engine in the south band.
 
 ## Targets and results
 
-All three steppings come from run 051, one `make signoff` at commit
-`4bc3793` in a clone built from empty at `7e66e8f` (run 050, whose B0
-sign-off ran out of memory). A0's and B0's layouts and sign-off figures are
-those of release 1.1 (run 046) exactly. Rows that name another run come from
-that run. Runs are recorded in `runs/`, with short excerpts of the sign-off
+The table gives release 1.2 (commit `a57c1ff`). All three steppings come
+from run 051, one `make signoff` at commit `4bc3793` in a clone built from
+empty at `7e66e8f` (run 050, whose B0 sign-off ran out of memory). A0's and
+B0's layouts and sign-off figures are those of release 1.1 (run 046)
+exactly. Rows that name another run come from that run. These layouts carry
+the ring node from before the mend of its read answer (commit `8aeb24e`);
+no layout of the present RTL is signed off yet (see Status). Runs are recorded in `runs/`, with short excerpts of the sign-off
 reports in `runs/signoff/`.
 
 Figures marked (est.) rest on the SRAM's typical-only timing and power view,
@@ -71,6 +73,23 @@ the change in [doc/images/tpcc_a1_eco.png](doc/images/tpcc_a1_eco.png).
 
 ## Status
 
+Since release 1.2, the ring node's read answer is mended in the RTL that
+every stepping is built from (commit `8aeb24e`, `rtl/tpcc_ring_node.sv`): a
+read answered `READ_OK` carries the whole word taken with its status byte to
+the packet's last byte, also when the node sees a core reset during the data
+bytes. The reset run of the testbench sweeps a core reset over reads and
+fails on the node before the mend (24 of 81 reads answered `READ_OK` with a
+mixed word) and passes on the mended one; at `fab31ea` sign-off's `bench`,
+`coverage` and `mutants` pass for A0's sources (16 of 16, 98.51% of lines
+and 97.80% of branches, 28 of 30 and 20 of 20) and `bench` for A1's patched
+copy. The ECO stage now times the built clock trees from its first timing
+line on, so its hold repair sees what sign-off times. The first layout of
+the mended RTL (run 053, from an empty build at `b5d4342`) has not closed:
+the ECO stage's reroutes leave about 25 shorts in one area of A0, and B0, A1
+and their sign-off runs have not been built. Until a layout of the present
+RTL passes sign-off, `make signoff` at this commit is not a signed-off
+result, and release 1.2's layouts are the signed-off ones.
+
 Release 1.2 adds stepping A1 and is signed off on A0, B0 and A1. One `make
 signoff` (run 051, commit `4bc3793`) ended `SIGNOFF PASS tpcc: 29 passed`,
 `SIGNOFF PASS tpcc_b0: 30 passed` and `SIGNOFF PASS tpcc_a1: 30 passed`,
@@ -78,24 +97,30 @@ with every project check passing on all three layouts. At `a57c1ff`, `signoff ru
 layouts (`SIGNOFF PASS tpcc: 30 passed`, `SIGNOFF PASS tpcc_b0: 31 passed`,
 `SIGNOFF PASS tpcc_a1: 31 passed`, run 052). Release 1.2 is commit
 `a57c1ff`.
-Release 1.1 (commit `b0a3711`) stays buildable from its commit, and A0 and B0
-are unchanged from it (`make layout-inputs-diff BASE=b0a3711` passes, and
-A0's sign-off figures equal run 046's row by row). What each release changed,
+Release 1.1 (commit `b0a3711`) stays buildable from its commit, and release
+1.2's A0 and B0 are unchanged from it (`make layout-inputs-diff BASE=b0a3711`
+passed at `a57c1ff`, and A0's sign-off figures equal run 046's row by row). What each release changed,
 with its runs, is in the [release notes](doc/release_notes.rst).
 
-The RTL of A0 and B0 is frozen as of commit `9c7aab6`, unchanged since
-`fcfd7c6`. B0 keeps A0's logic exactly, which its sign-off's `frozen` check
-confirms against A0's final layout. A1's RTL change is a patch in `eco/`,
-applied to a copy of the sources, so the frozen RTL is never edited.
+A0's and B0's RTL changed last in `8aeb24e` (the ring node's read answer).
+B0 keeps A0's logic exactly, which its sign-off's `frozen` check confirms
+against A0's final layout. A1's RTL change is a patch in `eco/`, applied to
+a copy of the sources, so A0's RTL is never edited for it.
 
 Closed: the specification, interface document and review table; the bit-true
-model; the RTL at full size with `NTERMS` = 6, frozen; the testbench with
+model; the RTL at full size with `NTERMS` = 6; the testbench with
 coverage and mutants; the constraints for both modes; synthesis; the
-floorplan with port cells and spare clusters; placement, scan stitching,
-clock trees, routing, the ECO stage and the GDS of all steppings; B0 as a
+floorplan with port cells and spare clusters; and, for release 1.2's RTL,
+placement, scan stitching, clock trees, routing, the ECO stage and the GDS
+of all steppings; B0 as a
 late change on A0's database with its logic kept; A1 as a metal-only ECO on
 A0's spares; the hand-off views and their consistency check; the integration
 notes and the note on what moved between the steppings.
+
+Open: the layouts of the present RTL (run 053). Their first run ended
+detailed routing at its time limit with 27 violations, and the ECO stage's
+rounds of rerouting came down to 24 and 27 shorts, all in one area about
+x = 708 to 758 um, y = 1,153 to 1,210 um of A0, without reaching zero.
 
 Open, as `signoff/pending` lists:
 
@@ -104,7 +129,9 @@ Open, as `signoff/pending` lists:
   and at the north row's write pins (`grt-overflow`, runs 043 and 046).
   Detailed routing clears it.
 - The model's cancellation depth is 21.6 dB with the link 0.3 sample late,
-  below the 25 dB aim (`model-depth`).
+  below the 25 dB aim (`model-depth`). With the carrier's start phase turned
+  by quarter turns the same run gives 20.1 to 25.2 dB (*Tanganyika-PCC
+  reference model*, section Cancellation depth).
 - Two mutants survive sign-off's bench, 28 of 30 caught. The RLS divider's
   (`divider-mutant`) is proved to change no port of `tpcc` (run 041). The
   kernel's `power_delay` mutant (`kernel-mutant-nterms6`) feeds only the
