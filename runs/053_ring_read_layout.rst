@@ -56,7 +56,13 @@ endpoints and left +0.143 ns. Its reroutes did not converge to zero:
 
 The 27 left after the sizing are all shorts, on met1 to met4, in one area
 from x = 708 to 758 um and y = 1,153 to 1,210 um
-(``5_4_eco_sizing_1_2_3_drc.rpt``). Extracted timing after the sizing, mode
+(``5_4_eco_sizing_1_2_3_drc.rpt``). That area is the crossing of the
+channels between the SRAMs of banks 0, 1, 3 and 4: the vertical channel runs
+from x = 708.4 to 758.5 um and the horizontal one from y = 1,153.1 to
+1,205.8 um. The placed database holds 642 cells there, mostly the window's
+write rows (``row_write_addr``, ``row_write_data``, ``row_write_bank``), bank
+write registers and their a22o gates, so the wires that cross between the
+four SRAM corners have little room left. Extracted timing after the sizing, mode
 shift: setup +5.253 ns, hold +0.134 ns, 30 slew and 7 load misses left for
 the split round. Each detailed route of the whole database took about ten
 minutes, so A0 alone had run for 2 h 40 min when this record was written,
@@ -65,7 +71,8 @@ and B0, A1 and the sign-off runs could not follow within the session.
 Open
 ----
 
-The layout of the mended RTL is not signed off. The next layout run needs
-the cause of the shorts in that area found (congestion map and picture of
-the global route there) and mended before detailed routing, not more reroute
-rounds.
+The layout of the mended RTL is not signed off. The shorts sit where the
+four channels meet, so the next layout run should keep cells out of that
+crossing (a placement blockage over it, as over the channel mouths) and be
+judged at global route on the congestion map there, rather than be given
+more reroute rounds.
