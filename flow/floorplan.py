@@ -252,7 +252,7 @@ def build(args):
     slot_x = column_x[2]
     slot_top = row_top[1] - macro_h
 
-    # Soft blockages at channel mouths
+    # Soft blockages at the channel mouths and crossings
     mouth = EDGE_GAP + channel
     blockages = {
         "north_channel_west": rect(core_x, north_channel[1], core_x + mouth, north_channel[3]),
@@ -261,6 +261,11 @@ def build(args):
         "west_channel_north": rect(west_channel[0], core[3] - mouth, west_channel[2], core[3]),
         "east_channel_north": rect(east_channel[0], core[3] - mouth, east_channel[2], core[3]),
         "west_channel_south": rect(west_channel[0], south_band_top, west_channel[2], south_band_top + channel),
+        # Where two channels cross between four SRAM corners, so that the
+        # wires between the channels keep their room (runs/053)
+        "north_west_crossing": rect(west_channel[0], north_channel[1], west_channel[2], north_channel[3]),
+        "north_east_crossing": rect(east_channel[0], north_channel[1], east_channel[2], north_channel[3]),
+        "south_west_crossing": rect(west_channel[0], south_channel[1], west_channel[2], south_channel[3]),
     }
 
     # Unit regions, sized at the B0 outline
@@ -522,7 +527,7 @@ def write_tcl(plan, path):
         f"    error \"floorplan: placed $placed macros, expected {len(plan['macros'])}\"",
         "}",
         "",
-        "# Soft blockages at the channel mouths",
+        "# Soft blockages at the channel mouths and crossings",
     ]
     for name, box in plan["blockages"].items():
         coords = " ".join(f"[expr {{round({value} * $dbu)}}]" for value in box)
