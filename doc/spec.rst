@@ -282,13 +282,16 @@ both steppings, so B0's core must hold the array:
 
    W_{B0} \ge 15 + 3 \times 683.1 + 2c + 15 = 2179.3\ \text{um}
 
-The outline follows from the cell area ``C`` with scan flops. The free area is
-``F = C / 0.43`` and the core area ``A = F`` plus the eight macros. The A0
-core is a rectangle of aspect 1.5, ``W = sqrt(1.5 A)`` and ``H = A / W``,
-snapped to the site and row grid. The B0 strip is a tenth of A0's free area
-over the core height, ``s = 0.1 F / H``, and ``W_B0 = W - s``. The floorplan
-script fails when the aspect leaves 1.45 to 1.6 or when ``W_B0`` is below the
-array width, so that B0's east gap would drop below 15 um.
+The outline was derived once, at the RTL freeze, from the cell area ``C``
+with scan flops of the netlist of run 011. The free area is ``F = C / 0.43``
+and the core area ``A = F`` plus the eight macros. The A0 core is a rectangle
+of aspect 1.5, ``W = sqrt(1.5 A)`` and ``H = A / W``, snapped to the site and
+row grid. The B0 strip is a tenth of A0's free area over the core height,
+``s = 0.1 F / H``, and ``W_B0 = W - s``. That gave an A0 core of 2444.44 x
+1632.0 um and a strip of 104.42 um, which are fixed since: a later netlist
+keeps the outline, and the floorplan script fails when A0's utilization on
+it leaves 42 to 44%, when the aspect leaves 1.45 to 1.6 or when ``W_B0`` is
+below the array width, so that B0's east gap would drop below 15 um.
 
 The plan took the A0 width as the array plus the strip, with the height from
 the area. That holds only up to about 0.53 mm2 of cells with scan. The

@@ -17,9 +17,13 @@ EDGE_GAP = 15.0
 # stacked sky130 SRAMs route cleanly. Other offsets overflowed.
 SRAM_GRID = 6.9
 SRAM_GRID_OFFSET = 0.8
-UTILIZATION = 0.43
-STRIP_SHARE = 0.10
-ASPECT_TARGET = 1.5
+# Outline fixed at the RTL freeze, from the netlist of run 011 at 43%
+# utilization and an aspect of 1.5, with B0's strip a tenth of A0's free area
+# over the core height. A later netlist keeps it, within the utilization range.
+CORE_WIDTH_A0 = 2444.44
+CORE_HEIGHT = 1632.0
+STRIP = 104.42
+UTILIZATION_RANGE = (0.42, 0.44)
 ASPECT_RANGE = (1.45, 1.60)
 CHANNEL_RANGE = (40.0, 60.0)
 REGION_DENSITY = 0.60
@@ -144,18 +148,14 @@ def measure(cells, sizes, macro_name):
 
 
 def outline(std_area, macro_w, macro_h, macro_count, channel):
-    free_a0 = std_area / UTILIZATION
-    area_a0 = free_a0 + macro_count * macro_w * macro_h
-    width_a0 = snap_near(math.sqrt(ASPECT_TARGET * area_a0), SITE_WIDTH)
-    height = snap_up(area_a0 / width_a0, ROW_HEIGHT)
-    strip = snap_down(STRIP_SHARE * free_a0 / height, SITE_WIDTH)
+    free_a0 = CORE_WIDTH_A0 * CORE_HEIGHT - macro_count * macro_w * macro_h
     return {
         "free_a0": free_a0,
         "array_width": 2 * EDGE_GAP + 3 * macro_w + 2 * channel,
-        "height": height,
-        "width_a0": width_a0,
-        "width_b0": width_a0 - strip,
-        "strip": strip,
+        "height": CORE_HEIGHT,
+        "width_a0": CORE_WIDTH_A0,
+        "width_b0": CORE_WIDTH_A0 - STRIP,
+        "strip": STRIP,
     }
 
 
@@ -231,6 +231,9 @@ def build(args):
     south_band_top = row_top[2] - macro_h
 
     failures = []
+    utilization_a0 = std_area / shape["free_a0"]
+    if not UTILIZATION_RANGE[0] <= utilization_a0 <= UTILIZATION_RANGE[1]:
+        failures.append(f"utilization {utilization_a0:.4f} of A0's fixed outline is outside {UTILIZATION_RANGE}")
     if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
         failures.append(f"aspect {aspect:.3f} is outside {ASPECT_RANGE}")
     if shape["width_b0"] < shape["array_width"]:
