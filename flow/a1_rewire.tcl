@@ -315,9 +315,10 @@ foreach item $sides {
     puts "a1_rewire: [[lindex $item 0] getName] [lindex $item 1] side, $count usable spares"
 }
 # A data side that no inverting spare can serve is rebuilt instead, when
-# its driver is an o21ai: the flop's inverted data (A1 | A2) & B1 comes from
-# a spare OR and a spare AND fed by the driver's own inputs, whose drivers are
-# strong enough for the wire. The driver keeps its inputs and loses its load.
+# its driver is an o21ai or an o22ai: the flop's inverted data, (A1 | A2) & B1
+# or (A1 | A2) & (B1 | B2), comes from spare gates fed by the driver's own
+# inputs, whose drivers are strong enough for the wire. The driver keeps its
+# inputs and loses its load.
 set rebuilt {}
 set chosen_rebuilt {}
 set row 0
@@ -335,7 +336,7 @@ foreach item $sides {
     }
     if {$side eq "d" && $count == 0} {
         set driver [driver_of [[iterm $flop D] getNet]]
-        if {[regexp {__o21ai_\d+$} [[$driver getMaster] getName]]} {
+        if {[regexp {__o2[12]ai_\d+$} [[$driver getMaster] getName]]} {
             dict set rebuilt [$flop getName] $driver
             puts "a1_rewire: [$flop getName] data side rebuilt, its driver [$driver getName] reaches no spare"
             continue
@@ -350,15 +351,33 @@ foreach item $sides {
     }
 }
 # Each rebuilt data side takes a cluster within the reach whose spares can
-# form the gate pair: a spare OR and AND, or else a spare o21ai and inverter.
-# The loads that earlier rebuilds added to the shared input nets count too.
-set forms {{or2 and2 plain} {o21ai inv inverting}}
+# form the gates: for an o21ai a spare OR and AND, or else a spare o21ai and
+# inverter; for an o22ai a spare OR for B1 | B2, then a spare o21ai and
+# inverter. The loads that earlier rebuilds added to the shared input nets
+# count too.
+set forms_of {
+    o21ai {{or2 and2 plain} {o21ai inv inverting}}
+    o22ai {{or2 o21ai inv mixed}}
+}
+set inputs_of {o21ai {A1 A2 B1} o22ai {A1 A2 B1 B2}}
 set reserved {}
 set extra {}
 set recipes {}
 proc free_pair {cluster form} {
     global plain spares reserved
-    lassign $form first second pool
+    set pool [lindex $form end]
+    if {$pool eq "mixed"} {
+        # The OR from the cluster's plain gates, the rest from its inverting spares
+        if {![dict exists $plain $cluster or2]} {
+            return {}
+        }
+        set rest [free_pair $cluster [list {*}[lrange $form 1 end-1] inverting]]
+        if {$rest eq ""} {
+            return {}
+        }
+        return [list [dict get $plain $cluster or2] {*}$rest]
+    }
+    lassign $form first second
     if {$pool eq "plain"} {
         if {[dict exists $plain $cluster $first] && [dict exists $plain $cluster $second]} {
             return [list [dict get $plain $cluster $first] [dict get $plain $cluster $second]]
@@ -385,13 +404,14 @@ set clusters [lsort -unique [concat [dict keys $plain] [lmap spare $spares {lind
 dict for {name driver} $rebuilt {
     set flop [$block findInst $name]
     set position [centre $flop]
-    set inputs [lmap pin {A1 A2 B1} {[iterm $driver $pin] getNet}]
+    regexp {__(o2[12]ai)_\d+$} [[$driver getMaster] getName] -> driver_kind
+    set inputs [lmap pin [dict get $inputs_of $driver_kind] {[iterm $driver $pin] getNet}]
     set best {}
     foreach cluster $clusters {
-        foreach form $forms {
+        foreach form [dict get $forms_of $driver_kind] {
             set pair [free_pair $cluster $form]
             if {$pair eq ""} continue
-            set place [centre [lindex $pair 1]]
+            set place [centre [lindex $pair end]]
             if {[distance $position $place] > $reach} continue
             set worst 0.0
             foreach net $inputs {
@@ -403,7 +423,7 @@ dict for {name driver} $rebuilt {
                 set worst [expr {max($worst, $load)}]
             }
             set out_load [expr {($wire_ff * [manhattan $place $position] + $pin_ff) / \
-                [max_load [[[lindex $pair 1] getMaster] getName]]}]
+                [max_load [[[lindex $pair end] getMaster] getName]]}]
             set worst [expr {max($worst, $out_load)}]
             if {$worst > $share} continue
             if {$best eq "" || $worst < [lindex $best 0]} {
@@ -415,10 +435,13 @@ dict for {name driver} $rebuilt {
         error "a1_rewire: no spare gate pair within reach can rebuild the data input of $name"
     }
     lassign $best worst cluster form pair place
-    lassign $form first second pool
+    set pool [lindex $form end]
     if {$pool eq "plain"} {
         dict unset plain $cluster
     } else {
+        if {$pool eq "mixed"} {
+            dict unset plain $cluster or2
+        }
         foreach inst $pair {
             dict set reserved [$inst getName] 1
         }
@@ -426,10 +449,10 @@ dict for {name driver} $rebuilt {
     foreach net $inputs {
         dict lappend extra [$net getName] $place
     }
-    dict set recipes $name [list $first $second]
-    dict set chosen_rebuilt "$name/d" [list {*}$pair [distance $position $place]]
-    puts [format "a1_rewire: %s data side on %s and %s, worst load %.2f of a limit" \
-        $name [[lindex $pair 0] getName] [[lindex $pair 1] getName] $worst]
+    dict set recipes $name [lrange $form 0 end-1]
+    dict set chosen_rebuilt "$name/d" [list $pair [distance $position $place]]
+    puts [format "a1_rewire: %s data side on %s, worst load %.2f of a limit" \
+        $name [join [lmap inst $pair {$inst getName}] " and "] $worst]
 }
 
 # Take the reserved spares out of the assignment
@@ -541,28 +564,47 @@ proc scan_loads {net} {
     return $found
 }
 
-# Rebuild a data input as (A1 | A2) & B1 of its o21ai driver on a spare OR
-# and a spare AND; the driver's output is left open and its old net removed
-proc rebuild_data {driver recipe either both data_term data_net inverted_data middle_name} {
+# Rebuild a data input from its driver's inputs on spare gates: an o21ai's
+# (A1 | A2) & B1 on a spare OR and AND, or on a spare o21ai and inverter; an
+# o22ai's (A1 | A2) & (B1 | B2) on a spare OR (B1 | B2), o21ai and inverter.
+# The driver's output is left open and its old net removed.
+proc rebuild_data {driver recipe gates data_term data_net inverted_data middle_name} {
     global block removed
-    regexp {^spare_(\d+)_} [$either getName] -> cluster
+    regexp {^spare_(\d+)_} [[lindex $gates 0] getName] -> cluster
     set touched {}
-    foreach inst [list $either $both] {
+    foreach inst $gates {
         $inst setDoNotTouch 0
     }
     foreach level {lo hi} {
         [$block findNet "spare_${cluster}_$level"] setDoNotTouch 0
     }
-    set middle [odb::dbNet_create $block $middle_name]
     set a1 [[iterm $driver A1] getNet]
     set a2 [[iterm $driver A2] getNet]
     set b1 [[iterm $driver B1] getNet]
-    if {$recipe eq {or2 and2}} {
-        set wiring [list $either A $a1 $either B $a2 $both A $middle $both B $b1]
-        set outputs {X X}
-    } else {
-        set wiring [list $either A1 $a1 $either A2 $a2 $either B1 $b1 $both A $middle]
-        set outputs {Y Y}
+    set middles {}
+    for {set index 1} {$index < [llength $gates]} {incr index} {
+        lappend middles [odb::dbNet_create $block [expr {$index == 1 ? $middle_name : "${middle_name}$index"}]]
+    }
+    lassign $gates first second third
+    lassign $middles middle later
+    switch -- [join $recipe +] {
+        or2+and2 {
+            set wiring [list $first A $a1 $first B $a2 $second A $middle $second B $b1]
+            set outputs [list $first X $middle $second X $inverted_data]
+        }
+        o21ai+inv {
+            set wiring [list $first A1 $a1 $first A2 $a2 $first B1 $b1 $second A $middle]
+            set outputs [list $first Y $middle $second Y $inverted_data]
+        }
+        or2+o21ai+inv {
+            set b2 [[iterm $driver B2] getNet]
+            set wiring [list $first A $b1 $first B $b2 $second A1 $a1 $second A2 $a2 $second B1 $middle \
+                $third A $later]
+            set outputs [list $first X $middle $second Y $later $third Y $inverted_data]
+        }
+        default {
+            error "a1_rewire: no rebuild for the gates [join $recipe +]"
+        }
     }
     foreach {inst pin net} $wiring {
         set term [iterm $inst $pin]
@@ -570,8 +612,9 @@ proc rebuild_data {driver recipe either both data_term data_net inverted_data mi
         $term disconnect
         $term connect $net
     }
-    [iterm $either [lindex $outputs 0]] connect $middle
-    [iterm $both [lindex $outputs 1]] connect $inverted_data
+    foreach {inst pin net} $outputs {
+        [iterm $inst $pin] connect $net
+    }
     $data_term disconnect
     $data_term connect $inverted_data
     [iterm $driver Y] disconnect
@@ -580,13 +623,16 @@ proc rebuild_data {driver recipe either both data_term data_net inverted_data mi
     }
     lappend removed [$data_net getName]
     odb::dbNet_destroy $data_net
-    foreach inst [list $either $both] {
+    foreach inst $gates {
         $inst setDoNotTouch 1
     }
     foreach level {lo hi} {
         [$block findNet "spare_${cluster}_$level"] setDoNotTouch 1
     }
-    lappend touched [$middle getName] [$inverted_data getName]
+    foreach net $middles {
+        lappend touched [$net getName]
+    }
+    lappend touched [$inverted_data getName]
     return [lsort -unique $touched]
 }
 
@@ -605,12 +651,12 @@ foreach change $changes {
     set data_net [$data_term getNet]
     set inverted_data [odb::dbNet_create $block "${stem}_d"]
     if {[dict exists $rebuilt $name]} {
-        lassign [dict get $chosen "$name/d"] either both gap
+        lassign [dict get $chosen "$name/d"] gates gap
         set recipe [dict get $recipes $name]
-        set nets [rebuild_data [dict get $rebuilt $name] $recipe $either $both $data_term $data_net $inverted_data \
+        set nets [rebuild_data [dict get $rebuilt $name] $recipe $gates $data_term $data_net $inverted_data \
             "${stem}_m"]
-        puts $table [format "%s\t%s\t%s\td\t%s+%s\t%s\t%.1f\t%s" $name $before $after [$either getName] \
-            [$both getName] [join $recipe +] [expr {$gap / $dbu}] [join $nets ,]]
+        puts $table [format "%s\t%s\t%s\td\t%s\t%s\t%.1f\t%s" $name $before $after \
+            [join [lmap inst $gates {$inst getName}] +] [join $recipe +] [expr {$gap / $dbu}] [join $nets ,]]
     } else {
         lassign [dict get $chosen "$name/d"] inst gap
         regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind
