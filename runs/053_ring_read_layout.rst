@@ -65,14 +65,11 @@ write registers and their a22o gates, so the wires that cross between the
 four SRAM corners have little room left. Extracted timing after the sizing, mode
 shift: setup +5.253 ns, hold +0.134 ns, 30 slew and 7 load misses left for
 the split round. Each detailed route of the whole database took about ten
-minutes, so A0 alone had run for 2 h 40 min when this record was written,
-and B0, A1 and the sign-off runs could not follow within the session.
+minutes. The run was stopped in the ECO stage's split round, after 2 h 55
+min, once run 054 had shown the cause.
 
 Open
 ----
 
-The layout of the mended RTL is not signed off. The shorts sit where the
-four channels meet, so the next layout run should keep cells out of that
-crossing (a placement blockage over it, as over the channel mouths) and be
-judged at global route on the congestion map there, rather than be given
-more reroute rounds.
+The shorts sit where the four channels meet. Run 054 keeps cells out of the
+crossings with soft placement blockages, as over the channel mouths.

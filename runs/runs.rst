@@ -447,3 +447,11 @@ router's own violations.
      -
      - 27 router (shorts in one area)
      -
+   * - 054 soft blockages over the channel crossings (``d91900b``), A0 only
+     - A0 routed clean; outline grown by the netlist, not kept
+     - +0.113 func ss, ECO stage on extracted wires
+     -
+     - +0.103 shift, ECO stage on extracted wires
+     - 18 at the first global route
+     - 0 router
+     -
