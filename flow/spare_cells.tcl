@@ -72,6 +72,19 @@ foreach inst $logic_cells {
     puts $stream [format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+# Global placement leaves the soft blockages empty, but later repairs and
+# legalization put cells there, so their corners and centres are covered too
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    foreach {x y} [list $x0 $y0 $x0 $y1 $x1 $y0 $x1 $y1 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] {
+        puts $stream [format "%.3f %.3f" $x $y]
+    }
+}
 close $stream
 puts [exec python3 $::env(TPCC_ROOT)/flow/spare_sites.py --cells $cells_file --count $wanted \
     --reach $spare_reach --blocked $blocked_file --out $sites_file {*}$cover_only]
