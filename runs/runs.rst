@@ -455,3 +455,11 @@ router's own violations.
      - 18 at the first global route
      - 0 router
      -
+   * - 055 outline fixed at the RTL freeze (``7be57af``), A0 and B0
+     - A0 and B0 routed clean; A0's floorplan check failed (spare reach); A1's changed nets not routable
+     - +0.362 A0, +0.481 B0, func ss, ECO stage on extracted wires
+     -
+     - +0.130 A0, +0.122 B0, shift, ECO stage on extracted wires
+     - 2,450 A0 at the first global route
+     - 0 router
+     -
