@@ -262,8 +262,8 @@ def main():
         # Check the outline rule of the generator itself
         generator_cases = [
             ("outline of the measured netlist", plan, None),
-            ("outline too narrow for the macro array", make_plan(work, cells, PLANNED_AREA)[0],
-             "under the macro array width"),
+            ("cell area far below the fixed outline's", make_plan(work, cells, PLANNED_AREA)[0],
+             "of A0's fixed outline is outside"),
         ]
         for name, case_plan, expected in generator_cases:
             if expected is None:
@@ -324,9 +324,17 @@ def main():
                              for y in np.arange(plan["core"][1] + 20, plan["core"][3] - 20, 10.0)])
             gap = np.min(np.hypot(grid[:, None, 0] - centres[None, :, 0], grid[:, None, 1] - centres[None, :, 1]),
                          axis=1)
-            target = grid[int(np.argmax(gap))]
-            nearest = centres[int(np.argmin(np.hypot(*(centres - target).T)))]
-            spot = nearest + (target - nearest) * 250.0 / np.hypot(*(target - nearest))
+            # The spot must stay off the macros, where the check leaves cells out
+            macros = [(entry[2], entry[3], entry[2] + cells[entry[0]]["size"][0], entry[3] + cells[entry[0]]["size"][1])
+                      for entry in components.values()
+                      if isinstance(entry, list) and cells.get(entry[0], {}).get("class") == "BLOCK"]
+            for index in np.argsort(-gap):
+                target = grid[int(index)]
+                nearest = centres[int(np.argmin(np.hypot(*(centres - target).T)))]
+                spot = nearest + (target - nearest) * 250.0 / np.hypot(*(target - nearest))
+                if not any(x0 < spot[0] < x1 and y0 < spot[1] < y1 for x0, y0, x1, y1 in macros) and \
+                        np.min(np.hypot(*(centres - spot).T)) > 249.0:
+                    break
             width, height = cells[FILLER]["size"]
             components["u_shp.far_cell"] = [FILLER, "PLACED", spot[0] - width / 2, spot[1] - height / 2]
             print(f"test_check_floorplan: far cell at ({spot[0]:.1f}, {spot[1]:.1f}), "
