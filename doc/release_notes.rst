@@ -12,7 +12,8 @@ After release 1.2
 -----------------
 
 Not released. The changes below are on the main line and apply to every
-stepping; their layouts are not signed off.
+stepping. Of their layouts, A0's is signed off (run 056), B0's and A1's are
+not.
 
 - Ring node (``rtl/tpcc_ring_node.sv``, commit ``8aeb24e``): once the node
   has answered a read ``READ_OK``, its data bytes carry the word taken with
@@ -37,9 +38,21 @@ stepping; their layouts are not signed off.
   interface gives each register or rule; the model's depth at ``NTERMS`` 8
   and 10 and its dependence on the carrier's start phase.
 
-The first layout of this RTL (run 053) is not closed: detailed routing of A0
-reached its time limit with 27 violations, and the ECO stage's reroutes
-left 24 to 27 shorts in one area. B0 and A1 have not been built from it.
+- Floorplan (``flow/floorplan.py``): A0's core (2444.44 x 1632.0 um) and
+  B0's strip (104.42 um) are fixed at the values derived at the RTL freeze,
+  so a changed netlist keeps the outline and the die-area goal; soft
+  placement blockages also cover the three channel crossings between four
+  SRAM corners; the spare clusters cover every soft blockage too
+  (``flow/spare_cells.tcl``).
+- A1's ECO stage also rebuilds a data input whose driver is an ``o22ai``.
+
+Runs 053 to 055 found these floorplan changes (router shorts in a crossing,
+an outline grown past the die-area goal, cells out of the spares' reach).
+Run 056 laid out A0 and B0 at ``c46c1de``: A0 ended ``SIGNOFF PASS tpcc: 29 passed``
+(setup +0.172 ns at ss, hold +0.113 ns at ff), and B0's ``electrical``
+check fails on one net routed 2,467 um long to a load 137 um away (537 fF
+against 353 fF). A1 is not built from this RTL: on run 055's A0 its changed
+nets met pins boxed in by held wires.
 
 Release 1.2
 -----------

@@ -14,10 +14,12 @@ the tuned loop gains, which cancel more deeply than A0's reset values (the
 B0 keep their reset values.
 
 All three steppings are built from one RTL, the ring node's mended read
-answer included, as the sections below describe. The pictures, tables and
-figures of this document are those of release 1.2's layouts (runs 046 and
-051), whose ring node predates that mend; no layout of the present RTL is
-signed off yet (*Tanganyika-PCC release notes*, section After release 1.2).
+answer included, as the sections below describe. The tables and figures of
+this document are those of release 1.2's layouts (runs 046 and 051), whose
+ring node predates that mend; the picture of B0 is of run 056, the present
+RTL. Of the present RTL only A0 is laid out and signed off so far, and A1's
+metal-only change has not been made on it (*Tanganyika-PCC release notes*,
+section After release 1.2).
 
 How B0 is built
 ---------------
@@ -72,7 +74,8 @@ nets.
 
 .. figure:: images/tpcc_b0_routed.png
 
-   The routed B0 layout of run 046 (``make routed-picture STEPPING=B0``).
+   The routed B0 layout of run 056, of the present RTL (``make routed-picture
+   STEPPING=B0``), which does not yet pass sign-off.
 
 Pins
 ----

@@ -463,3 +463,11 @@ router's own violations.
      - 2,450 A0 at the first global route
      - 0 router
      -
+   * - 056 A0 and B0 of the present RTL (``c46c1de``), ``make signoff-stepping`` side by side
+     - SIGNOFF PASS tpcc (29 passed), every project check of A0 passed; SIGNOFF FAIL tpcc_b0 (electrical, one net)
+     - +0.172 A0, func ss
+     - 0.0
+     - +0.113 A0, func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.829 A0

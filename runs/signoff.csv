@@ -1,20 +1,20 @@
 name,figure,value
 tpcc,bench_cycles,63874
 tpcc,bench_throughput_msps,37.501
-tpcc,cell_area_um2,818401
+tpcc,cell_area_um2,828590
 tpcc,core_area_um2,3.98933e+06
 tpcc,die_area_um2,4.07599e+06
 tpcc,die_aspect,1.49035
-tpcc,excepted_endpoints,11236
+tpcc,excepted_endpoints,11244
 tpcc,exceptions,11
-tpcc,hold_slack_ns,0.132119
+tpcc,hold_slack_ns,0.112936
 tpcc,max_delays_ns,53.333
 tpcc,period_ns,13.333
-tpcc,power_mw,142.803
-tpcc,setup_slack_ns,0.136803
-tpcc,synth_cells,63027
-tpcc,timed_endpoints,68787
-tpcc,wire_length_um,4.83853e+06
+tpcc,power_mw,142.322
+tpcc,setup_slack_ns,0.171855
+tpcc,synth_cells,64054
+tpcc,timed_endpoints,68791
+tpcc,wire_length_um,4.91794e+06
 tpcc_a1,bench_cycles,64477
 tpcc_a1,bench_throughput_msps,37.501
 tpcc_a1,cell_area_um2,818401

@@ -12,7 +12,7 @@ gains reset to the tuned values.
 
 <img src="doc/images/tpcc_a0_routed.png" width="360" alt="Routed A0 layout">
 
-The routed A0 layout of run 046 (`make routed-picture`), with the eight
+The routed A0 layout of run 056 (`make routed-picture`), with the eight
 window SRAMs in the north-west and the RLS engine in the south band.
 
 ## Targets and results
@@ -22,8 +22,9 @@ from run 051, one `make signoff` at commit `4bc3793` in a clone built from
 empty at `7e66e8f` (run 050, whose B0 sign-off ran out of memory). A0's and
 B0's layouts and sign-off figures are those of release 1.1 (run 046)
 exactly. Rows that name another run come from that run. These layouts carry
-the ring node from before the mend of its read answer (commit `8aeb24e`);
-no layout of the present RTL is signed off yet (see Status). Runs are recorded in `runs/`, with short excerpts of the sign-off
+the ring node from before the mend of its read answer (commit `8aeb24e`).
+Of the present RTL, A0 is signed off in run 056, and B0 and A1 are not
+(see Status). Runs are recorded in `runs/`, with short excerpts of the sign-off
 reports in `runs/signoff/`.
 
 Figures marked (est.) rest on the SRAM's typical-only timing and power view,
@@ -79,16 +80,40 @@ read answered `READ_OK` carries the whole word taken with its status byte to
 the packet's last byte, also when the node sees a core reset during the data
 bytes. The reset run of the testbench sweeps a core reset over reads and
 fails on the node before the mend (24 of 81 reads answered `READ_OK` with a
-mixed word) and passes on the mended one; at `fab31ea` sign-off's `bench`,
-`coverage` and `mutants` pass for A0's sources (16 of 16, 98.51% of lines
-and 97.80% of branches, 28 of 30 and 20 of 20) and `bench` for A1's patched
-copy. The ECO stage now times the built clock trees from its first timing
-line on, so its hold repair sees what sign-off times. The first layout of
-the mended RTL (run 053, from an empty build at `b5d4342`) has not closed:
-the ECO stage's reroutes leave about 25 shorts in one area of A0, and B0, A1
-and their sign-off runs have not been built. Until a layout of the present
-RTL passes sign-off, `make signoff` at this commit is not a signed-off
-result, and release 1.2's layouts are the signed-off ones.
+mixed word) and passes on the mended one. The ECO stage times the built
+clock trees from its first timing line on, so its hold repair sees what
+sign-off times. The floorplan keeps release 1.2's outline, now fixed rather
+than derived from the netlist, blocks the three channel crossings between
+four SRAM corners for placement, and the spare clusters cover the soft
+blockages too (runs 053 to 055).
+
+Run 056 laid out A0 and B0 of the present RTL (commit `c46c1de`, views
+committed in `64a6740`) and ran their sign-off side by side:
+
+- A0: `SIGNOFF PASS tpcc: 29 passed`, with the floorplan check of the
+  placed and final layouts, the four-state bench and the scan shift passing
+  before it (`runs/signoff/056_a0_whole_signoff.txt`). Setup +0.172 ns in
+  mode func at ss, hold +0.113 ns at ff, shift +4.521 ns at ss; 63,526 logic
+  cells, 77,166 placed; release 1.2's outline (4,075,989 um2, aspect 1.490);
+  `clk` port skew 0.306 ns, clock slew 103.1 ps at tt; 142.32 mW and 0.354%
+  of IR drop (SRAM power est.). The clock report, view check and parasitics
+  correlation that `make signoff` runs after it are recorded in
+  `runs/056_present_rtl.rst`.
+- B0: `electrical` fails, 11 of 19 items: one net, `u_win._3664_`'s output
+  at the west edge of the north-west channel crossing, is routed 2,467 um
+  long to a load 137 um away, and reaches 537 fF against its 353 fF limit
+  and 4.08 ns of slew at ss against 1.5 ns (`SIGNOFF FAIL tpcc_b0: 29
+  passed; failed: electrical`, `runs/signoff/056_b0_whole_signoff.txt`).
+  Every other check of B0 passed, `frozen` against the new A0 among them.
+  B0 of the present RTL is not signed off.
+- A1 is not built from the present RTL: on run 055's A0 its ECO stage found
+  pins of the changed nets boxed in by held wires, and no layout of A1 on
+  run 056's A0 was tried. Release 1.2's A1 is the signed-off one, with the
+  ring node before the mend.
+
+`make signoff` at this commit therefore ends with B0's sign-off failing and
+A1's ECO stage stopping. Release 1.2 (commit `a57c1ff`) stays the signed-off
+release of all three steppings.
 
 Release 1.2 adds stepping A1 and is signed off on A0, B0 and A1. One `make
 signoff` (run 051, commit `4bc3793`) ended `SIGNOFF PASS tpcc: 29 passed`,
@@ -117,10 +142,9 @@ late change on A0's database with its logic kept; A1 as a metal-only ECO on
 A0's spares; the hand-off views and their consistency check; the integration
 notes and the note on what moved between the steppings.
 
-Open: the layouts of the present RTL (run 053). Their first run ended
-detailed routing at its time limit with 27 violations, and the ECO stage's
-rounds of rerouting came down to 24 and 27 shorts, all in one area about
-x = 708 to 758 um, y = 1,153 to 1,210 um of A0, without reaching zero.
+Open for the present RTL: B0's one long net (above), which the ECO stage's
+last extraction still counted as a load miss without mending it, and A1's
+metal-only change on the new A0.
 
 Open, as `signoff/pending` lists:
 
@@ -183,7 +207,8 @@ RTL, and `signoff run --early` on the globally placed DEF. `.ci/run` calls it.
 and writes A1's design file, `build/a1/design.json`. A0's own sources are
 never touched.
 
-`make signoff` runs outside CI and covers A0, B0 and A1. It builds the three
+`make signoff` runs outside CI and covers A0, B0 and A1 (at this commit
+B0's sign-off fails and A1's ECO stage stops, as Status says). It builds the three
 steppings to the GDS and their hand-off views first, because the
 configurations compare the views with the committed ones. A0 is built from
 the sources (synthesis, floorplan, placement, clock trees, routing, the ECO
