@@ -13,6 +13,9 @@ SIM_EXE ?= poppy
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) TPCC_ROUTE_LIMIT_ARGS="-droute_time_limit 2700" \
     TPCC_EXTRACTOR="$(HANDOFF_EXTRACTOR)"
 ROUTER = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+# Stepping A1 adds no cell: the router's own cure of antenna violations in
+# detailed routing inserts diodes unless it is held to metal bridges
+A1_ROUTE_ARGS = -bridge_antennas
 
 # Late change
 # The router's setting that keeps the start database's logic in stepping B0
