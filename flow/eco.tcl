@@ -17,7 +17,8 @@
 # func (runs/024). So a second round (flow/eco_sizing.tcl) extracts the
 # routed wires as sign-off does and only swaps the drivers of the pins and
 # nets still over their limits for stronger cells of the same function
-# (runs/027), and a third splits the nets that sizing cannot mend.
+# (runs/027), and a third splits the nets that sizing cannot mend; where it
+# leaves misses, a fourth puts buffers along those nets' routed wires.
 # Every round aims 5% under the slew and load limits. The later rounds read
 # sign-off's own extraction, so the margin covers only what moves after the
 # reading (legalization and rerouting of the new cells' nets), and the first
@@ -147,6 +148,26 @@ if {[eco_split_round] > 0} {
     timing_line "extracted after the split"
 } else {
     global_route -end_incremental -allow_congestion
+}
+
+# Fourth round, only where the split left misses: buffers along the routed
+# wires of the nets still over the limits
+for {set round 1} {$round <= 2} {incr round} {
+    lassign [violation_count] slew load
+    if {$slew + $load == 0} break
+    set before_cells [cell_snapshot]
+    set before_nets [net_snapshot]
+    global_route -start_incremental -allow_congestion
+    if {[eco_path_split_round $round] == 0} {
+        global_route -end_incremental -allow_congestion
+        break
+    }
+    settle_changes $before_cells $before_nets {} "path split $round"
+    global_route -end_incremental -allow_congestion
+    set left [route_until_clean eco_path_$round]
+    note "router violations after the path split $round: $left"
+    eco_extract path_$round
+    timing_line "extracted after the path split $round"
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
