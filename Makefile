@@ -261,7 +261,7 @@ $(A1_ECO_STAMP): FORCE $(START_ODB) $(NETLIST) $(A1_NETLIST)
 	$(STAMP) $@ $(START_DEF) $(START_RESULTS)/6_final.sdc $(NETLIST) $(A1_NETLIST) $(ROOT)/flow/reset_changes.py \
 	    $(SLOW_LIB) $(VIEWS_LIB) $(SDC) \
 	    $(ROOT)/flow/a1_rewire.tcl $(ROOT)/flow/a1_route.tcl $(ROOT)/flow/a1_splice.py $(ROOT)/flow/a1_finish.tcl \
-	    "=$(A1_SPARE_REACH) $(A1_ECO_LAYERS) $(A1_ALLOWED_LAYERS)"
+	    "=$(A1_SPARE_REACH) $(A1_ECO_LAYERS) $(A1_ALLOWED_LAYERS) $(A1_ROUTE_ARGS)"
 
 eco: $(RESULTS)/6_1_fill.odb
 
@@ -277,11 +277,13 @@ $(RESULTS)/6_1_fill.odb: $(A1_ECO_STAMP)
 	@grep '^a1_rewire:' $(LOGS)/6_0_a1_rewire.log
 	$(FLOW_ENV) TPCC_PATCHED_DEF=$(A1_ECO)/patched.def TPCC_NETS=$(A1_ECO)/nets.txt TPCC_HOLD_MARGIN=100000 \
 	    TPCC_ECO_LAYERS=$(A1_ECO_LAYERS) TPCC_TOP_LAYER=$(lastword $(subst -, ,$(A1_ECO_LAYERS))) \
-	    TPCC_ROUTE_DRC=$(A1_ECO)/route_drc.rpt TPCC_ROUTED_DEF=$(A1_ECO)/routed.def \
+	    TPCC_ROUTE_DRC=$(A1_ECO)/route_drc.rpt TPCC_ROUTED_DEF=$(A1_ECO)/routed.def TPCC_RELEASED=$(A1_ECO)/released.txt \
+	    TPCC_A1_ROUTE_ARGS="$(A1_ROUTE_ARGS)" \
 	    $(ROUTER) $(ROOT)/flow/a1_route.tcl > $(LOGS)/6_0_a1_route.log 2>&1 || { tail -20 $(LOGS)/6_0_a1_route.log; exit 1; }
-	@grep '^a1_route:\|Number of violations' $(LOGS)/6_0_a1_route.log | tail -4
+	@grep '^a1_route:' $(LOGS)/6_0_a1_route.log | cut -c1-160
 	$(PYTHON) $(ROOT)/flow/a1_splice.py --start-def $(START_DEF) --patched-def $(A1_ECO)/patched.def \
 	    --routed-def $(A1_ECO)/routed.def --nets $(A1_ECO)/nets.txt --removed $(A1_ECO)/removed.txt \
+	    --released $(A1_ECO)/released.txt \
 	    --allowed $(A1_ALLOWED_LAYERS) \
 	    --out $(A1_ECO)/spliced.def --layers-out $(A1_ECO)/layers.tsv
 	$(FLOW_ENV) TPCC_SPLICED_DEF=$(A1_ECO)/spliced.def TPCC_CHECK_DRC=$(A1_ECO)/check_drc.rpt \
@@ -696,3 +698,4 @@ test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_check_views.py
 	$(PYTHON) $(ROOT)/tests/checks/test_stepping_table.py
 	$(PYTHON) $(ROOT)/tests/checks/test_integration_figures.py
+	$(PYTHON) $(ROOT)/tests/checks/test_a1_splice.py

@@ -564,6 +564,59 @@ proc scan_loads {net} {
     return $found
 }
 
+# The input pin on a net where its scan path starts: the scan data pin itself,
+# or a buffer whose output leads only to that pin, through buffers alone. The
+# flop's new net takes that pin, so the buffers keep their nets and wires: a
+# scan data pin moved off a buffer's net left the buffer driving a net without
+# a load, whose old wiring the router neither kept nor drew again.
+proc scan_only {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+        # Antenna diodes are no loads of the path
+        if {[$term isInputSignal] && ![string match "*__diode_*" [[[$term getInst] getMaster] getName]]} {
+            lappend loads $term
+        }
+    }
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set term [lindex $loads 0]
+    if {[[$term getMTerm] getName] eq "SCD"} {
+        return 1
+    }
+    set inst [$term getInst]
+    if {![is_buffer $inst]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+            set next [$output getNet]
+            return [expr {$next ne "NULL" && [scan_only $next]}]
+        }
+    }
+    return 0
+}
+proc scan_entry {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] eq "SCD"} {
+            lappend found $term
+        } elseif {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [scan_only [$output getNet]]} {
+                    lappend found $term
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # Rebuild a data input from its driver's inputs on spare gates: an o21ai's
 # (A1 | A2) & B1 on a spare OR and AND, or on a spare o21ai and inverter; an
 # o22ai's (A1 | A2) & (B1 | B2) on a spare OR (B1 | B2), o21ai and inverter.
@@ -679,16 +732,41 @@ foreach change $changes {
     if {[llength $chain] != 1} {
         error "a1_rewire: $name feeds [llength $chain] scan data pins, not one"
     }
-    set chain [lindex $chain 0]
+    set entry [scan_entry $output_net]
+    if {[llength $entry] > 1} {
+        error "a1_rewire: $name's scan path starts at [llength $entry] pins of its output net, not one"
+    }
     if {[llength [$output_net getBTerms]] > 0} {
         error "a1_rewire: $name drives a port directly"
     }
     set stored [odb::dbNet_create $block "${stem}_q"]
-    set nets [list [$output_net getName] [$stored getName] [[$chain getNet] getName]]
+    set nets [list [$output_net getName] [$stored getName]]
     $output_term disconnect
     $output_term connect $stored
-    $chain disconnect
-    $chain connect $stored
+    if {[llength $entry] == 1} {
+        set entry [lindex $entry 0]
+        $entry disconnect
+        $entry connect $stored
+    } else {
+        # A buffer on the way also drives other loads: the scan data pin
+        # itself moves, and a net left with its driver alone goes
+        set left [$chain getNet]
+        $chain disconnect
+        $chain connect $stored
+        lappend nets [$left getName]
+        set loads 0
+        foreach term [$left getITerms] {
+            if {[$term isInputSignal]} { incr loads }
+        }
+        if {$loads == 0 && [llength [$left getBTerms]] == 0} {
+            set nets [lrange $nets 0 end-1]
+            foreach term [$left getITerms] {
+                $term disconnect
+            }
+            lappend removed [$left getName]
+            odb::dbNet_destroy $left
+        }
+    }
     lappend nets {*}[wire_inverter $inst $kind $stored $output_net]
     set nets [lsort -unique $nets]
     puts $table [format "%s\t%s\t%s\tq\t%s\t%s\t%.1f\t%s" $name $before $after [$inst getName] $kind \
@@ -708,7 +786,8 @@ puts -nonewline $stream [join $removed "\n"]
 close $stream
 puts "a1_rewire: [llength $removed] nets removed"
 
-# The changed nets keep their old wires here. The router draws each of them
-# again, so their old pieces on met4 and via3 go as well.
+# The changed nets keep their old wires here; the route of the changed nets
+# (flow/a1_route.tcl) takes them out and draws each net again, so their old
+# pieces on met4 and via3 go as well.
 write_db $::env(TPCC_OUT_ODB)
 write_def $::env(TPCC_OUT_DEF)

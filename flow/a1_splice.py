@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--routed-def", required=True, help="DEF with the changed nets routed")
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
     parser.add_argument("--removed", required=True, help="nets that the change takes away, one a line")
+    parser.add_argument("--released", help="nets held nowhere that the router could move, one a line")
     parser.add_argument("--allowed", required=True, help="layers that may change, separated by commas")
     parser.add_argument("--out", required=True)
     parser.add_argument("--layers-out", required=True, help="table of the layers that changed")
@@ -106,6 +107,12 @@ def main():
     changed = [line.strip() for line in Path(args.nets).read_text().splitlines() if line.strip()]
     removed_nets = [line.strip() for line in Path(args.removed).read_text().splitlines() if line.strip()]
     allowed = set(args.allowed.split(","))
+    released = []
+    if args.released:
+        released = [line.strip() for line in Path(args.released).read_text().splitlines() if line.strip()]
+    both = [name for name in released if name in changed or name in removed_nets]
+    if both:
+        sys.exit(f"a1_splice: released nets also changed or removed: {both[:10]}")
     _, start, start_order, _ = split_def(args.start_def)
     head, patched, order, tail = split_def(args.patched_def)
     _, routed, _, _ = split_def(args.routed_def)
@@ -116,7 +123,7 @@ def main():
     if gone:
         sys.exit(f"a1_splice: removed nets not at the start, still patched or also changed: {gone}")
     differing = [name for name in start_order if name not in changed and name not in removed_nets
-                 and patched.get(name) != start[name]]
+                 and name not in released and patched.get(name) != start[name]]
     added = [name for name in order if name not in start and name not in changed]
     if differing or added:
         sys.exit(f"a1_splice: nets outside the change differ from the start: {(differing + added)[:10]}")
@@ -147,6 +154,33 @@ def main():
                     count[layer] = count.get(layer, 0) + 1
         changed_layers |= removed | drawn
         rows.append((name, len(before & after), sorted(removed), sorted(drawn)))
+
+    # A released net keeps its pins; where the router moved its wires, they
+    # are taken with the changed nets'
+    moved = []
+    for name in released:
+        if name not in routed or name not in patched or name not in start:
+            sys.exit(f"a1_splice: released net {name} missing from the start, routed or patched DEF")
+        new = routed[name]
+        if "+ ROUTED" not in new:
+            sys.exit(f"a1_splice: released net {name} lost its wires")
+        if new.split("+", 1)[0].split() != start[name].split("+", 1)[0].split():
+            sys.exit(f"a1_splice: released net {name} has other pins in the routed DEF")
+        before = shapes_of(start[name])
+        after = shapes_of(new)
+        if before == after:
+            continue
+        patched[name] = new
+        moved.append(name)
+        removed = set().union(*[layers_of(shape) for shape in before - after])
+        drawn = set().union(*[layers_of(shape) for shape in after - before])
+        for shapes, count in ((before - after, removed_count), (after - before, drawn_count)):
+            for shape in shapes:
+                for layer in layers_of(shape):
+                    count[layer] = count.get(layer, 0) + 1
+        changed_layers |= removed | drawn
+        rows.append((name, len(before & after), sorted(removed), sorted(drawn)))
+    print(f"a1_splice: {len(released)} nets released, {len(moved)} of them moved by the router")
 
     for name in removed_nets:
         before = shapes_of(start[name])
