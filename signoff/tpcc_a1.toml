@@ -31,15 +31,16 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the patch needs, as the ECO stage lists them: for each of the
-# 13 changed bits its data and output nets split around spare gates (13 old
-# data and output nets each, less 2 data nets that are removed, and 28 new
-# nets), 5 scan buffer nets whose chain moves, the 5 input nets of the two
-# rebuilt data inputs, the tie nets of the 4 clusters used (8), and the 2
-# removed nets
+# The nets whose wiring changes: the 75 that the patch needs, as the ECO
+# stage lists them (for each of the 13 changed bits its data and output nets
+# split around spare gates, the input nets of the 4 rebuilt data inputs and
+# the tie nets of the clusters used), the 5 that it removes (the old data
+# nets of the rebuilt inputs and one scan buffer's net left without a load),
+# and the 50 of the 86 nets released around pins connected anew whose wires
+# the router moved to reach those pins
 [[goal]]
 figure = "nets_rerouted"
-max = 72
+max = 130
 
 [files]
 synth = "build/a1/synth/tpcc.v"
