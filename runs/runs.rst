@@ -471,3 +471,11 @@ router's own violations.
      -
      - 0 router, 0 DRC markers
      - 0.829 A0
+   * - 057 B0's long nets split along their routes (``b709f0e``); A1 on run 056's A0, eight attempts
+     - SIGNOFF PASS tpcc_b0 (30 passed), every project check of B0 passed; A0's final DEF byte-equal to run 056's; A1 routed clean, electrical failing on 2 to 4 nets
+     - +0.243 B0, func ss
+     - 0.0
+     - +0.139 B0, func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.829 B0

@@ -33,17 +33,17 @@ tpcc_a1,timed_endpoints,68787
 tpcc_a1,wire_length_um,4.85018e+06
 tpcc_b0,bench_cycles,63874
 tpcc_b0,bench_throughput_msps,37.501
-tpcc_b0,cell_area_um2,820233
+tpcc_b0,cell_area_um2,829011
 tpcc_b0,core_area_um2,3.81891e+06
 tpcc_b0,die_area_um2,3.9033e+06
 tpcc_b0,die_aspect,1.42721
 tpcc_b0,excepted_endpoints,11232
 tpcc_b0,exceptions,11
-tpcc_b0,hold_slack_ns,0.113401
+tpcc_b0,hold_slack_ns,0.139369
 tpcc_b0,max_delays_ns,53.333
 tpcc_b0,period_ns,13.333
-tpcc_b0,power_mw,140.156
-tpcc_b0,setup_slack_ns,0.473793
-tpcc_b0,synth_cells,63027
+tpcc_b0,power_mw,141.338
+tpcc_b0,setup_slack_ns,0.243473
+tpcc_b0,synth_cells,64054
 tpcc_b0,timed_endpoints,68785
-tpcc_b0,wire_length_um,4.41093e+06
+tpcc_b0,wire_length_um,4.4747e+06
