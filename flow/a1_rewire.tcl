@@ -245,18 +245,165 @@ proc max_load {master} {
     return [dict get $limits $master]
 }
 
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$} [[$inst getMaster] getName]]
+}
+
+# Scan data pins fed from a net, directly or through buffers
+proc scan_loads {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] eq "SCD"} {
+            lappend found $term
+        } elseif {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The input pin on a net where its scan path starts: the scan data pin itself,
+# or a buffer whose output leads only to that pin, through buffers alone. The
+# flop's new net takes that pin, so the buffers keep their nets and wires: a
+# scan data pin moved off a buffer's net left the buffer driving a net without
+# a load, whose old wiring the router neither kept nor drew again.
+proc scan_only {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+        # Antenna diodes are no loads of the path
+        if {[$term isInputSignal] && ![string match "*__diode_*" [[[$term getInst] getMaster] getName]]} {
+            lappend loads $term
+        }
+    }
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set term [lindex $loads 0]
+    if {[[$term getMTerm] getName] eq "SCD"} {
+        return 1
+    }
+    set inst [$term getInst]
+    if {![is_buffer $inst]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+            set next [$output getNet]
+            return [expr {$next ne "NULL" && [scan_only $next]}]
+        }
+    }
+    return 0
+}
+proc scan_entry {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] eq "SCD"} {
+            lappend found $term
+        } elseif {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [scan_only [$output getNet]]} {
+                    lappend found $term
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # Every side of every bit gets its own spare, by a least-cost assignment.
 # A side's cost is the load of each net it creates, estimated at 0.2 fF/um
 # of wire and 2.5 fF a pin, over the load limit of the net's driver, plus
 # the spare gate's own delay in the same terms. Output sides are weighted by
 # the register's slack in A0, because their spare drives the functional
-# loads. A pairing that loads a driver past 75% of its limit is not taken:
-# the margin covers detours of the routed wire.
+# loads; an output side's flop drives the spare and the start of its scan
+# path. A pairing that loads a driver past 75% of its limit is not taken:
+# the margin covers detours of the routed wire. Output sides' wire counts
+# q_detour times: routed through the held wiring, the changed nets came out
+# 1.1 to 3.1 times the half-perimeter of their pins, and at 1.4 and more some
+# output side found no spare (runs/057).
 set wire_ff [expr {0.2 / $dbu}]
 set pin_ff 2.5
 set share 0.75
+set q_detour 1.3
 set intrinsic {inv 0.0 nand2 0.08 nor2 0.15 o21ai 0.15 a21oi 0.15 xor2 0.25 mux2 0.25}
 set input_ff {inv 4.5 nand2 4.4 nor2 4.4 o21ai 4.8 a21oi 4.4 xor2 9.1 mux2 3.1}
+
+# Ways to keep each flop's scan path on the flop's own output. "pin": the
+# pin where the path starts (the scan data pin, or a buffer that leads only
+# to it) moves to the flop's new net. "buffer": where the path passes a
+# buffer that also drives functional loads, that buffer's input moves to the
+# flop's new net and its functional loads move behind the spare, so that the
+# buffer still drives the long way to the scan data pin. Each option gives
+# the point that the flop's new net must reach, the loads that it adds to the
+# spare's net and the pins that move.
+proc is_diode {term} {
+    return [string match "*__diode_*" [[[$term getInst] getMaster] getName]]
+}
+proc output_net_of {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getNet]
+        }
+    }
+    return NULL
+}
+proc scan_options {output_net} {
+    set options {}
+    set entry [scan_entry $output_net]
+    if {[llength $entry] > 1} {
+        error "a1_rewire: [$output_net getName]'s scan path starts at [llength $entry] of its pins, not one"
+    }
+    if {[llength $entry] == 1} {
+        set term [lindex $entry 0]
+        return [list [list pin [centre [$term getInst]] {} $term {}]]
+    }
+    set chain [scan_loads $output_net]
+    if {[llength $chain] != 1} {
+        error "a1_rewire: [$output_net getName] feeds [llength $chain] scan data pins, not one"
+    }
+    set chain [lindex $chain 0]
+    lappend options [list pin [centre [$chain getInst]] {} $chain {}]
+    foreach term [$output_net getITerms] {
+        if {![$term isInputSignal] || ![is_buffer [$term getInst]]} continue
+        set next [output_net_of [$term getInst]]
+        if {$next eq "NULL" || [lsearch -exact [scan_loads $next] $chain] < 0} continue
+        set path {}
+        set functional {}
+        foreach load [$next getITerms] {
+            if {![$load isInputSignal] || [is_diode $load]} continue
+            set inst [$load getInst]
+            if {$load eq $chain} {
+                lappend path $load
+            } elseif {[is_buffer $inst] && [output_net_of $inst] ne "NULL" &&
+                      [lsearch -exact [scan_loads [output_net_of $inst]] $chain] >= 0} {
+                lappend path $load
+            } else {
+                lappend functional $load
+            }
+        }
+        if {[llength $path] != 1 || [llength $functional] == 0 || [llength [$next getBTerms]] > 0} continue
+        lappend options [list buffer [centre [$term getInst]] [lmap load $functional {centre [$load getInst]}] \
+            $term $functional]
+    }
+    return $options
+}
+set scan_ways [dict create]
+foreach change $changes {
+    set flop [lindex $change 0]
+    dict set scan_ways $flop [scan_options [[iterm $flop Q] getNet]]
+}
+set way_of [dict create]
 
 set sides {}
 foreach change $changes {
@@ -281,12 +428,26 @@ foreach item $sides {
         if {$side eq "q"} {
             # The flop drives the spare and its scan data pin; the spare drives the loads
             set net [[iterm $flop Q] getNet]
-            set loads [other_loads $net NULL]
-            set flop_load [expr {$wire_ff * [manhattan $position $place] + 2 * $pin_ff}]
-            set spare_load [expr {$wire_ff * [wire_to $place $loads] + $pin_ff * [llength $loads]}]
-            if {$flop_load > $share * $flop_limit || $spare_load > $share * $spare_limit} continue
             set weight [expr {1.0 + pow(2.0 / max($slack, 0.25), 2)}]
-            set cost [expr {$weight * ($flop_load / $flop_limit + $spare_load / $spare_limit + [dict get $intrinsic $kind])}]
+            set cost ""
+            set index 0
+            foreach way [dict get $scan_ways $flop] {
+                lassign $way mode way_place extra moved
+                set loads [concat [other_loads $net $moved] $extra]
+                set flop_load [expr {$q_detour * $wire_ff * [wire_to $position [list $place $way_place]] + \
+                    2 * $pin_ff}]
+                set spare_load [expr {$q_detour * $wire_ff * [wire_to $place $loads] + $pin_ff * [llength $loads]}]
+                if {$flop_load <= $share * $flop_limit && $spare_load <= $share * $spare_limit} {
+                    set way_cost [expr {$weight * ($flop_load / $flop_limit + $spare_load / $spare_limit + \
+                        [dict get $intrinsic $kind])}]
+                    if {$cost eq "" || $way_cost < $cost} {
+                        set cost $way_cost
+                        dict set way_of "[$flop getName]/[$inst getName]" $index
+                    }
+                }
+                incr index
+            }
+            if {$cost eq ""} continue
         } else {
             # The old data net's driver drives the spare; the spare drives the flop's data pin
             set data_term [iterm $flop D]
@@ -541,82 +702,6 @@ proc wire_inverter {inst kind from to} {
     return $touched
 }
 
-proc is_buffer {inst} {
-    return [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$} [[$inst getMaster] getName]]
-}
-
-# Scan data pins fed from a net, directly or through buffers
-proc scan_loads {net} {
-    set found {}
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set inst [$term getInst]
-        if {[[$term getMTerm] getName] eq "SCD"} {
-            lappend found $term
-        } elseif {[is_buffer $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[scan_loads [$output getNet]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-# The input pin on a net where its scan path starts: the scan data pin itself,
-# or a buffer whose output leads only to that pin, through buffers alone. The
-# flop's new net takes that pin, so the buffers keep their nets and wires: a
-# scan data pin moved off a buffer's net left the buffer driving a net without
-# a load, whose old wiring the router neither kept nor drew again.
-proc scan_only {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return 0
-    }
-    set loads {}
-    foreach term [$net getITerms] {
-        # Antenna diodes are no loads of the path
-        if {[$term isInputSignal] && ![string match "*__diode_*" [[[$term getInst] getMaster] getName]]} {
-            lappend loads $term
-        }
-    }
-    if {[llength $loads] != 1} {
-        return 0
-    }
-    set term [lindex $loads 0]
-    if {[[$term getMTerm] getName] eq "SCD"} {
-        return 1
-    }
-    set inst [$term getInst]
-    if {![is_buffer $inst]} {
-        return 0
-    }
-    foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-            set next [$output getNet]
-            return [expr {$next ne "NULL" && [scan_only $next]}]
-        }
-    }
-    return 0
-}
-proc scan_entry {net} {
-    set found {}
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set inst [$term getInst]
-        if {[[$term getMTerm] getName] eq "SCD"} {
-            lappend found $term
-        } elseif {[is_buffer $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [scan_only [$output getNet]]} {
-                    lappend found $term
-                }
-            }
-        }
-    }
-    return $found
-}
-
 # Rebuild a data input from its driver's inputs on spare gates: an o21ai's
 # (A1 | A2) & B1 on a spare OR and AND, or on a spare o21ai and inverter; an
 # o22ai's (A1 | A2) & (B1 | B2) on a spare OR (B1 | B2), o21ai and inverter.
@@ -728,31 +813,27 @@ foreach change $changes {
     regexp {^spare_\d+_(\w+)$} [$inst getName] -> kind
     set output_term [iterm $flop Q]
     set output_net [$output_term getNet]
-    set chain [scan_loads $output_net]
-    if {[llength $chain] != 1} {
-        error "a1_rewire: $name feeds [llength $chain] scan data pins, not one"
-    }
-    set entry [scan_entry $output_net]
-    if {[llength $entry] > 1} {
-        error "a1_rewire: $name's scan path starts at [llength $entry] pins of its output net, not one"
-    }
     if {[llength [$output_net getBTerms]] > 0} {
         error "a1_rewire: $name drives a port directly"
     }
+    lassign [lindex [dict get $scan_ways $flop] [dict get $way_of "$name/[$inst getName]"]] mode - - moved functional
     set stored [odb::dbNet_create $block "${stem}_q"]
     set nets [list [$output_net getName] [$stored getName]]
     $output_term disconnect
     $output_term connect $stored
-    if {[llength $entry] == 1} {
-        set entry [lindex $entry 0]
-        $entry disconnect
-        $entry connect $stored
-    } else {
+    set left [$moved getNet]
+    $moved disconnect
+    $moved connect $stored
+    if {$mode eq "buffer"} {
+        # The buffer's functional loads take the spare's inverted bit
+        lappend nets [[[lindex $functional 0] getNet] getName]
+        foreach load $functional {
+            $load disconnect
+            $load connect $output_net
+        }
+    } elseif {$left ne $output_net} {
         # A buffer on the way also drives other loads: the scan data pin
         # itself moves, and a net left with its driver alone goes
-        set left [$chain getNet]
-        $chain disconnect
-        $chain connect $stored
         lappend nets [$left getName]
         set loads 0
         foreach term [$left getITerms] {
@@ -767,6 +848,7 @@ foreach change $changes {
             odb::dbNet_destroy $left
         }
     }
+    puts "a1_rewire: $name's scan path kept by its [lindex {{pin} {buffer}} [expr {$mode eq "buffer"}]] way"
     lappend nets {*}[wire_inverter $inst $kind $stored $output_net]
     set nets [lsort -unique $nets]
     puts $table [format "%s\t%s\t%s\tq\t%s\t%s\t%.1f\t%s" $name $before $after [$inst getName] $kind \
