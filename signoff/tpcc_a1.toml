@@ -36,11 +36,11 @@ max = 0
 # split around spare gates, the input nets of the 4 rebuilt data inputs and
 # the tie nets of the clusters used), the 5 that it removes (the old data
 # nets of the rebuilt inputs and one scan buffer's net left without a load),
-# and the 50 of the 86 nets released around pins connected anew whose wires
+# and the 56 of the 88 nets released around pins connected anew whose wires
 # the router moved to reach those pins
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 136
 
 [files]
 synth = "build/a1/synth/tpcc.v"
