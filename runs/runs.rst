@@ -479,3 +479,11 @@ router's own violations.
      -
      - 0 router, 0 DRC markers
      - 0.829 B0
+   * - 058 spare clusters beside the loop-gain registers (two trials, not kept)
+     - trial 1: A1 found no spare for 3 output sides; trial 2: A0's ECO stage left 25 router violations, stopped
+     -
+     -
+     -
+     -
+     - 25 router (trial 2)
+     -
