@@ -12,8 +12,8 @@ After release 1.2
 -----------------
 
 Not released. The changes below are on the main line and apply to every
-stepping. Of their layouts, A0's is signed off (run 056), B0's and A1's are
-not.
+stepping. Of their layouts, A0's (run 056) and B0's (run 057) are signed off,
+A1's is not.
 
 - Ring node (``rtl/tpcc_ring_node.sv``, commit ``8aeb24e``): once the node
   has answered a read ``READ_OK``, its data bytes carry the word taken with
@@ -44,15 +44,29 @@ not.
   placement blockages also cover the three channel crossings between four
   SRAM corners; the spare clusters cover every soft blockage too
   (``flow/spare_cells.tcl``).
-- A1's ECO stage also rebuilds a data input whose driver is an ``o22ai``.
+- ECO stage (``flow/eco.tcl``, ``flow/eco_sizing.tcl``): where the split
+  round leaves a net over its slew or load limit, a further round puts
+  buffers along that net's routed wire, one for every 1,000 um of it, each
+  driving the next.
+- A1's ECO stage: it also rebuilds a data input whose driver is an
+  ``o22ai``; a changed bit's scan path moves where it starts, or stays on a
+  buffer that also drives functional loads; the route takes the changed
+  nets' old wires out, releases the nets around pins connected anew, cures
+  antenna violations with metal bridges alone, and the splice takes the
+  released nets that the router moved; an output side's wire is reckoned to
+  the start of its scan path, at 1.3 times the estimate.
 
 Runs 053 to 055 found these floorplan changes (router shorts in a crossing,
 an outline grown past the die-area goal, cells out of the spares' reach).
-Run 056 laid out A0 and B0 at ``c46c1de``: A0 ended ``SIGNOFF PASS tpcc: 29 passed``
-(setup +0.172 ns at ss, hold +0.113 ns at ff), and B0's ``electrical``
-check fails on one net routed 2,467 um long to a load 137 um away (537 fF
-against 353 fF). A1 is not built from this RTL: on run 055's A0 its changed
-nets met pins boxed in by held wires.
+Run 056 laid out A0 and B0 at ``c46c1de``: A0 ended ``SIGNOFF PASS tpcc: 29
+passed`` (setup +0.172 ns at ss, hold +0.113 ns at ff), and B0's
+``electrical`` check failed on two nets that the router had taken round a
+full channel. Run 057 added the ECO stage's round along routed wires: B0
+ended ``SIGNOFF PASS tpcc_b0: 30 passed`` (setup +0.243 ns at ss, hold
++0.139 ns at ff), and A0's final layout is unchanged. A1 on run 056's A0
+routes clean but fails ``electrical`` on two inputs of rebuilt data sides,
+driven by weak cells to spare gates 150 to 170 um away; spare clusters
+beside the loop-gain registers were tried and not kept (run 058).
 
 Release 1.2
 -----------

@@ -16,10 +16,10 @@ B0 keep their reset values.
 All three steppings are built from one RTL, the ring node's mended read
 answer included, as the sections below describe. The tables and figures of
 this document are those of release 1.2's layouts (runs 046 and 051), whose
-ring node predates that mend; the picture of B0 is of run 056, the present
-RTL. Of the present RTL only A0 is laid out and signed off so far, and A1's
-metal-only change has not been made on it (*Tanganyika-PCC release notes*,
-section After release 1.2).
+ring node predates that mend; the picture of B0 is of run 057, the present
+RTL. Of the present RTL, A0 (run 056) and B0 (run 057) are laid out and
+signed off; A1's metal-only change on that A0 routes clean but does not pass
+sign-off (*Tanganyika-PCC release notes*, section After release 1.2).
 
 How B0 is built
 ---------------
@@ -74,8 +74,8 @@ nets.
 
 .. figure:: images/tpcc_b0_routed.png
 
-   The routed B0 layout of run 056, of the present RTL (``make routed-picture
-   STEPPING=B0``), which does not yet pass sign-off.
+   The routed B0 layout of run 057, of the present RTL (``make routed-picture
+   STEPPING=B0``).
 
 Pins
 ----

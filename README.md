@@ -23,8 +23,8 @@ empty at `7e66e8f` (run 050, whose B0 sign-off ran out of memory). A0's and
 B0's layouts and sign-off figures are those of release 1.1 (run 046)
 exactly. Rows that name another run come from that run. These layouts carry
 the ring node from before the mend of its read answer (commit `8aeb24e`).
-Of the present RTL, A0 is signed off in run 056, and B0 and A1 are not
-(see Status). Runs are recorded in `runs/`, with short excerpts of the sign-off
+Of the present RTL, A0 (run 056) and B0 (run 057) are signed off, and A1
+is not (see Status). Runs are recorded in `runs/`, with short excerpts of the sign-off
 reports in `runs/signoff/`.
 
 Figures marked (est.) rest on the SRAM's typical-only timing and power view,
@@ -87,33 +87,41 @@ than derived from the netlist, blocks the three channel crossings between
 four SRAM corners for placement, and the spare clusters cover the soft
 blockages too (runs 053 to 055).
 
-Run 056 laid out A0 and B0 of the present RTL (commit `c46c1de`, views
-committed in `64a6740`) and ran their sign-off side by side:
+The figures of this section come from runs 056 and 057 (layouts of the
+flow at commit `c46c1de` and, for B0's ECO stage, `b709f0e`; a clean clone of
+`97a7731` rebuilt the netlist and both final DEFs byte-equal, run 057).
 
-- A0: `SIGNOFF PASS tpcc: 29 passed`, with the floorplan check of the
+- A0: `SIGNOFF PASS tpcc: 29 passed` (run 056,
+  `runs/signoff/056_a0_whole_signoff.txt`), with the floorplan check of the
   placed and final layouts, the four-state bench and the scan shift passing
-  before it (`runs/signoff/056_a0_whole_signoff.txt`). Setup +0.172 ns in
-  mode func at ss, hold +0.113 ns at ff, shift +4.521 ns at ss; 63,526 logic
-  cells, 77,166 placed; release 1.2's outline (4,075,989 um2, aspect 1.490);
-  `clk` port skew 0.306 ns, clock slew 103.1 ps at tt; 142.32 mW and 0.354%
-  of IR drop (SRAM power est.). The clock report, view check and parasitics
-  correlation that `make signoff` runs after it are recorded in
-  `runs/056_present_rtl.rst`.
-- B0: `electrical` fails, 11 of 19 items: one net, `u_win._3664_`'s output
-  at the west edge of the north-west channel crossing, is routed 2,467 um
-  long to a load 137 um away, and reaches 537 fF against its 353 fF limit
-  and 4.08 ns of slew at ss against 1.5 ns (`SIGNOFF FAIL tpcc_b0: 29
-  passed; failed: electrical`, `runs/signoff/056_b0_whole_signoff.txt`).
-  Every other check of B0 passed, `frozen` against the new A0 among them.
-  B0 of the present RTL is not signed off.
-- A1 is not built from the present RTL: on run 055's A0 its ECO stage found
-  pins of the changed nets boxed in by held wires, and no layout of A1 on
-  run 056's A0 was tried. Release 1.2's A1 is the signed-off one, with the
-  ring node before the mend.
+  before it and the clock report, view check and parasitics correlation
+  after it. Setup +0.172 ns in mode func at ss, hold +0.113 ns at ff, shift
+  +4.521 ns at ss; 63,526 logic cells, 77,166 placed; release 1.2's outline
+  (4,075,989 um2, aspect 1.490); `clk` port skew 0.306 ns, clock slew
+  103.1 ps at tt; 142.32 mW and 0.354% of IR drop (SRAM power est.).
+- B0: `SIGNOFF PASS tpcc_b0: 30 passed` (run 057,
+  `runs/signoff/057_b0_whole_signoff.txt`), with the same project checks
+  passing and `frozen` against run 056's A0. Setup +0.243 ns in mode func at
+  ss, hold +0.139 ns at ff, shift +6.392 ns at ss; 63,526 logic cells,
+  75,998 placed; 3,903,304 um2; `clk` port skew 0.212 ns, clock slew
+  102.6 ps at tt; 141.34 mW and 0.328% of IR drop (SRAM power est.). The ECO
+  stage's round that puts buffers along the routed wire of a net that its
+  split left over the limits (`flow/eco_sizing.tcl`) mended the two long
+  detours of run 056's B0 (6 buffers); A0 does not need it and is unchanged.
+- A1 is not signed off. Its ECO stage on run 056's A0 routes clean (0 router
+  and 0 antenna violations, no cell added, removed, moved or resized, 136
+  nets rerouted), but sign-off's `electrical` fails on two nets: inputs of
+  rebuilt data sides, driven by an `inv_1` and a `nand2_1` near the loop-gain
+  registers, reach spare gates 150 to 170 um away over 543 um and 453 um of routed
+  wire (122.4 fF against 115.4 fF; 1.539 ns against 1.486 ns at ss). The
+  nearest spare clusters lie 120 to 200 um from those registers; clusters
+  placed beside them were tried and not kept (run 058). Release 1.2's A1 is
+  the signed-off one, with the ring node before the mend.
 
-`make signoff` at this commit therefore ends with B0's sign-off failing and
-A1's ECO stage stopping. Release 1.2 (commit `a57c1ff`) stays the signed-off
-release of all three steppings.
+`make signoff` at this commit therefore passes A0 and B0 and fails A1's
+sign-off (`electrical`). Release 1.2 (commit `a57c1ff`) stays the signed-off
+release of all three steppings; no `signoff run --release` was made for the
+present RTL.
 
 Release 1.2 adds stepping A1 and is signed off on A0, B0 and A1. One `make
 signoff` (run 051, commit `4bc3793`) ended `SIGNOFF PASS tpcc: 29 passed`,
@@ -142,9 +150,7 @@ late change on A0's database with its logic kept; A1 as a metal-only ECO on
 A0's spares; the hand-off views and their consistency check; the integration
 notes and the note on what moved between the steppings.
 
-Open for the present RTL: B0's one long net (above), which the ECO stage's
-last extraction still counted as a load miss without mending it, and A1's
-metal-only change on the new A0.
+Open for the present RTL: A1's metal-only change on the new A0 (above).
 
 Open, as `signoff/pending` lists:
 
@@ -163,8 +169,8 @@ Open, as `signoff/pending` lists:
   the `NTERMS` 6 that the bench runs.
 
 Also open for A1: its changed nets' old wires on met4 and via3 are removed
-with the rest of each net (84 and 40 shapes), so met4 and via3 change by
-removal. Met5 and via4 are held.
+with the rest of each net (84 and 40 shapes in release 1.2, 80 and 40 on run
+056's A0), so met4 and via3 change by removal. Met5 and via4 are held.
 
 Margins: A1's worst setup path, out of `cfg_car_ki[0]` through its spare,
 has +0.086 ns at ss_100C_1v60 (A0 +1.207 ns on the same register), below
@@ -208,7 +214,7 @@ and writes A1's design file, `build/a1/design.json`. A0's own sources are
 never touched.
 
 `make signoff` runs outside CI and covers A0, B0 and A1 (at this commit
-B0's sign-off fails and A1's ECO stage stops, as Status says). It builds the three
+A1's sign-off fails, as Status says). It builds the three
 steppings to the GDS and their hand-off views first, because the
 configurations compare the views with the committed ones. A0 is built from
 the sources (synthesis, floorplan, placement, clock trees, routing, the ECO
