@@ -88,6 +88,20 @@ takes about 3 minutes.
    ``inv_1``, 122.4 fF against 115.4, its wire 543 um; ``u_ring._05352_``,
    ``nand2_1``, slew 1.539 ns against 1.486, 453 um).
 
+9. Attempt 8, with the rebuilt inputs' old drivers (which drive nothing)
+   moved with all their inputs onto their strongest input net: the two
+   rebuilt inputs passed, and a spare ``nor2`` of cluster 50 driving
+   ``cfg_car_kp[3]``'s data pin reached 102 fF against 86.1 fF. Not kept.
+10. Those old drivers used as inverting spares (every input on the net to
+    invert), beside the registers, and data sides' spare wire reckoned at
+    1.5 times as well: every side found a spare, and two data sides on
+    cluster 50's gates were over (``spare_50_a21oi`` 87.5 fF against 77.8,
+    ``spare_50_nor2`` 94.7 against 86.1; slews to 1.67 ns). At data-side
+    allowances of 2.0 and more some side found no spare. Not kept.
+
+Attempt 8 is the stage of ``c7c6828``; a clean clone of ``97a7731`` with it
+gave the same two misses and ``nets_rerouted`` 136.
+
 The changed nets' routed wire was 1.1 to 3.1 times the half-perimeter of
 their pins; releasing every net in their boxes (8,496 nets, 1,145 of them
 moved) shortened them by 3 to 14% only. With the whole pool of spare gates
