@@ -809,6 +809,24 @@ def check(def_path, plan, settings, cells, reference_path=None, used=()):
     return failures
 
 
+def used_spares(text):
+    """Spares named by a metal-only change's table, or a problem: bits that
+    trade flops name the flop that they take in the spare column, and are
+    no spare"""
+    rows = [row for row in text.splitlines() if row.strip()]
+    header = rows[0].split("\t") if rows else []
+    if "spare" not in header or "kind" not in header:
+        return set(), "no spare and kind columns"
+    column, kind = header.index("spare"), header.index("kind")
+    table = [row.split("\t") for row in rows[1:]]
+    if not table:
+        return set(), "names no changed bit"
+    for number, fields in enumerate(table, start=2):
+        if len(fields) != len(header):
+            return set(), f"line {number} has {len(fields)} fields, not {len(header)}"
+    return {name for fields in table if fields[kind] != "flop" for name in fields[column].split("+")}, None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed tpcc to its floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -816,16 +834,15 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--reference-def", help="A0 layout whose pins a B0 layout must keep")
-    parser.add_argument("--used-spares", help="table of a metal-only change, whose spare column names used spares")
+    parser.add_argument("--used-spares", help="table of a metal-only change, whose spare column names used spares "
+                        "(or, for a bit that trades flops, the flop it takes)")
     args = parser.parse_args()
 
     used = set()
     if args.used_spares:
-        rows = Path(args.used_spares).read_text().splitlines()
-        column = rows[0].split("\t").index("spare")
-        used = {name for row in rows[1:] if row.strip() for name in row.split("\t")[column].split("+")}
-        if not used:
-            sys.exit(f"check_floorplan: {args.used_spares} names no spare")
+        used, problem = used_spares(Path(args.used_spares).read_text())
+        if problem:
+            sys.exit(f"check_floorplan: {args.used_spares}: {problem}")
 
     print(f"check_floorplan: {args.def_path}")
     plan = json.loads(Path(args.plan).read_text())

@@ -432,6 +432,28 @@ def main():
                 failed += 1
                 print(f"test_check_floorplan: FAIL {name}: {failures[:3]}")
 
+    # Read the spares that a metal-only change's table names
+    header = "register\tbefore\tafter\tside\tspare\tkind\tdistance_um\tnets"
+    table_cases = [
+        ("change table with spares and a flop trade",
+         header + "\nr1\t0\t1\td\tspare_50_nand2\tnand2\t120.1\tn1\nr2\t0\t1\td\tr3\tflop\t12.0\tn2\n"
+         "r2\t0\t1\tq\tspare_41_or2+spare_41_inv\tor2+inv\t90.0\tn3\n",
+         {"spare_50_nand2", "spare_41_or2", "spare_41_inv"}),
+        ("change table of flop trades alone", header + "\nr2\t0\t1\td\tr3\tflop\t12.0\tn2\n", set()),
+        ("change table without rows", header + "\n", None),
+        ("change table without a kind column", header.replace("kind", "type") + "\nr1\t0\t1\td\ts\tinv\t1\tn\n",
+         None),
+        ("change table with a short row", header + "\nr1\t0\t1\td\tspare_50_nand2\n", None),
+    ]
+    for name, text, expected in table_cases:
+        used, problem = checker.used_spares(text)
+        if (expected is None and problem) or (expected is not None and not problem and used == expected):
+            passed += 1
+            print(f"test_check_floorplan: PASS {name} ({problem or sorted(used)})")
+        else:
+            failed += 1
+            print(f"test_check_floorplan: FAIL {name}: {sorted(used)}, {problem}")
+
     # Measure routed clock wiring, and refuse wiring that cannot be read
     routed = ("+ USE CLOCK + NONDEFAULTRULE CTS_NDR_0\n"
               "      + ROUTED met2 ( 1752830 2790 ) ( * 11730 )\n"
