@@ -30,10 +30,13 @@ set rows [lrange [split [string trim [read $stream]] "\n"] 1 end]
 close $stream
 set area {}
 foreach row $rows {
-    lassign [split $row "\t"] register before after side spare
+    lassign [split $row "\t"] register before after side spare kind
     set marked [list $register 2]
-    foreach name [split $spare +] {
-        lappend marked $name 1
+    # A partner flop is a changed register itself, marked on its own row
+    if {$kind ne "flop"} {
+        foreach name [split $spare +] {
+            lappend marked $name 1
+        }
     }
     foreach {name group} $marked {
         set inst [$block findInst $name]
@@ -55,7 +58,7 @@ puts "a1_picture: [llength $nets] nets, [llength $rows] sides of changed registe
 # Name the spare clusters that the change draws on
 set clusters {}
 foreach row $rows {
-    regexp {^spare_(\d+)_} [lindex [split $row "\t"] 4] -> cluster
+    if {![regexp {^spare_(\d+)_} [lindex [split $row "\t"] 4] -> cluster]} continue
     dict lappend clusters $cluster [[$block findInst [lindex [split [lindex [split $row "\t"] 4] +] 0]] getBBox]
 }
 dict for {cluster boxes} $clusters {

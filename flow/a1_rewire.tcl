@@ -1,13 +1,16 @@
-# Stepping A1: reset changes on spare inverters
+# Stepping A1: reset changes by trading flops, and on spare inverters
 #
-# Each register bit whose reset value changes keeps its flop, its place and
-# its scan chain. A spare inverting gate goes on the flop's data input and
-# another on its functional output, so the flop stores the inverted bit and
-# its reset value reads inverted. The chain stays on the flop's own output,
-# so scan shift sees no inversion. A spare flop of the other reset type was
-# not taken: its clock pin sits on the ungated clock tree, while these
-# registers are clocked through the configuration bank's clock gate, and the
-# bit would leave its chain.
+# A bit whose reset value rises and one whose reset value falls trade flops,
+# so that each flop's own reset gives the other bit's new value: the data
+# nets and the functional loads move, and the flops keep their places,
+# clocks, resets and scan chains. A bit left without a partner keeps its
+# flop: a spare inverting gate goes on the flop's data input and another on
+# its functional output, so the flop stores the inverted bit and its reset
+# value reads inverted. The chain stays on the flop's own output, so scan
+# shift sees no inversion. A spare flop of the other reset type was not
+# taken: its clock pin sits on the ungated clock tree, while these registers
+# are clocked through the configuration bank's clock gate, and the bit would
+# leave its chain.
 
 read_db $::env(TPCC_START_ODB)
 set block [ord::get_db_block]
@@ -475,6 +478,186 @@ foreach item $sides {
     }
     puts "a1_rewire: [[lindex $item 0] getName] [lindex $item 1] side, $count usable spares"
 }
+
+# Pairs of bits that trade flops. A bit whose reset value rises sits on a
+# flop that resets to 0, one whose reset value falls on a flop that sets to
+# 1: each can move to the other's flop, whose own reset then gives the new
+# value with no gate added. The data nets and the functional loads change
+# flops, and each flop keeps its scan path (the pin where it starts moves
+# with the flop's output). Both flops must take one clock and one reset,
+# through the same buffers and inverters from their source, and their
+# drivers must reach the other flop within the load share. A pair's cost
+# is the load it puts on the four drivers, each over its limit; a bit left
+# without a partner costs the pair penalty plus its cheapest spares, so
+# that as many bits pair as can and those left are the ones that spares
+# serve best. Bits without a partner take spare gates as above.
+proc reset_level {flop} {
+    set reset [expr {[$flop findITerm RESET_B] ne "NULL"}]
+    set set [expr {[$flop findITerm SET_B] ne "NULL"}]
+    if {$reset == $set} {
+        return ""
+    }
+    return [expr {$reset ? 0 : 1}]
+}
+proc is_inverter {inst} {
+    return [regexp {__(inv|clkinv|clkinvlp)_\d+$} [[$inst getMaster] getName]]
+}
+# The net that a net's signal comes from through buffers and inverters,
+# with the number of inversions on the way
+proc source_of {net} {
+    set inversions 0
+    while 1 {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || !([is_buffer $driver] || [is_inverter $driver])} {
+            return [list [$net getName] [expr {$inversions % 2}]]
+        }
+        set input ""
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                set input [$term getNet]
+            }
+        }
+        if {$input eq ""} {
+            return [list [$net getName] [expr {$inversions % 2}]]
+        }
+        if {[is_inverter $driver]} {
+            incr inversions
+        }
+        set net $input
+    }
+}
+proc reset_pin {flop} {
+    return [iterm $flop [expr {[reset_level $flop] == 0 ? "RESET_B" : "SET_B"}]]
+}
+# Load that flop 'to' would put on the drivers of flop 'from's bit, as the
+# ratio of each to its limit: the data net's driver reaching 'to's data pin,
+# and 'to' driving 'from's functional loads and its own scan path
+proc take_ratios {from to} {
+    global wire_ff pin_ff q_detour scan_ways
+    set data_term [iterm $from D]
+    set net [$data_term getNet]
+    set driver [driver_of $net]
+    set others [other_loads $net $data_term]
+    set d_load [expr {$wire_ff * [wire_to [centre $driver] [concat $others [list [centre $to]]]] + \
+        $pin_ff * ([llength $others] + 1)}]
+    set from_entry [lindex [lindex [dict get $scan_ways $from] 0] 3]
+    set to_entry [lindex [lindex [dict get $scan_ways $to] 0] 3]
+    set loads [concat [other_loads [[iterm $from Q] getNet] $from_entry] [list [centre [$to_entry getInst]]]]
+    set q_load [expr {$q_detour * $wire_ff * [wire_to [centre $to] $loads] + $pin_ff * [llength $loads]}]
+    return [list [expr {$d_load / [max_load [[$driver getMaster] getName]]}] \
+        [expr {$q_load / [max_load [[$to getMaster] getName]]}]]
+}
+set rising {}
+set falling {}
+foreach change $changes {
+    lassign $change flop before after
+    if {[reset_level $flop] ne $before} {
+        error "a1_rewire: [$flop getName] resets to [reset_level $flop], not to its bit's value $before in A0"
+    }
+    if {$before == 0} {
+        lappend rising $flop
+    } else {
+        lappend falling $flop
+    }
+}
+# Least cost of a bit left to spare gates: its cheapest data and output
+# sides, a rebuilt data side counted as one whole limit
+proc alone_cost {flop} {
+    global sides costs spares
+    set total 0.0
+    set row 0
+    foreach item $sides {
+        incr row
+        if {[lindex $item 0] ne $flop} continue
+        set least ""
+        for {set column 1} {$column <= [llength $spares]} {incr column} {
+            if {[dict exists $costs $row,$column]} {
+                set cost [expr {[dict get $costs $row,$column] / 1e6}]
+                if {$least eq "" || $cost < $least} {
+                    set least $cost
+                }
+            }
+        }
+        if {$least eq ""} {
+            if {[lindex $item 1] eq "d" &&
+                [regexp {__o2[12]ai_\d+$} [[[driver_of [[iterm $flop D] getNet]] getMaster] getName]]} {
+                set least 1.0
+            } else {
+                return ""
+            }
+        }
+        set total [expr {$total + $least}]
+    }
+    return $total
+}
+set pair_penalty 10.0
+if {[llength $rising] >= [llength $falling]} {
+    set many $rising
+    set few $falling
+} else {
+    set many $falling
+    set few $rising
+}
+set pair_costs {}
+set i 0
+foreach a $many {
+    incr i
+    set j 0
+    foreach b $few {
+        incr j
+        if {[source_of [[iterm $a CLK] getNet]] ne [source_of [[iterm $b CLK] getNet]] ||
+            [source_of [[reset_pin $a] getNet]] ne [source_of [[reset_pin $b] getNet]]} continue
+        set ratios [concat [take_ratios $a $b] [take_ratios $b $a]]
+        if {[tcl::mathfunc::max {*}$ratios] > $share} continue
+        dict set pair_costs $i,$j [expr {round([tcl::mathop::+ {*}$ratios] * 1e6)}]
+    }
+    set alone [alone_cost $a]
+    if {$alone ne ""} {
+        dict set pair_costs $i,[expr {[llength $few] + $i}] [expr {round(($pair_penalty + $alone) * 1e6)}]
+    }
+}
+set matched [assign_least_cost $pair_costs [llength $many] [expr {[llength $few] + [llength $many]}]]
+set partner [dict create]
+set i 0
+foreach a $many {
+    incr i
+    if {![dict exists $matched $i]} {
+        error "a1_rewire: [$a getName] finds neither a partner flop nor spare gates"
+    }
+    set j [dict get $matched $i]
+    if {$j > [llength $few]} {
+        puts "a1_rewire: [$a getName] keeps its flop, on spare gates"
+        continue
+    }
+    set b [lindex $few [expr {$j - 1}]]
+    dict set partner $a $b
+    dict set partner $b $a
+    puts [format "a1_rewire: %s and %s trade flops, %.1f um apart, cost %.3f" [$a getName] [$b getName] \
+        [expr {[distance [centre $a] [centre $b]] / $dbu}] [expr {[dict get $pair_costs $i,$j] / 1e6}]]
+}
+# The paired bits leave the spare assignment
+set row 0
+set kept_sides {}
+set kept_costs {}
+set kept_row 0
+foreach item $sides {
+    incr row
+    if {[dict exists $partner [lindex $item 0]]} continue
+    incr kept_row
+    lappend kept_sides $item
+    for {set column 1} {$column <= [llength $spares]} {incr column} {
+        if {[dict exists $costs $row,$column]} {
+            dict set kept_costs $kept_row,$column [dict get $costs $row,$column]
+        }
+    }
+}
+set sides $kept_sides
+set costs $kept_costs
 # A data side that no inverting spare can serve is rebuilt instead, when
 # its driver is an o21ai or an o22ai: the flop's inverted data, (A1 | A2) & B1
 # or (A1 | A2) & (B1 | B2), comes from spare gates fed by the driver's own
@@ -643,10 +826,17 @@ foreach item $sides {
 dict for {key value} $chosen_rebuilt {
     dict set chosen $key $value
 }
-set needed [expr {2 * [llength $changes] - [dict size $rebuilt]}]
+# The bits that keep their flops
+set alone {}
+foreach change $changes {
+    if {![dict exists $partner [lindex $change 0]]} {
+        lappend alone $change
+    }
+}
+set needed [expr {2 * [llength $alone] - [dict size $rebuilt]}]
 set found 0
 foreach spare $spares {
-    foreach change $changes {
+    foreach change $alone {
         if {[distance [centre [lindex $change 0]] [centre [lindex $spare 0]]] <= $reach} {
             incr found
             break
@@ -654,8 +844,8 @@ foreach spare $spares {
     }
 }
 puts "a1_rewire: $needed inverting spare gates needed, $found free within [expr {$reach / $dbu}] um of a changed bit"
-if {[dict size $chosen] < 2 * [llength $changes]} {
-    foreach change $changes {
+if {[dict size $chosen] < 2 * [llength $alone]} {
+    foreach change $alone {
         foreach side {d q} {
             set key "[[lindex $change 0] getName]/$side"
             if {![dict exists $chosen $key]} {
@@ -663,7 +853,7 @@ if {[dict size $chosen] < 2 * [llength $changes]} {
             }
         }
     }
-    error "a1_rewire: [expr {2 * [llength $changes] - [dict size $chosen]}] of [expr {2 * [llength $changes]}] sides found no usable spare"
+    error "a1_rewire: [expr {2 * [llength $alone] - [dict size $chosen]}] of [expr {2 * [llength $alone]}] sides found no usable spare"
 }
 
 # Wire a spare as an inverter from one net to another
@@ -779,7 +969,77 @@ set table [open $::env(TPCC_TABLE) w]
 puts $table "register\tbefore\tafter\tside\tspare\tkind\tdistance_um\tnets"
 set rerouted {}
 set removed {}
-foreach change $changes {
+# Pairs trade flops: the data nets change data pins, the output pins change
+# nets, and the pin where each flop's scan path starts follows its flop
+proc swap_bits {a b} {
+    global scan_ways removed
+    set a_data [iterm $a D]
+    set b_data [iterm $b D]
+    set a_data_net [$a_data getNet]
+    set b_data_net [$b_data getNet]
+    $a_data disconnect
+    $b_data disconnect
+    $a_data connect $b_data_net
+    $b_data connect $a_data_net
+    set a_output [iterm $a Q]
+    set b_output [iterm $b Q]
+    set a_net [$a_output getNet]
+    set b_net [$b_output getNet]
+    foreach net [list $a_net $b_net] {
+        if {[llength [$net getBTerms]] > 0} {
+            error "a1_rewire: [$net getName] drives a port directly"
+        }
+    }
+    set a_entry [lindex [lindex [dict get $scan_ways $a] 0] 3]
+    set b_entry [lindex [lindex [dict get $scan_ways $b] 0] 3]
+    set a_left [$a_entry getNet]
+    set b_left [$b_entry getNet]
+    $a_output disconnect
+    $b_output disconnect
+    $a_output connect $b_net
+    $b_output connect $a_net
+    $a_entry disconnect
+    $b_entry disconnect
+    $a_entry connect $b_net
+    $b_entry connect $a_net
+    set nets [list [$a_data_net getName] [$b_data_net getName] [$a_net getName] [$b_net getName]]
+    # A scan data pin taken from behind a buffer with other loads leaves that
+    # buffer's net; a net left with its driver alone goes
+    foreach left [list $a_left $b_left] {
+        if {$left eq $a_net || $left eq $b_net} continue
+        set loads 0
+        foreach term [$left getITerms] {
+            if {[$term isInputSignal]} { incr loads }
+        }
+        if {$loads == 0 && [llength [$left getBTerms]] == 0} {
+            foreach term [$left getITerms] {
+                $term disconnect
+            }
+            lappend removed [$left getName]
+            odb::dbNet_destroy $left
+        } else {
+            lappend nets [$left getName]
+        }
+    }
+    return [lsort -unique $nets]
+}
+set swapped {}
+dict for {a b} $partner {
+    if {[dict exists $swapped $b]} continue
+    dict set swapped $a 1
+    set gap [expr {[distance [centre $a] [centre $b]] / $dbu}]
+    set nets [swap_bits $a $b]
+    foreach {flop other} [list $a $b $b $a] {
+        set change [lsearch -exact -inline -index 0 $changes $flop]
+        lassign $change - before after
+        foreach side {d q} {
+            puts $table [format "%s\t%s\t%s\t%s\t%s\tflop\t%.1f\t%s" [$flop getName] $before $after $side \
+                [$other getName] $gap [join $nets ,]]
+        }
+    }
+    lappend rerouted {*}$nets
+}
+foreach change $alone {
     lassign $change flop before after
     set name [$flop getName]
     set stem "eco_a1_[string trim [regsub -all {[^A-Za-z0-9]+} [regsub {\$_\w+_$} [string map {\\ {}} $name] {}] _] _]"

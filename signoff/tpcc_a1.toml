@@ -2,7 +2,8 @@ include = ["signoff/tpcc.limits.toml", "signoff/power_sources.toml"]
 design = "build/a1/design.json"
 
 # Stepping A1: A0's final layout with the tuned loop gains as reset values,
-# made on A0's spare cells in the wiring layers alone. The layers named
+# made in the wiring layers alone: bits whose reset values rise and fall
+# trade flops, and the bit left over uses A0's spare cells. The layers named
 # under layers are held unchanged; li1 to met4 with their contacts and vias
 # may change.
 [frozen]
@@ -11,7 +12,8 @@ keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", 
 layers = ["via4", "met5"]
 reason = "A1 is a metal-only revision of A0: the cells, their places and the fill stay, and only the changed nets are routed again, on li1 to met3; their old wires on via3 and met4 go with the rest of each changed net and nothing is drawn there, so met5 and via4 are the wiring layers held exactly"
 
-# A metal-only revision adds no cell: the changed bits use A0's spare cells
+# A metal-only revision adds no cell: the changed bits use A0's flops and
+# spare cells
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -31,16 +33,17 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets whose wiring changes: the 75 that the patch needs, as the ECO
-# stage lists them (for each of the 13 changed bits its data and output nets
-# split around spare gates, the input nets of the 4 rebuilt data inputs and
-# the tie nets of the clusters used), the 5 that it removes (the old data
-# nets of the rebuilt inputs and one scan buffer's net left without a load),
-# and the 56 of the 88 nets released around pins connected anew whose wires
+# The nets whose wiring changes: the 34 that the patch needs, as the ECO
+# stage lists them (for each of the 6 pairs of bits that trade flops their
+# two data nets and two output nets, 24, and the nets of 4 scan buffers
+# whose scan data pins follow their flops; for the bit left on spare gates
+# its data and output nets split around them, 4, and its cluster's 2 tie
+# nets), the 1 that it removes (a scan buffer's net left without a load),
+# and the 17 of the 60 nets released around pins connected anew whose wires
 # the router moved to reach those pins
 [[goal]]
 figure = "nets_rerouted"
-max = 136
+max = 52
 
 [files]
 synth = "build/a1/synth/tpcc.v"
