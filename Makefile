@@ -261,6 +261,7 @@ $(A1_ECO_STAMP): FORCE $(START_ODB) $(NETLIST) $(A1_NETLIST)
 	$(STAMP) $@ $(START_DEF) $(START_RESULTS)/6_final.sdc $(NETLIST) $(A1_NETLIST) $(ROOT)/flow/reset_changes.py \
 	    $(SLOW_LIB) $(VIEWS_LIB) $(SDC) \
 	    $(ROOT)/flow/a1_rewire.tcl $(ROOT)/flow/a1_route.tcl $(ROOT)/flow/a1_splice.py $(ROOT)/flow/a1_finish.tcl \
+	    $(ROOT)/flow/a1_retimed.py $(ROOT)/signoff/tpcc_a1.toml \
 	    "=$(A1_SPARE_REACH) $(A1_ECO_LAYERS) $(A1_ALLOWED_LAYERS) $(A1_ROUTE_ARGS)"
 
 eco: $(RESULTS)/6_1_fill.odb
@@ -275,6 +276,7 @@ $(RESULTS)/6_1_fill.odb: $(A1_ECO_STAMP)
 	    TPCC_OUT_DEF=$(A1_ECO)/patched.def TPCC_REMOVED=$(A1_ECO)/removed.txt $(ROUTER) $(ROOT)/flow/a1_rewire.tcl > $(LOGS)/6_0_a1_rewire.log 2>&1 \
 	    || { tail -20 $(LOGS)/6_0_a1_rewire.log; exit 1; }
 	@grep '^a1_rewire:' $(LOGS)/6_0_a1_rewire.log
+	$(PYTHON) $(ROOT)/flow/a1_retimed.py --bits $(A1_ECO)/bits.tsv --config $(ROOT)/signoff/tpcc_a1.toml
 	$(FLOW_ENV) TPCC_PATCHED_DEF=$(A1_ECO)/patched.def TPCC_NETS=$(A1_ECO)/nets.txt TPCC_HOLD_MARGIN=100000 \
 	    TPCC_ECO_LAYERS=$(A1_ECO_LAYERS) TPCC_TOP_LAYER=$(lastword $(subst -, ,$(A1_ECO_LAYERS))) \
 	    TPCC_ROUTE_DRC=$(A1_ECO)/route_drc.rpt TPCC_ROUTED_DEF=$(A1_ECO)/routed.def TPCC_RELEASED=$(A1_ECO)/released.txt \
@@ -699,3 +701,4 @@ test-checks:
 	$(PYTHON) $(ROOT)/tests/checks/test_stepping_table.py
 	$(PYTHON) $(ROOT)/tests/checks/test_integration_figures.py
 	$(PYTHON) $(ROOT)/tests/checks/test_a1_splice.py
+	$(PYTHON) $(ROOT)/tests/checks/test_a1_retimed.py

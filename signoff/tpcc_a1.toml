@@ -125,6 +125,20 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Coverage exclusions: code that no input of tpcc reaches
+# The register bits that trade flops in A1's metal-only change (the rows of
+# kind "flop" in the ECO stage's table, build/a1/eco/bits.tsv): each is held
+# by the flop that bears its partner's name in A0, so the comparison with
+# the RTL matches them by their logic rather than by name. The bit that
+# keeps its flop (cfg_dll_kp[2], on spare inverters) is matched by name.
+[[retimed]]
+registers = [
+    "u_ring.u_regs.cfg_car_ki[0]", "u_ring.u_regs.cfg_car_ki[1]", "u_ring.u_regs.cfg_car_ki[2]",
+    "u_ring.u_regs.cfg_car_ki[3]", "u_ring.u_regs.cfg_car_ki[4]", "u_ring.u_regs.cfg_car_kp[2]",
+    "u_ring.u_regs.cfg_car_kp[3]", "u_ring.u_regs.cfg_dll_ki[2]", "u_ring.u_regs.cfg_dll_ki[3]",
+    "u_ring.u_regs.cfg_dll_ki[4]", "u_ring.u_regs.cfg_dll_kp[0]", "u_ring.u_regs.cfg_dll_kp[3]",
+]
+reason = "A1 makes its reset changes by trading flops between register bits whose reset values rise and fall; each of these bits is held by the flop that bears another bit's name in A0's layout, and no flop of its own name holds it"
+
 [[coverage.exclude]]
 module = "tpcc_ring_regs"
 text = ["default: sweep_value = 32'd0;"]
