@@ -89,9 +89,10 @@ def main():
         out += [f"   * - {layer}", f"     - {removed}", f"     - {drawn}"]
 
     # Worst paths through the changed bits, A0 against A1
-    out += ["", f".. list-table:: Worst slack through the changed bits, A0 against A1 (ns, sign-off's parasitics, "
-            f"run {args.run})", "   :header-rows: 1", "",
-            "   * - Register bit", "     - Out, setup func ss", "     - Out, hold func ff",
+    # By flop: in A1 a flop whose bit traded places holds its partner's bit
+    out += ["", f".. list-table:: Worst slack through the changed bits' flops, A0 against A1 (ns, sign-off's "
+            f"parasitics, run {args.run})", "   :header-rows: 1", "",
+            "   * - Flop (A0's register bit)", "     - Out, setup func ss", "     - Out, hold func ff",
             "     - In, setup func ss", "     - In, hold func ff", "     - Out, hold shift ff"]
     worst = {}
     for register in registers:
