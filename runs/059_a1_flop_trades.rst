@@ -112,4 +112,4 @@ have release 1.1's 127 pins) and ``make congestion`` for A0 and B0 (the
 saved global routes overflow by 2,458 and 2,109 tracks; on A0 the report's
 own cross-check failed, 615 tracks on met2 against the router's 611).
 
-RELEASE_PLACEHOLDER
+The release runs over these layouts are run 060.

@@ -487,3 +487,19 @@ router's own violations.
      -
      - 25 router (trial 2)
      -
+   * - 059 A1 by flop trades on run 056's A0 (``9666481``, ``ef3e31e``); ``make signoff --record`` at ``3a7cfca``
+     - SIGNOFF PASS tpcc (29), tpcc_b0 (30) and tpcc_a1 (30), every project check of the three passed; A0's and B0's figures equal to runs 056 and 057
+     - +0.172 A1, func ss
+     - 0.0
+     - +0.113 A1, func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.829 A1
+   * - 060 release runs of the present RTL over run 059's layouts (``871cfc8``, ``1530be3``)
+     - SIGNOFF PASS tpcc (30), tpcc_b0 (31) and tpcc_a1 (31) with ``--release``; record 18 of 18 each
+     - +0.172 A0 and A1, +0.243 B0, func ss
+     - 0.0
+     - +0.113 A0 and A1, +0.139 B0, func ff
+     -
+     - 0 router, 0 DRC markers
+     - 0.829
