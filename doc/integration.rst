@@ -37,10 +37,10 @@ change, and the hand-off views of all three. It then runs the whole sign-off
 of each stepping in modes ``func`` and ``shift`` at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, the project's own checks of each layout, and
 the pin comparisons against A0. The figures in this guide that a run gives
-come from run 051, the ``make signoff`` of this release, and every table of
-them names the run. The few older figures that no target renews name their
-own run. The tables of run 051 are written from the run's build folder by
-``make integration-figures RUN=051``, which stops on a missing file, figure
+come from run 059, the ``make signoff`` of the present RTL at commit
+``3a7cfca``, and every table of them names the run. The few older figures
+that no target renews name their own run. The tables of run 059 are written
+from the run's build folder by ``make integration-figures RUN=059``, which stops on a missing file, figure
 or line that it cannot read instead of leaving a cell empty.
 
 .. include:: integration_figures.rst
@@ -81,7 +81,7 @@ rules.
    :end-before: .. end of figures: pins
 
 ``make signoff`` also compares A1's built abstract with A0's committed one
-(``make lef-pins-a1``). In run 051 it found all 127 pins equal.
+(``make lef-pins-a1``). In run 059 it found all 127 pins equal.
 
 The tables are generated from the final layout of each stepping. To write
 them again, run::
@@ -93,10 +93,10 @@ and the same with ``B0`` for the other stepping. The script fails on a DEF
 that it cannot read, and it folds a bus into one row only if its pitch is
 uniform. The tables name no run. They were written from the final layouts of
 release 1.1 that were built for run 044, from which the committed abstracts
-``handoff/tpcc_a0.lef`` and ``handoff/tpcc_b0.lef`` were written too. In
-run 051, A0's sign-off found the abstracts built from the final layouts of A0
-and B0 equal to these committed ones (``rebuilt``), so the tables give the
-pins of this release.
+``handoff/tpcc_a0.lef`` and ``handoff/tpcc_b0.lef`` were written then. The
+abstracts built from the present final layouts of A0 and B0 in run 059 have
+the same 127 pins, shapes and layers as those (``make lef-pins
+BASE=b0a3711``), so the tables give the pins of the present layouts.
 
 Steppings A0 and A1
 ~~~~~~~~~~~~~~~~~~~
@@ -311,7 +311,7 @@ nowhere else: the models carry none of them. The view check compares every
 internal delay with sign-off's timer on sign-off's parasitics, within the
 bound given under Views, and sign-off's ``rebuilt`` check compares each
 committed table with the one built from the signed-off layout. The results of
-both in run 051 are given under Views.
+both in run 059 are given under Views.
 
 .. include:: ../handoff/tpcc_a0_exceptions.rst
 
@@ -357,7 +357,7 @@ At the nominal clocks both give 120 ns.
 
 You may release the two resets in either order or together. The four-state
 check simulates the RTL in both orders, A1's patched copy for A1, and its
-result for each stepping in run 051 is in the sign-off table at the start of
+result for each stepping in run 059 is in the sign-off table at the start of
 this guide. The copies are refreshed after the later of the two releases, so
 at the nominal clocks the node answers reads again within 294 ``ring_clk``
 cycles (11.76 us) after the later domain has left reset. The interface
@@ -374,9 +374,9 @@ Scan
 
 Full scan is inserted in eight chains. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, and no chain mixes clocks or inverts its data. B0 and A1 keep
-A0's chains and their order. Each register bit that A1 changes holds the
-inverse of its register value, so generate A1's scan patterns from A1's
-netlist.
+A0's chains and their order. Of the register bits that A1 changes, twelve
+sit on their partners' flops and one holds the inverse of its register
+value, so generate A1's scan patterns from A1's netlist.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: scan
@@ -392,7 +392,7 @@ registers shift too. In normal operation tie ``test_mode`` and ``scan_en`` to
 
 The shift is signed off at 25 MHz on both clocks (mode ``shift``, 40 ns),
 with the scan port budgets given under Port budgets. With the chains of
-run 051 in the table above, a full load of the ``clk`` chains takes 1,634
+run 059 in the table above, a full load of the ``clk`` chains takes 1,634
 shifts, 65.4 us at 25 MHz, and chain 0 needs 966. Pulse both clocks while you
 shift, because chain 0 is on ``ring_clk``.
 
@@ -449,43 +449,35 @@ The spares are kept from sizing, buffering and removal in the block's flow,
 and sign-off's equivalence and structure checks see them as unread logic.
 The scan check expects them to be on no chain.
 
-A1's change took 28 spares from the four clusters next to the configuration
-registers, so these clusters have little left. Every other cluster still
-holds its twelve spares (run 051, floorplan check and the ECO stage's table
-``runs/051_a1_eco.rst``).
+A1's change uses two spares, the ``nand2`` and the ``inv`` of cluster 50, for
+the one changed bit that keeps its flop; the other twelve changed bits trade
+flops in pairs and use no spare. Every other spare of the 62 clusters is
+left (run 059, floorplan check of A1's final layout and the ECO stage's table
+``runs/059_a1_eco.rst``).
 
-.. list-table:: Spares left after A1 (run 051)
+.. list-table:: Spares left after A1 (run 059)
    :header-rows: 1
 
    * - Cluster
      - Used by A1
      - Left
-   * - 40
-     - ``a21oi``, ``inv``, ``mux2``, ``nand2``, ``nor2``
-     - ``and2``, ``buf``, ``o21ai``, ``or2``, ``xor2``, ``dfrtp``, ``dfstp``
-   * - 45
-     - every inverting gate (``inv``, ``nand2``, ``nor2``, ``a21oi``,
-       ``o21ai``, ``mux2``, ``xor2``)
-     - ``and2``, ``buf``, ``or2``, ``dfrtp``, ``dfstp``
-   * - 48
-     - every inverting gate
-     - ``and2``, ``buf``, ``or2``, ``dfrtp``, ``dfstp``
    * - 50
-     - every inverting gate, ``and2`` and ``or2``
-     - ``buf``, ``dfrtp``, ``dfstp``
-   * - The other 57
+     - ``inv``, ``nand2``
+     - ``a21oi``, ``and2``, ``buf``, ``mux2``, ``nor2``, ``o21ai``, ``or2``,
+       ``xor2``, ``dfrtp``, ``dfstp``
+   * - The other 61
      - none
      - all twelve
 
-In A1, 704 spares are left, 0.97% of the logic cells. The next metal-only
-change near the register file must therefore reach 250 um or more for an
-inverting gate, to clusters 43, 51 and 52, or build its function from the
-non-inverting gates that clusters 40, 45 and 48 still hold. Plan it on the
-slack of the paths that it joins. The spares lie 120 to 200 um from the
-registers, so each spare adds wire to its nets: the first A1 layout, which
-took the nearest spares regardless of load, missed setup by 1.353 ns and the
-slew and load limits (run 048). ``flow/a1_rewire.tcl`` shows how A1 chose its
-spares by the load on each driver and the register's slack.
+In A1, 742 spares are left, 0.97% of the logic cells. The clusters nearest
+the configuration registers (41, 46, 49 and 50) lie 120 to 200 um from them,
+so each spare adds wire to its nets; on that distance the stage's first
+layouts of the present A0, which used a spare pair for every changed bit,
+left inputs driven by ``inv_1`` and ``nand2_1`` cells over their load and
+slew limits (runs 057 and 058). Where bits change their reset values in both
+directions, trading flops needs no spare and only short wires;
+``flow/a1_rewire.tcl`` shows how A1 pairs its bits and chooses the spares
+for the bit left over, by the load on each driver and the register's slack.
 
 Routing over the block
 ----------------------
@@ -587,9 +579,9 @@ model with sign-off's timer on sign-off's parasitics, each port against each
 clock, and allows 2% of the whole path delay behind the figure (the clock
 insertion and the data path from or to the port) or 20 ps, whichever is
 larger, on either side. The table below gives the worst difference of each
-stepping from the view check of run 051.
+stepping from the view check of run 059.
 
-.. include:: ../runs/051_model_agreement.rst
+.. include:: ../runs/059_model_agreement.rst
 
 The models of release 1.0 were timed on the router's own extraction, which
 gave 4% more capacitance and 3% less resistance than sign-off's from the
@@ -617,10 +609,9 @@ the block:
 - The SRAM power in the supply table comes from the typical view and is an
   estimate. The IR drop and the strap and feed-point currents rest on it.
 
-The table below comes from ``make sram-slacks``, run in run 051's clone on
+The table below comes from ``make sram-slacks``, run in run 059's clone on
 each stepping's final layout and sign-off parasitics after ``make signoff``,
-which does not run it. The clock reports of A0 and B0 in run 051 equal those
-of run 046 below their header line.
+which does not run it.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: sram

@@ -11,9 +11,12 @@ in ``runs/signoff/``.
 After release 1.2
 -----------------
 
-Not released. The changes below are on the main line and apply to every
-stepping. Of their layouts, A0's (run 056) and B0's (run 057) are signed off,
-A1's is not.
+Not released under a number. The changes below are on the main line and
+apply to every stepping. All three layouts are signed off: A0's (run 056),
+B0's (run 057) and A1's (run 059), together in one ``make signoff`` at
+``3a7cfca`` (run 059), and ``signoff run --release`` passed all three on
+those layouts (run 060: ``SIGNOFF PASS tpcc: 30 passed``, ``SIGNOFF PASS
+tpcc_b0: 31 passed``, ``SIGNOFF PASS tpcc_a1: 31 passed``).
 
 - Ring node (``rtl/tpcc_ring_node.sv``, commit ``8aeb24e``): once the node
   has answered a read ``READ_OK``, its data bytes carry the word taken with
@@ -48,13 +51,20 @@ A1's is not.
   round leaves a net over its slew or load limit, a further round puts
   buffers along that net's routed wire, one for every 1,000 um of it, each
   driving the next.
-- A1's ECO stage: it also rebuilds a data input whose driver is an
-  ``o22ai``; a changed bit's scan path moves where it starts, or stays on a
-  buffer that also drives functional loads; the route takes the changed
-  nets' old wires out, releases the nets around pins connected anew, cures
-  antenna violations with metal bridges alone, and the splice takes the
-  released nets that the router moved; an output side's wire is reckoned to
-  the start of its scan path, at 1.3 times the estimate.
+- A1's ECO stage (``flow/a1_rewire.tcl``): a bit whose reset value rises and
+  one whose value falls trade flops, each pair's data nets and functional
+  loads moving to the other flop and each flop keeping its scan path, so
+  that each flop's own reset gives the new value without a gate. 12 of the
+  13 changed bits pair up; the bit left over keeps the spare inverters. The
+  traded bits are listed under ``[[retimed]]`` in ``signoff/tpcc_a1.toml``,
+  so that the RTL comparison matches them by logic, and the stage fails
+  when that list and its table differ (``flow/a1_retimed.py``). The stage
+  also rebuilds, for a bit on spares, a data input whose driver is an
+  ``o22ai``; moves a changed bit's scan path where it starts; takes the
+  changed nets' old wires out, releases the nets around pins connected anew
+  and cures antenna violations with metal bridges alone; and the splice
+  takes the released nets that the router moved. A1's goal is now at most
+  52 rerouted nets (34 changed, 1 removed, 17 released and moved).
 
 Runs 053 to 055 found these floorplan changes (router shorts in a crossing,
 an outline grown past the die-area goal, cells out of the spares' reach).
@@ -63,10 +73,15 @@ passed`` (setup +0.172 ns at ss, hold +0.113 ns at ff), and B0's
 ``electrical`` check failed on two nets that the router had taken round a
 full channel. Run 057 added the ECO stage's round along routed wires: B0
 ended ``SIGNOFF PASS tpcc_b0: 30 passed`` (setup +0.243 ns at ss, hold
-+0.139 ns at ff), and A0's final layout is unchanged. A1 on run 056's A0
-routes clean but fails ``electrical`` on two inputs of rebuilt data sides,
-driven by weak cells to spare gates 150 to 170 um away; spare clusters
-beside the loop-gain registers were tried and not kept (run 058).
++0.139 ns at ff), and A0's final layout is unchanged. A1 on run 056's A0,
+with a spare pair for every changed bit, routed clean but failed
+``electrical`` on two inputs of rebuilt data sides, driven by weak cells to
+spare gates 150 to 170 um away; spare clusters beside the loop-gain
+registers were tried and not kept (run 058). Run 059 made A1 by trading
+flops: ``SIGNOFF PASS tpcc_a1: 30 passed`` (setup +0.172 ns at ss, hold
++0.113 ns at ff, as A0; no cell added, removed, moved or resized, 52 nets
+rerouted), and the same ``make signoff`` passed A0 and B0 again with their
+figures unchanged.
 
 Release 1.2
 -----------

@@ -428,7 +428,7 @@ so that every logic cell has a cluster within 170 um, 30 um inside the
 200 um rule to allow for the later repairs. Each cell is then fixed on the
 free site nearest its cluster's centre. Their number is 1% of the logic
 cells, or more where the logic's spread needs more clusters for that reach
-(61 clusters, 732 spares). The spares, their tie cells and tie nets are kept
+(62 clusters, 744 spares in the present layouts, run 056). The spares, their tie cells and tie nets are kept
 from sizing, buffering and removal, the flops except while the clock tree is
 built. B0 keeps A0's clusters through the late change and moves them over
 its own placement.

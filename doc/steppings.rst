@@ -15,11 +15,9 @@ B0 keep their reset values.
 
 All three steppings are built from one RTL, the ring node's mended read
 answer included, as the sections below describe. The tables and figures of
-this document are those of release 1.2's layouts (runs 046 and 051), whose
-ring node predates that mend; the picture of B0 is of run 057, the present
-RTL. Of the present RTL, A0 (run 056) and B0 (run 057) are laid out and
-signed off; A1's metal-only change on that A0 routes clean but does not pass
-sign-off (*Tanganyika-PCC release notes*, section After release 1.2).
+this document are those of the present RTL's layouts, signed off together in
+run 059 (one ``make signoff`` at commit ``3a7cfca``): A0 laid out in run 056,
+B0 in run 057 and A1 in run 059.
 
 How B0 is built
 ---------------
@@ -41,7 +39,7 @@ by side.
      - kept. The setting that keeps it is stored in the database, so the
        repairs may size and buffer cells but never rebuild a cone.
    * - Scan chains and their order
-     - kept, and not stitched again
+     - kept: every flop keeps its place in its chain, and not stitched again
    * - North, south and west pins
      - kept exactly
    * - East pins
@@ -53,7 +51,7 @@ by side.
        A0
    * - Port cells, one buffer at each data and control pin
      - kept, lifted and fixed again beside B0's pins before placement
-   * - Spare cells, 61 clusters
+   * - Spare cells, 62 clusters
      - kept, the same cells and names, moved over B0's placement and fixed
        again after global placement
    * - Placement, cell sizes and repair buffers
@@ -141,26 +139,38 @@ applies to a copy of the sources under ``build/a1/src``, and A1's sign-off
 checks the design and the bench on that copy.
 
 The bits that change are those in which the old and new reset values of
-``CAR_GAIN`` and ``DLL_GAIN`` differ. Each of them keeps its flop and its
-place in the scan chain. The stage puts a spare inverter (``spare_*``), or
-another spare gate wired as one, on the flop's data input and another on its
-output to the functional loads. The flop therefore stores the inverse of the
-bit, and its reset state, which is unchanged, reads as the new reset value.
-The scan chain stays on the flop's own output, so scan shift sees no
-inversion. The nets that the change touches lose their old wires and are
-routed again on met1 to met3, with li1 and contacts where the router reaches
-the cells' pins. Every other net keeps its wires exactly.
+``CAR_GAIN`` and ``DLL_GAIN`` differ: 13 bits, seven whose reset value rises
+from 0 to 1 and six whose value falls from 1 to 0. A bit that rises sits on a
+flop that resets to 0 (``sdfrtp``), one that falls on a flop that sets to 1
+(``sdfstp``). The stage pairs a rising bit with a falling one and lets them
+trade flops: each bit's data net moves to the other flop's data input and its
+functional loads to the other flop's output, so that each bit now sits on a
+flop whose own reset gives its new value, with no gate added. Both flops of a
+pair take the same gated clock and the same reset, and each keeps its place
+in the scan chain: the pin where its scan path starts moves with the flop's
+output. The stage pairs the bits by the load that the moved nets put on their
+drivers; the six pairs lie 12 to 99 um apart.
 
-The nearest spare clusters lie 120 to 200 um from these registers, so every
-spare adds wire to the nets it joins. The stage therefore chooses the spares
-by the load that each new net puts on its driver and by the register's slack
-in A0: the output sides of the carrier loop's integral gain, which have the
-least slack, get inverters and NAND gates close to their loads. Two data
-inputs are driven by an ``o21ai_0`` too weak for any spare's wire. For these
-the stage builds the inverted data ``(A1 | A2) & B1`` from the gate's own
-inputs on two spares of one cluster, a spare OR and AND for one bit and a
-spare ``o21ai`` and inverter for the other, and leaves the ``o21ai_0``
-unconnected at its output.
+Seven rising and six falling bits leave one bit over, bit 2 of ``DLL_GAIN``'s
+``KP`` field (register ``cfg_dll_kp[2]``). It
+keeps its flop, and the stage puts a spare inverting gate (``spare_*``) on
+the flop's data input and another on its output to the functional loads, so
+the flop stores the inverse of the bit and its unchanged reset state reads as
+the new reset value. Its scan chain stays on the flop's own output, so scan
+shift sees no inversion. The nearest spare clusters lie 120 to 200 um from
+these registers, so the stage chooses the spares by the load that each new
+net puts on its driver and by the register's slack in A0.
+
+The nets that the change touches lose their old wires and are routed again
+on met1 to met3, with li1 and contacts where the router reaches the cells'
+pins. Nets whose wires pass within 1 um of a pin connected anew may be moved
+by the router; every other net keeps its wires exactly.
+
+Because a traded bit is held by the flop that bears its partner's name,
+A1's sign-off configuration lists the traded bits under ``[[retimed]]``, so
+that the comparison with the RTL matches them by their logic rather than by
+name, and the ECO stage fails when that list and its own table of traded
+bits differ.
 
 .. list-table:: What A1 keeps and what it redoes
    :header-rows: 1
@@ -168,14 +178,15 @@ unconnected at its output.
    * - Part of the layout
      - In A1
    * - Logic
-     - kept, except that each changed register bit is connected through
-       spare gates on its data input and its output
+     - kept, except that six pairs of changed register bits trade flops and
+       one changed bit is connected through spare gates on its data input
+       and its output
    * - Cells, with taps, antenna diodes, fill and decap cells
      - kept. No cell is added, removed, moved or resized.
    * - Placement and orientation of every cell and SRAM
      - kept exactly
    * - Scan chains and their order
-     - kept
+     - kept: every flop keeps its place in its chain
    * - Clock trees
      - kept
    * - Outline, pins and port cells
@@ -202,14 +213,14 @@ and via to via3 may change.
    :width: 600
 
    A1's change around the configuration registers (``make a1-picture
-   STEPPING=A1``, the layout of run 051): the changed register bits in cyan,
-   the spares that it uses in yellow, their nets in green, and the four
-   spare clusters named. ``images/tpcc_a1_eco.png`` shows the whole die.
+   STEPPING=A1``, the layout of run 059): the 13 changed register bits in
+   cyan, the two spares that the bit left over uses in yellow (cluster 50,
+   named), and the changed nets in green. ``images/tpcc_a1_eco.png`` shows the whole die.
 
 The ECO stage's table of every changed bit (register, old and new reset
-value, spares, their distance and the nets rewired), the shapes changed on
-each layer and the worst paths through the bits in A0 and A1 are in
-``runs/051_a1_eco.rst``.
+value, the flop taken or the spares, their distance and the nets rewired),
+the shapes changed on each layer and the worst paths through the bits' flops
+in A0 and A1 are in ``runs/059_a1_eco.rst``.
 
 What A1 changes for you
 -----------------------
@@ -218,8 +229,9 @@ A1 has A0's outline, pins, port cells, placement and clock trees, so the A0
 pin tables of the *Tanganyika-PCC integration* document, section Pins, hold
 for it. Software that writes ``CAR_GAIN`` and ``DLL_GAIN`` before it sets
 ``CTRL.ENABLE`` sees the same block in every stepping. The scan chains keep
-their order and length, but each changed bit holds the inverse of its register
-value, so the scan patterns for A1 must be generated from A1's netlist.
+their order and length, but twelve changed bits sit on their partners' flops
+and one holds the inverse of its register value, so the scan patterns for A1
+must be generated from A1's netlist.
 
 Figures
 -------

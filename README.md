@@ -17,21 +17,60 @@ window SRAMs in the north-west and the RLS engine in the south band.
 
 ## Targets and results
 
-The table gives release 1.2 (commit `a57c1ff`). All three steppings come
-from run 051, one `make signoff` at commit `4bc3793` in a clone built from
-empty at `7e66e8f` (run 050, whose B0 sign-off ran out of memory). A0's and
-B0's layouts and sign-off figures are those of release 1.1 (run 046)
-exactly. Rows that name another run come from that run. These layouts carry
-the ring node from before the mend of its read answer (commit `8aeb24e`).
-Of the present RTL, A0 (run 056) and B0 (run 057) are signed off, and A1
-is not (see Status). Runs are recorded in `runs/`, with short excerpts of the sign-off
-reports in `runs/signoff/`.
+The present RTL, with the ring node's mended read answer, is signed off in
+all three steppings. One `make signoff SIGNOFF_ARGS="--record -j 7"` at
+commit `3a7cfca` (run 059) ended `SIGNOFF PASS tpcc: 29 passed`,
+`SIGNOFF PASS tpcc_b0: 30 passed` and `SIGNOFF PASS tpcc_a1: 30 passed`,
+with every project check passing on the three layouts, in a clone whose
+synthesis, A0 and B0 were built from an empty folder at `97a7731` (run 057)
+and whose layout inputs have not changed since. A0's and B0's layouts are
+those of runs 056 and 057 and their sign-off figures equal those runs' rows;
+A1 is new. `signoff run --release` then passed for all three on those
+layouts (`SIGNOFF PASS tpcc: 30 passed`, `SIGNOFF PASS tpcc_b0: 31 passed`,
+`SIGNOFF PASS tpcc_a1: 31 passed`, run 060, at `871cfc8` and `1530be3`).
+Excerpts of the sign-off reports are in
+`runs/signoff/`, the runs in `runs/`.
 
 Figures marked (est.) rest on the SRAM's typical-only timing and power view,
 which sign-off derates by 10% at ss and ff. The SRAM read paths' slack at ss
 and ff, the hold slack at ss (whose worst path ends on an SRAM input) and the
 SRAM power (53.28 mW of each stepping's total) are estimates, not signed-off
 values.
+
+| Target | Required | A0 | B0 | A1 | State |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off | `SIGNOFF PASS` | 29 passed | 30 passed | 30 passed | met |
+| Throughput, sustained workload | at least 37.5 Msample/s | 37.501 Msample/s | the same RTL | 37.501 Msample/s, patched RTL | met |
+| Setup and recovery, both modes | not negative at every corner | func +0.172 ns at ss, +4.337 at ff; shift +4.521 at ss | func +0.243 ns at ss, +4.325 at ff; shift +6.392 at ss | func +0.172 ns at ss, +4.337 at ff; shift +4.521 at ss | met |
+| Hold, both modes | not negative at every corner | +0.113 ns at ff, +0.353 at ss (est., on an SRAM input) | +0.139 ns at ff, +0.482 at ss (est.) | +0.113 ns at ff, +0.353 at ss (est.) | met |
+| Cells | sign-off's bound of 114,000 logic cells | 63,526 logic cells, 77,166 placed | 63,526, 75,998 placed | 64,017 logic cells (its own synthesis), A0's 77,166 placed cells | met |
+| A1 against A0's layout | no cell added, removed, moved or resized; met5 and via4 held; at most 52 nets rerouted | | | 0, 0, 0, 0; held; 52 | met |
+| Die area and aspect | A0 and A1 at most 4,076,000 um2, B0 at most its outline; 1.4 to 1.6 | 4,075,989 um2, 1.490 | 3,903,304 um2, 1.427 | A0's | met |
+| Clock slew at tt, port skew of `clk` at ss | at most 140 ps (the aim; sign-off's limit 150 ps), 0.5 ns | 103.1 ps, 0.306 ns | 102.6 ps, 0.212 ns | 103.0 ps, 0.306 ns | met |
+| Slew, load, port buffers | within limits, every port buffered | within | within | within | met |
+| Equivalence, RTL match, structure, crossings, frozen | pass | pass | pass, `frozen` against A0 | pass; the 12 register bits that trade flops are matched by logic (`[[retimed]]`) | met |
+| Power, static IR drop fed at both ends of every met5 strap | IR drop at most 3% | 142.32 mW, 0.354% (SRAM power est.) | 141.34 mW, 0.328% | 142.00 mW, 0.353% | met |
+| Taps, port cells, spare cells | 15 um; 50 um; about 1% of the logic cells within 200 um | 13.8 um; 18.2 um; 62 clusters, 744 spares, at most 178.4 um | 13.8 um; 18.2 um; 744 spares, at most 176.8 um | A0's; 2 spares used, 742 left | met |
+| Bench, coverage, mutants, gate simulation | 12 runs pass; 90%; 26 of 30 and 14 of 20; every run | 16 of 16 items; 98.5% of lines, 97.8% of branches; 28 of 30, 20 of 20; 24 of 24 | the same | the same, patched RTL | met, kernel mutant open |
+| Scan shift, four-state, floorplan check | every bit; never X; pass | pass | pass | pass | met |
+| Hand-off views and flow parasitics | consistent, rebuilt equal; within bounds | 64 of 64, 16 of 16; 288 of 288 | the same | 64 of 64, 8 of 8; 288 of 288 | met |
+| Global route where detailed routing starts | 0 tracks of overflow | 2,458 tracks (congestion report of the saved route) | 2,109 tracks | A0's route, the changed nets routed on their own | not met |
+| Cancellation depth (model) | aim of 25 dB | 18.0 dB at the reset gains, 21.6 dB once the tuned gains are written | the same | 21.6 dB from reset | below the aim |
+
+A1 against A0 (`runs/059_a1_against_a0.rst`), A1's bits, the flops they
+take, its spares and the worst paths through its changed flops
+(`runs/059_a1_eco.rst`), and the picture of the change in
+[doc/images/tpcc_a1_eco.png](doc/images/tpcc_a1_eco.png).
+
+### Release 1.2
+
+The table below gives release 1.2 (commit `a57c1ff`), whose layouts carry the
+ring node from before the mend of its read answer (commit `8aeb24e`). All
+three steppings come from run 051, one `make signoff` at commit `4bc3793` in
+a clone built from empty at `7e66e8f` (run 050, whose B0 sign-off ran out of
+memory). A0's and B0's layouts and sign-off figures are those of release 1.1
+(run 046) exactly. Rows that name another run come from that run. Figures
+marked (est.) are estimates, as above.
 
 | Target | Required | A0 | B0 | A1 | Run | State |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -68,9 +107,8 @@ values.
 | Clock report at tt_025C_1v80 | per register and SRAM pin | `clk` 2.116 to 2.385 ns, skew 0.269 | `clk` 2.087 to 2.347 ns, skew 0.260 | as A0 | `make clocks` | met |
 | Cancellation depth (model) | aim of 25 dB | 18.0 dB at the reset gains, 21.6 dB once the tuned gains are written (link 0.3 sample late) | the same | 21.6 dB from reset | `model/run_link.py`, commit `47a7eec` | below the aim |
 
-A1 against A0, the change's register bits, spares and worst paths are in
-`runs/051_a1_against_a0.rst` and `runs/051_a1_eco.rst`, and the picture of
-the change in [doc/images/tpcc_a1_eco.png](doc/images/tpcc_a1_eco.png).
+Release 1.2's A1 against its A0, with the change's register bits, spares
+and worst paths, is in `runs/051_a1_against_a0.rst` and `runs/051_a1_eco.rst`.
 
 ## Status
 
@@ -85,55 +123,38 @@ clock trees from its first timing line on, so its hold repair sees what
 sign-off times. The floorplan keeps release 1.2's outline, now fixed rather
 than derived from the netlist, blocks the three channel crossings between
 four SRAM corners for placement, and the spare clusters cover the soft
-blockages too (runs 053 to 055).
+blockages too (runs 053 to 055). A0 was laid out again (run 056), B0 on it
+with the ECO stage's round along routed wires (run 057), and A1 on that A0
+by trading flops (run 059).
 
-The figures of this section come from runs 056 and 057 (layouts of the
-flow at commit `c46c1de` and, for B0's ECO stage, `b709f0e`; a clean clone of
-`97a7731` rebuilt the netlist and both final DEFs byte-equal, run 057).
+A1's ECO stage now lets a bit whose reset value rises and one whose value
+falls trade flops, so that each flop's own reset gives the new value: 12 of
+the 13 changed bits pair up, 12 to 99 um apart, and use no spare; the bit
+left over, `cfg_dll_kp[2]`, keeps the spare inverters on its data input and
+output. On run 056's A0 the former stage, with spare gates for every bit,
+left inputs driven by `inv_1` and `nand2_1` cells over their load and slew
+limits, 120 to 200 um from the nearest spares (runs 057 and 058). The traded
+bits are held by flops that bear their partners' names, so A1's sign-off
+configuration lists them under `[[retimed]]`, and the RTL comparison matches
+them by logic; `flow/a1_retimed.py` fails the stage if that list and the
+stage's table differ (steppings document, section How A1 is built).
 
-- A0: `SIGNOFF PASS tpcc: 29 passed` (run 056,
-  `runs/signoff/056_a0_whole_signoff.txt`), with the floorplan check of the
-  placed and final layouts, the four-state bench and the scan shift passing
-  before it and the clock report, view check and parasitics correlation
-  after it. Setup +0.172 ns in mode func at ss, hold +0.113 ns at ff, shift
-  +4.521 ns at ss; 63,526 logic cells, 77,166 placed; release 1.2's outline
-  (4,075,989 um2, aspect 1.490); `clk` port skew 0.306 ns, clock slew
-  103.1 ps at tt; 142.32 mW and 0.354% of IR drop (SRAM power est.).
-- B0: `SIGNOFF PASS tpcc_b0: 30 passed` (run 057,
-  `runs/signoff/057_b0_whole_signoff.txt`), with the same project checks
-  passing and `frozen` against run 056's A0. Setup +0.243 ns in mode func at
-  ss, hold +0.139 ns at ff, shift +6.392 ns at ss; 63,526 logic cells,
-  75,998 placed; 3,903,304 um2; `clk` port skew 0.212 ns, clock slew
-  102.6 ps at tt; 141.34 mW and 0.328% of IR drop (SRAM power est.). The ECO
-  stage's round that puts buffers along the routed wire of a net that its
-  split left over the limits (`flow/eco_sizing.tcl`) mended the two long
-  detours of run 056's B0 (6 buffers); A0 does not need it and is unchanged.
-- A1 is not signed off. Its ECO stage on run 056's A0 routes clean (0 router
-  and 0 antenna violations, no cell added, removed, moved or resized, 136
-  nets rerouted), but sign-off's `electrical` fails on two nets: inputs of
-  rebuilt data sides, driven by an `inv_1` and a `nand2_1` near the loop-gain
-  registers, reach spare gates 150 to 170 um away over 543 um and 453 um of routed
-  wire (122.4 fF against 115.4 fF; 1.539 ns against 1.486 ns at ss). The
-  nearest spare clusters lie 120 to 200 um from those registers; clusters
-  placed beside them were tried and not kept (run 058). Release 1.2's A1 is
-  the signed-off one, with the ring node before the mend.
-
-`make signoff` at this commit therefore passes A0 and B0 and fails A1's
-sign-off (`electrical`). Release 1.2 (commit `a57c1ff`) stays the signed-off
-release of all three steppings; no `signoff run --release` was made for the
-present RTL.
+`make signoff` at `3a7cfca` passed all three steppings with every project
+check (run 059, table above), and `signoff run --release` passed all three
+on those layouts (run 060). Release 1.2 (commit
+`a57c1ff`) is the last numbered release; the present RTL has no release
+number.
 
 Release 1.2 adds stepping A1 and is signed off on A0, B0 and A1. One `make
 signoff` (run 051, commit `4bc3793`) ended `SIGNOFF PASS tpcc: 29 passed`,
 `SIGNOFF PASS tpcc_b0: 30 passed` and `SIGNOFF PASS tpcc_a1: 30 passed`,
-with every project check passing on all three layouts. At `a57c1ff`, `signoff run --release` passed for all three on those
-layouts (`SIGNOFF PASS tpcc: 30 passed`, `SIGNOFF PASS tpcc_b0: 31 passed`,
-`SIGNOFF PASS tpcc_a1: 31 passed`, run 052). Release 1.2 is commit
-`a57c1ff`.
-Release 1.1 (commit `b0a3711`) stays buildable from its commit, and release
-1.2's A0 and B0 are unchanged from it (`make layout-inputs-diff BASE=b0a3711`
-passed at `a57c1ff`, and A0's sign-off figures equal run 046's row by row). What each release changed,
-with its runs, is in the [release notes](doc/release_notes.rst).
+with every project check passing on all three layouts. At `a57c1ff`,
+`signoff run --release` passed for all three on those layouts (`SIGNOFF
+PASS tpcc: 30 passed`, `SIGNOFF PASS tpcc_b0: 31 passed`, `SIGNOFF PASS
+tpcc_a1: 31 passed`, run 052). Release 1.2's layouts, with its A1 stage that
+put spare gates on every changed bit, build from commit `a57c1ff`, and
+release 1.1 (commit `b0a3711`) stays buildable from its commit. What each release changed, with its runs, is in
+the [release notes](doc/release_notes.rst).
 
 A0's and B0's RTL changed last in `8aeb24e` (the ring node's read answer).
 B0 keeps A0's logic exactly, which its sign-off's `frozen` check confirms
@@ -143,21 +164,22 @@ a copy of the sources, so A0's RTL is never edited for it.
 Closed: the specification, interface document and review table; the bit-true
 model; the RTL at full size with `NTERMS` = 6; the testbench with
 coverage and mutants; the constraints for both modes; synthesis; the
-floorplan with port cells and spare clusters; and, for release 1.2's RTL,
-placement, scan stitching, clock trees, routing, the ECO stage and the GDS
-of all steppings; B0 as a
-late change on A0's database with its logic kept; A1 as a metal-only ECO on
-A0's spares; the hand-off views and their consistency check; the integration
-notes and the note on what moved between the steppings.
-
-Open for the present RTL: A1's metal-only change on the new A0 (above).
+floorplan with port cells and spare clusters; placement, scan stitching,
+clock trees, routing, the ECO stage and the GDS of all steppings of the
+present RTL; B0 as a late change on A0's database with its logic kept; A1 as
+a metal-only ECO on A0's layout; the hand-off views and their consistency
+check; the integration notes and the note on what moved between the
+steppings.
 
 Open, as `signoff/pending` lists:
 
-- The global route where detailed routing starts still overflows, by 278
-  (A0) and 735 (B0) tracks, beside the macro corners where the channels meet
-  and at the north row's write pins (`grt-overflow`, runs 043 and 046).
-  Detailed routing clears it.
+- The global route where detailed routing starts overflows. The pending
+  row gives release 1.1's layouts, 278 (A0) and 735 (B0) tracks (runs 043
+  and 046); the present layouts' saved routes overflow by 2,458 (A0) and
+  2,109 (B0) tracks (`make congestion` in run 059's clone; on A0 the
+  report's own cross-check failed, 615 tracks on met2 against the router's
+  611), beside the macro corners, over the SRAMs and in the north channel
+  (`grt-overflow`). Detailed routing clears it.
 - The model's cancellation depth is 21.6 dB with the link 0.3 sample late,
   below the 25 dB aim (`model-depth`). With the carrier's start phase turned
   by quarter turns the same run gives 20.1 to 25.2 dB (*Tanganyika-PCC
@@ -169,15 +191,19 @@ Open, as `signoff/pending` lists:
   the `NTERMS` 6 that the bench runs.
 
 Also open for A1: its changed nets' old wires on met4 and via3 are removed
-with the rest of each net (84 and 40 shapes in release 1.2, 80 and 40 on run
-056's A0), so met4 and via3 change by removal. Met5 and via4 are held.
+with the rest of each net (72 and 36 shapes, run 059), so met4 and via3
+change by removal. Met5 and via4 are held. The RTL comparison matches the
+12 traded bits by logic, not by name; `equiv` against A1's resynthesized
+netlist proves them.
 
-Margins: A1's worst setup path, out of `cfg_car_ki[0]` through its spare,
-has +0.086 ns at ss_100C_1v60 (A0 +1.207 ns on the same register), below
-the 0.1 ns that A0's ECO stage aims at; A0's worst is +0.137 ns. The worst
-tap distance is 13.8 um against 15 um. The layouts close only through the ECO
-stages after routing; A0's session in mode `func` is not followed by a timing
-of mode `shift` in the flow, which only sign-off then times. Every figure
+Margins: A0's and A1's worst setup path has +0.172 ns at ss_100C_1v60 and
+B0's +0.243 ns; through A1's changed flops the worst is +0.895 ns (out of
+the flop of `cfg_dll_kp[3]`, which holds `cfg_car_ki[1]`'s bit; A0 +4.366 ns
+on that flop, `runs/059_a1_eco.rst`). The worst changed net of A1 loads its
+driver to 0.88 of its limit in the flow's extraction. The worst tap distance
+is 13.8 um against 15 um. The layouts close only through the ECO stages
+after routing; A0's session in mode `func` is not followed by a timing of
+mode `shift` in the flow, which only sign-off then times. Every figure
 marked (est.) rests on the SRAM's typical-only view.
 
 ## What you need
@@ -213,15 +239,17 @@ RTL, and `signoff run --early` on the globally placed DEF. `.ci/run` calls it.
 and writes A1's design file, `build/a1/design.json`. A0's own sources are
 never touched.
 
-`make signoff` runs outside CI and covers A0, B0 and A1 (at this commit
-A1's sign-off fails, as Status says). It builds the three
+`make signoff` runs outside CI and covers A0, B0 and A1. It builds the three
 steppings to the GDS and their hand-off views first, because the
 configurations compare the views with the committed ones. A0 is built from
 the sources (synthesis, floorplan, placement, clock trees, routing, the ECO
 stage, final database). B0 starts from A0's final database. A1 starts from
 A0's final database too. After `make a1-sources` the patched RTL is
-synthesized, and A1's ECO stage makes the changed register bits on A0's spare
-cells and routes the changed nets again (`flow/a1_rewire.tcl`, `flow/a1_route.tcl`, `flow/a1_splice.py`,
+synthesized, and A1's ECO stage makes the changed register bits by trading
+flops between bits whose reset values rise and fall, and on A0's spare cells
+for a bit left over, checks its table of traded bits against A1's sign-off
+configuration and routes the changed nets again (`flow/a1_rewire.tcl`,
+`flow/a1_retimed.py`, `flow/a1_route.tcl`, `flow/a1_splice.py`,
 `flow/a1_finish.tcl`). Then for each stepping it checks the committed met5
 feed points against the layout, runs the floorplan check of the final layout
 (and of the placed layout for A0 and B0), the four-state bench and the scan
@@ -234,7 +262,8 @@ compares B0's pins with A0's and the pins of A1's abstract with A0's. For A0
 and B0 alone, with the layouts built, this took about 63 minutes on 8 cores,
 and the layouts and views about 34 minutes more (run 046). With A1, the
 three sign-off runs and their checks took 57 minutes with the layouts built
-(run 051), and the layouts and views of all three about 30 minutes (run 050).
+(run 051), and the layouts and views of all three about 30 minutes (run 050);
+in run 059 the whole target, with the views rebuilt, took 104 minutes.
 `SIGNOFF_ARGS=--record` writes each run's main figures to `runs/signoff.csv`,
 against which a later run's `record` check compares.
 `make signoff-stepping STEPPING=B0` runs one stepping.
