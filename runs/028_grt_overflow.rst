@@ -214,10 +214,10 @@ first route's report gives the direction alone.
 The 104.42 um at the east edge that B0 lacks hold no overflow in either
 route.
 
-.. image:: ../doc/images/tpcc_a0_congestion.png
+.. image:: images/028_a0_congestion.png
    :alt: Overflow of A0's saved global route a GCell over the floorplan
 
-The heat map (``doc/images/tpcc_a0_congestion.png``, drawn by
+The heat map (``runs/images/028_a0_congestion.png``, drawn by
 ``flow/congestion_report.py --png``) shows the overflow of the saved route a
 GCell, summed over the layers, from white (none) to dark red at 10 tracks,
 the 99th percentile. The hottest GCell holds 19. The SRAMs are outlined in
