@@ -383,7 +383,9 @@ signoff:
 	$(MAKE) --no-print-directory lef-pins-a1 || status=1; \
 	exit $$status
 
-# Overflow of the global route by floorplan zone and layer, with a heat map
+# Overflow of the global route by floorplan zone and layer, with a heat map,
+# copied to doc/images with PUBLISH=1
+CONGESTION_PICTURE = tpcc_$(shell echo $(STEPPING) | tr A-Z a-z)_congestion.png
 CONGESTION_ODB ?= $(RESULTS)/5_1_grt.odb
 CONGESTION_ROUTED_ODB ?= $(RESULTS)/5_3_fillcell.odb
 CONGESTION := $(BUILD)/congestion/$(VARIANT)
@@ -393,7 +395,9 @@ congestion: $(CONGESTION_ODB)
 	$(PYTHON) $(ROOT)/flow/congestion_report.py --global $(CONGESTION)/global \
 	    $(if $(wildcard $(CONGESTION_ROUTED_ODB)),--routed $(CONGESTION)/routed) \
 	    --floorplan $(FLOORPLAN)/floorplan.json --csv $(CONGESTION)/zones.csv \
-	    --png $(IMAGES)/tpcc_$(shell echo $(STEPPING) | tr A-Z a-z)_congestion.png
+	    --png $(IMAGES)/$(CONGESTION_PICTURE)
+	@if [ "$(PUBLISH)" = 1 ]; then mkdir -p $(ROOT)/doc/images && \
+	    cp $(IMAGES)/$(CONGESTION_PICTURE) $(ROOT)/doc/images/ && echo "congestion: copied to doc/images"; fi
 
 # Refusal of a database without a global route
 congestion-selftest: $(RESULTS)/3_3_place_gp.odb
