@@ -281,8 +281,8 @@ def read_floorplan(path, stepping):
 # Global route
 
 def read_route_overflow(path, stepping):
-    lines = read_text(path, f"{stepping} global route log").splitlines()
-    where = f"{stepping} global route log {shown(path)}"
+    lines = read_text(path, f"{stepping} router log of the saved global route").splitlines()
+    where = f"{stepping} router log of the saved global route {shown(path)}"
     starts = [index for index, line in enumerate(lines) if "Final congestion report" in line]
     if not starts:
         raise InputError(f"{where}: no final congestion report")
@@ -567,7 +567,8 @@ def layout_rows(reports, overflow, runs):
     cells = [grouped(overflow[s], 0) for s in STEPPINGS]
     if "A1" in runs:
         cells.append("A0's (only the changed nets are routed again)")
-    rows.append(["Global route overflow (tracks)", *cells, runs_text(base_runs(runs), "global route log")])
+    rows.append(["Global route overflow where detailed routing starts (tracks)", *cells,
+                 runs_text(base_runs(runs), "``make congestion``")])
     rows.append(["DRC violations", *[grouped(figure(reports[s], "drc_violations", s), 0) for s in runs],
                  runs_text(runs, "sign-off ``drc``")])
     verdicts = []
@@ -616,7 +617,8 @@ def main():
         parser.add_argument(f"--floorplan-{stepping}", type=Path,
                             help="floorplan.json" + (" (A0's by default)" if stepping == "a1" else ""))
         if stepping != "a1":
-            parser.add_argument(f"--grt-{stepping}", type=Path, help="log of the global route")
+            parser.add_argument(f"--grt-{stepping}", type=Path,
+                                help="router log of make congestion on the saved global route")
     parser.add_argument("--pins", type=Path, help="pin comparison report")
     args = parser.parse_args()
 
@@ -638,11 +640,11 @@ def main():
                 build / "flow" / "floorplan" / stepping / "floorplan.json"),
         }
         if stepping in STEPPINGS:
-            paths[stepping]["grt"] = getattr(args, f"grt_{low}") or build / "flow" / "logs" / "sky130hd" / "tpcc" \
-                / stepping / "5_1_grt.log"
+            paths[stepping]["grt"] = getattr(args, f"grt_{low}") or build / "congestion" / stepping / "global" \
+                / "router.log"
     pins_path = args.pins or build / "compare_pins.txt"
     kinds = {"report": "sign-off report", "slow": "clock report at ss", "fast": "clock report at ff",
-             "floorplan": "floorplan", "grt": "global route log"}
+             "floorplan": "floorplan", "grt": "router log of the saved global route"}
     inputs = [(f"{stepping} {kinds[kind]}", shown(path)) for stepping in runs
               for kind, path in paths[stepping].items()]
     inputs.append(("pin comparison", shown(pins_path)))

@@ -126,7 +126,7 @@ def write_build(build, change=None, a1=False):
         for corner in ("slow", "fast"):
             inputs[f"flow/checks/{stepping}/clocks_{corner}.txt"] = clock_report(stepping, corner)
         inputs[f"flow/floorplan/{stepping}/floorplan.json"] = json.dumps(floorplan(stepping))
-        inputs[f"flow/logs/sky130hd/tpcc/{stepping}/5_1_grt.log"] = route_log(321 if stepping == "A0" else 456)
+        inputs[f"congestion/{stepping}/global/router.log"] = route_log(321 if stepping == "A0" else 456)
     inputs["compare_pins.txt"] = pin_report()
 
     # A1 has no floorplan or global route of its own
@@ -305,9 +305,9 @@ def check(work):
         "pin report whose sides do not add up": (
             set_text("compare_pins.txt", pin_report().replace("north       4", "north       5")), "do not add up"),
         "route log without a Total line": (
-            set_text("flow/logs/sky130hd/tpcc/B0/5_1_grt.log", route_log().replace("Total", "Sum")),
+            set_text("congestion/B0/global/router.log", route_log().replace("Total", "Sum")),
             "no Total line"),
-        "route log without a congestion report": (set_text("flow/logs/sky130hd/tpcc/A0/5_1_grt.log", "routed\n"),
+        "route log without a congestion report": (set_text("congestion/A0/global/router.log", "routed\n"),
                                                   "no final congestion report"),
         "floorplan missing": (set_text("flow/floorplan/B0/floorplan.json", None), "B0 floorplan"),
         "floorplan with another strip": (
