@@ -9,8 +9,12 @@ aspect window allows (run 001). From run 008 the outline is derived from the
 cell area at an aspect of 1.5 and passes every floorplan rule. From run 013
 the clock trees are built and timing after them uses propagated clocks. The
 overflow column gives the placer's overflow up to run 011 and, from run 013,
-the global router's overflow in tracks. The DRC column counts the detailed
-router's own violations.
+the global router's overflow in tracks: up to run 042 its report at the end
+of the first global route; from run 043 that of the route where detailed
+routing starts (the saved route, read back by ``make congestion``), unless
+the row says first global route. A run that laid nothing out gives the
+figure of the layouts it read, or says that it read none. The DRC column
+counts the detailed router's own violations.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +32,7 @@ router's own violations.
      - -0.003 (estimate)
      -
      -
-     -
+     - no layout
      -
      - 0.758, 0.849 with scan
    * - 002 trial placement
@@ -76,7 +80,7 @@ router's own violations.
      - -7.609 (mode layout)
      -
      -
-     -
+     - 0.097 (run 006's placement); no global route
      -
      -
    * - 008 outline rule
@@ -100,7 +104,7 @@ router's own violations.
      -
      -
      -
-     -
+     - not recorded; global placement only
      -
      -
    * - 011 window ready
@@ -116,7 +120,7 @@ router's own violations.
      -
      -
      -
-     -
+     - no layout
      -
      -
    * - 013 clock tree without regions
@@ -164,7 +168,7 @@ router's own violations.
      - +0.525 func ss
      - 0.0
      - -1.226 shift ss (scan_en)
-     -
+     - 35,352 tracks (run 016's layout)
      - 17 shorts, 0 DRC markers
      - 0.812
    * - 019 fix trials
@@ -180,7 +184,7 @@ router's own violations.
      - +0.525 func ss
      - 0.0
      - -1.226 shift ss
-     -
+     - 35,352 tracks (run 016's layout)
      -
      - 0.812
    * - 021 rebuild with the short rows taken out
@@ -196,7 +200,7 @@ router's own violations.
      - +0.301 (tree repair)
      - 0.0
      - +0.151 (repair margin)
-     -
+     - not recorded
      - 8,350 (stopped)
      -
    * - 023 placer buffers out, regions dropped after global placement
@@ -212,7 +216,7 @@ router's own violations.
      - +0.326 func ss (sign-off)
      - 0.0
      - +0.136 (sign-off)
-     -
+     - 32,706 tracks (run 023's route)
      - 0
      - 0.814
    * - 025 stepping B0 on the final flow
@@ -228,7 +232,7 @@ router's own violations.
      - +0.326 func ss
      - 0.0
      - +0.136 func ff
-     -
+     - 32,706 tracks (run 023's route)
      - 0 router, 0 DRC markers
      - 0.814
    * - 027 whole sign-off of the sized layout
@@ -236,7 +240,7 @@ router's own violations.
      - +0.327 func ss
      - 0.0
      - +0.137 func ff
-     -
+     - 32,706 tracks (run 023's route)
      - 0 router, 0 DRC markers
      - 0.815
    * - 028 global-route overflow by zone (A0, read back)
@@ -284,7 +288,7 @@ router's own violations.
      - +0.268 func ss
      - 0.0
      - +0.119 func ff
-     -
+     - not recorded
      - 0
      - 0.812
    * - 034 B0's whole sign-off, split aimed at 1.30 ns
@@ -308,7 +312,7 @@ router's own violations.
      - +0.327 A0, +0.161 B0, func ss
      - 0.0
      - +0.137 both, func ff
-     -
+     - 32,706 A0, 17,390 B0 (run 035's layouts)
      - 0 router, 0 DRC markers
      - 0.815 A0, 0.809 B0
    * - 037 timing models against sign-off, on the layouts of 1.0
@@ -316,7 +320,7 @@ router's own violations.
      - unchanged
      -
      - unchanged
-     -
+     - no layout (run 035's layouts read)
      -
      -
    * - 038 tests for the two surviving mutants (``--only design,bench,mutants``, ``gatesim`` on both steppings)
@@ -324,7 +328,7 @@ router's own violations.
      -
      -
      -
-     -
+     - no layout
      -
      -
    * - 039 both steppings from a clean checkout, release 1.0.1 (``make signoff``)
@@ -332,7 +336,7 @@ router's own violations.
      - +0.327 A0, +0.161 B0, func ss
      - 0.0
      - +0.137 both, func ff
-     -
+     - not recorded (layouts rebuilt from run 035's inputs)
      - 0 router, 0 DRC markers
      - 0.815 A0, 0.809 B0
    * - 040 release 1.0.1 (``--release`` on both)
@@ -340,7 +344,7 @@ router's own violations.
      - +0.327 A0, +0.161 B0, func ss
      - 0.0
      - +0.137 both, func ff
-     -
+     - not recorded (run 039's layouts)
      - 0 router, 0 DRC markers
      - 0.815 A0, 0.809 B0
    * - 041 proof of the divider mutant (``tests/mutants/divider_proof.py``, ``tests/mutants/port_compare.py``)
@@ -348,7 +352,7 @@ router's own violations.
      -
      -
      -
-     -
+     - no layout
      -
      -
    * - 042 parasitics correlation with sign-off, on the layouts of 1.0.1
@@ -356,7 +360,7 @@ router's own violations.
      - +0.123 A0, -0.112 B0, func ss, the router's extraction; +0.326 A0, +0.160 B0, sign-off's
      -
      -
-     -
+     - no layout (run 039's layouts read)
      -
      -
    * - 043 port cells, spares, clock slew and global route (A0 trials r11 to r18)
@@ -404,7 +408,7 @@ router's own violations.
      - -1.353 A1, func ss
      - -5.83 A1
      - +0.132 A1, func ff
-     -
+     - 278 (A0's route; A1 routes only its changed nets)
      - 0 router, 0 DRC markers
      - 0.818 A1
    * - 049 A1 spare choice by load and slack (trials 1 to 3, ``--only`` checks)
@@ -412,7 +416,7 @@ router's own violations.
      - +0.086 A1, func ss
      - 0.0
      - +0.132 A1, func ff
-     -
+     - 278 (A0's route; A1 routes only its changed nets)
      - 0 router
      - 0.818 A1
    * - 050 release 1.2, ``make signoff`` from a clean checkout (``7e66e8f``)
@@ -444,7 +448,7 @@ router's own violations.
      - +5.253 shift ss, after the ECO stage's sizing
      -
      - +0.134 shift, after the ECO stage's sizing
-     -
+     - 1,352 at the first global route
      - 27 router (shorts in one area)
      -
    * - 054 soft blockages over the channel crossings (``d91900b``), A0 only
@@ -460,7 +464,7 @@ router's own violations.
      - +0.362 A0, +0.481 B0, func ss, ECO stage on extracted wires
      -
      - +0.130 A0, +0.122 B0, shift, ECO stage on extracted wires
-     - 2,450 A0 at the first global route
+     - 2,450 A0, 1,952 B0 at the first global route
      - 0 router
      -
    * - 056 A0 and B0 of the present RTL (``c46c1de``), ``make signoff-stepping`` side by side
@@ -468,7 +472,7 @@ router's own violations.
      - +0.172 A0, func ss
      - 0.0
      - +0.113 A0, func ff
-     -
+     - 2,458 A0, 2,109 B0 (2,186 and 1,451 at the first global route)
      - 0 router, 0 DRC markers
      - 0.829 A0
    * - 057 B0's long nets split along their routes (``b709f0e``); A1 on run 056's A0, eight attempts
@@ -476,7 +480,7 @@ router's own violations.
      - +0.243 B0, func ss
      - 0.0
      - +0.139 B0, func ff
-     -
+     - 2,109 B0, run 056's route
      - 0 router, 0 DRC markers
      - 0.829 B0
    * - 058 spare clusters beside the loop-gain registers (two trials, not kept)
@@ -484,7 +488,7 @@ router's own violations.
      -
      -
      -
-     -
+     - 2,244 at the first global route (trial 2); trial 1 not recorded
      - 25 router (trial 2)
      -
    * - 059 A1 by flop trades on run 056's A0 (``9666481``, ``ef3e31e``); ``make signoff --record`` at ``3a7cfca``
@@ -492,7 +496,7 @@ router's own violations.
      - +0.172 A1, func ss
      - 0.0
      - +0.113 A1, func ff
-     -
+     - 2,458 A0, 2,109 B0 (runs 056 and 057); A1 routes only its changed nets
      - 0 router, 0 DRC markers
      - 0.829 A1
    * - 060 release runs of the present RTL over run 059's layouts (``871cfc8``, ``1530be3``)
@@ -500,6 +504,14 @@ router's own violations.
      - +0.172 A0 and A1, +0.243 B0, func ss
      - 0.0
      - +0.113 A0 and A1, +0.139 B0, func ff
-     -
+     - 2,458 A0, 2,109 B0 (run 059's layouts)
      - 0 router, 0 DRC markers
      - 0.829
+   * - 061 global-route overflow of the present layouts, from an empty build at ``4fd962b``; north gap one GCell taller (trial, not kept)
+     - A0 and B0 to GDS, byte-equal to runs 056 and 057, and ``make congestion``; trial: A0 to GDS, B0 to global route, A1's ECO stage stopped
+     - unchanged; trial A0 +0.323 func ss, ECO stage on extracted wires
+     -
+     - unchanged; trial A0 +0.136 shift, ECO stage on extracted wires
+     - 2,458 A0, 2,109 B0 (2,186 and 1,451 at the first global route); trial 307 A0, 471 B0
+     - 0 router; trial A0 0 router
+     -
