@@ -28,8 +28,10 @@ those of runs 056 and 057 and their sign-off figures equal those runs' rows;
 A1 is new. `signoff run --release` then passed for all three on those
 layouts (`SIGNOFF PASS tpcc: 30 passed`, `SIGNOFF PASS tpcc_b0: 31 passed`,
 `SIGNOFF PASS tpcc_a1: 31 passed`, run 060, at `871cfc8` and `1530be3`).
-Excerpts of the sign-off reports are in
-`runs/signoff/`, the runs in `runs/`.
+The global-route figures come from run 061, a build from an empty folder at
+`4fd962b` whose A0 and B0 layouts are byte-equal to those of runs 056 and
+057. Excerpts of the sign-off reports are in `runs/signoff/`, the runs in
+`runs/`.
 
 Figures marked (est.) rest on the SRAM's typical-only timing and power view,
 which sign-off derates by 10% at ss and ff. The SRAM read paths' slack at ss
@@ -54,7 +56,7 @@ values.
 | Bench, coverage, mutants, gate simulation | 12 runs pass; 90%; 26 of 30 and 14 of 20; every run | 16 of 16 items; 98.5% of lines, 97.8% of branches; 28 of 30, 20 of 20; 24 of 24 | the same | the same, patched RTL | met, kernel mutant open |
 | Scan shift, four-state, floorplan check | every bit; never X; pass | pass | pass | pass | met |
 | Hand-off views and flow parasitics | consistent, rebuilt equal; within bounds | 64 of 64, 16 of 16; 288 of 288 | the same | 64 of 64, 8 of 8; 288 of 288 | met |
-| Global route where detailed routing starts | 0 tracks of overflow | 2,458 tracks (congestion report of the saved route) | 2,109 tracks | A0's route, the changed nets routed on their own | not met |
+| Global route where detailed routing starts | 0 tracks of overflow | 2,458 tracks (run 061, the router's report of the saved route) | 2,109 tracks (run 061) | A0's route, the changed nets routed on their own | not met |
 | Cancellation depth (model) | aim of 25 dB | 18.0 dB at the reset gains, 21.6 dB once the tuned gains are written | the same | 21.6 dB from reset | below the aim |
 
 A1 against A0 (`runs/059_a1_against_a0.rst`), A1's bits, the flops they
@@ -173,13 +175,24 @@ steppings.
 
 Open, as `signoff/pending` lists:
 
-- The global route where detailed routing starts overflows. The pending
-  row gives release 1.1's layouts, 278 (A0) and 735 (B0) tracks (runs 043
-  and 046); the present layouts' saved routes overflow by 2,458 (A0) and
-  2,109 (B0) tracks (`make congestion` in run 059's clone; on A0 the
-  report's own cross-check failed, 615 tracks on met2 against the router's
-  611), beside the macro corners, over the SRAMs and in the north channel
-  (`grt-overflow`). Detailed routing clears it.
+- The global route where detailed routing starts overflows, by the figures
+  of the targets table (`grt-overflow`). About a third lies over the SRAMs,
+  where the global router takes a wire across a bank rather than round it.
+  Most of the rest lies in A0 in the north and west channels, along the
+  SRAMs' pin edges and in the north gap above banks 0 and 1, whose
+  horizontal tracks carry both banks' write nets and part of the symbol
+  port's nets, and in B0 in the north channel between banks 1 and 4. The
+  figure follows the placement: a trial with the SRAM rows one GCell lower
+  cut it by seven eighths in A0 and three quarters in B0 but was not kept,
+  since A1's ECO stage stops on that layout (run 061). The maps of the two
+  saved routes are
+  [doc/images/tpcc_a0_congestion.png](doc/images/tpcc_a0_congestion.png) and
+  [doc/images/tpcc_b0_congestion.png](doc/images/tpcc_b0_congestion.png).
+  Detailed routing clears it. The project's congestion report splits the
+  router's markers by zone; on A0 its split by layer fails its own
+  cross-check by 4 tracks on met2 (GCells at bank 2's south-west corner hold
+  more wires than tracks and the router counts no overflow there), so A0's
+  layer columns are not quoted.
 - The model's cancellation depth is 21.6 dB with the link 0.3 sample late,
   below the 25 dB aim (`model-depth`). With the carrier's start phase turned
   by quarter turns the same run gives 20.1 to 25.2 dB (*Tanganyika-PCC
