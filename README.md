@@ -287,7 +287,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make early`, `make fpcheck`, `make handoff` (`make handoff-all` for all
 steppings), `make check-views`, `make compare-pins`, `make congestion`,
 `make pin-table`, `make sram-slacks`, `make steppings-table RUN=N` (with
-`RUN_A1=N` for A1's column), `make model-tables RUN=N`,
+`RUN_A1=N` for A1's column, after `make congestion` for A0 and B0),
+`make model-tables RUN=N`,
 `make layout-inputs-diff BASE=commit`, `make lef-pins BASE=commit`,
 `make lef-pins-a1`, `make a1-paths`, `make a1-picture STEPPING=A1`,
 `make integration-figures RUN=N`, `make release-table`, `make parasitics-correlation`,
